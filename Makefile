@@ -1,0 +1,55 @@
+# ==============================================================================
+# Makefile
+# Cheviot-FHT build, test and sign-off targets
+# ==============================================================================
+
+LEVELS     = fht_lane fht_stats cheviot_fht
+SIGNOFF   ?= signoff
+SO_OUT     = build/signoff
+
+.PHONY: all cases check-cases bench function ci signoff clean-ci
+
+all: bench
+
+include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Reference model cases
+# ------------------------------------------------------------------------------
+
+cases:
+	python3 model/gen_lane_cases.py
+	python3 model/gen_top_cases.py
+
+# The committed cases must equal what the model writes today.
+check-cases:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check
+	cp -r tests/cases build/cases-check/committed
+	python3 model/gen_lane_cases.py
+	python3 model/gen_top_cases.py
+	diff -r build/cases-check/committed tests/cases
+
+# ------------------------------------------------------------------------------
+# Function checks of every level
+# ------------------------------------------------------------------------------
+
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(SO_OUT)/bench-$*
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(SO_OUT)/function-$*
+
+bench: $(addprefix bench-,$(LEVELS))
+
+function: $(addprefix function-,$(LEVELS))
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh
+
+clean-ci:
+	rm -rf build/ci

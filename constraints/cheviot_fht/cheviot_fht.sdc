@@ -1,0 +1,126 @@
+# ==============================================================================
+# cheviot_fht.sdc
+# Top-level constraints shared by all modes
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+if {$fht_mode eq "shift"} {
+  set clock_name   scan_clk
+  set clock_period 5000
+} else {
+  set clock_name   core_clk
+  set clock_period 941
+}
+
+create_clock -name $clock_name -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks $clock_name]
+set_clock_uncertainty -hold  8  [get_clocks $clock_name]
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macro views are typical only, so they carry twice the cell derate.
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# The collar select leaves the BIST controller from its select register, whose
+# only output is inverted (QN), so the pin is held at the opposite value.
+set bist_select [get_pins -of_objects [get_cells {u_mbist.sel_q*}] -filter "direction == output"]
+
+switch $fht_mode {
+  func {
+    # Test logic is held off in functional operation.
+    set_case_analysis 0 [get_ports dft_test_mode]
+    # Scan shift is held off in functional operation.
+    set_case_analysis 0 [get_ports dft_scan_en]
+    # BIST holds every CE and WE low around a change of bist_sel, so the collars stay on the functional side.
+    set_case_analysis 1 $bist_select
+  }
+  mbist {
+    # Test logic is held off while BIST runs at the core clock.
+    set_case_analysis 0 [get_ports dft_test_mode]
+    # Scan shift is held off while BIST runs at the core clock.
+    set_case_analysis 0 [get_ports dft_scan_en]
+    # BIST holds every CE and WE low around a change of bist_sel, so the collars stay on the BIST side.
+    set_case_analysis 0 $bist_select
+  }
+  shift {
+    # Scan shift and capture both run with the test mode set.
+    set_case_analysis 1 [get_ports dft_test_mode]
+    # Reset is held inactive during scan.
+    set_case_analysis 1 [get_ports rst_n]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Port electrical
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $clock_name]
+
+# In shift every port has the test budget, otherwise each interface has its own.
+proc port_budget {budget} {
+  if {$::fht_mode eq "shift"} { return 2500 }
+  return $budget
+}
+
+set mac_input  [port_budget 380]
+set mac_output [port_budget 330]
+set time_input [port_budget 470]
+set reset      [port_budget 380]
+set test       [port_budget 2500]
+
+# MAC transmit
+set tx_data [get_ports {tx?_tdata[*] tx?_tkeep[*] tx?_tlast tx?_tvalid}]
+set_output_delay {*}$outside -max $mac_output $tx_data
+set_output_delay {*}$outside -min 0           $tx_data
+
+# txN_tready enables the lane's transmit port register and skid control in the
+# cycle it arrives. With the 30 ps stub to the lane it leaves 941 - 410 - 28 = 503 ps
+# inside the lane for its fan-out tree.
+set_input_delay {*}$outside -max $mac_input [get_ports {tx?_tready}]
+set_input_delay {*}$outside -min 0          [get_ports {tx?_tready}]
+
+# MAC receive
+set rx_data [get_ports {rx?_tdata[*] rx?_tkeep[*] rx?_tlast rx?_tvalid rx?_tuser}]
+set_input_delay {*}$outside -max $mac_input $rx_data
+set_input_delay {*}$outside -min 0          $rx_data
+
+# Time of day
+set_input_delay {*}$outside -max $time_input [get_ports {tod_time[*]}]
+set_input_delay {*}$outside -min 0           [get_ports {tod_time[*]}]
+
+# Reset
+set_input_delay {*}$outside -max $reset [get_ports rst_n]
+set_input_delay {*}$outside -min 0      [get_ports rst_n]
+
+# Test pins
+set test_inputs [get_ports {dft_scan_en dft_test_mode dft_scan_in[*]}]
+set_input_delay  {*}$outside -max $test $test_inputs
+set_input_delay  {*}$outside -min 0     $test_inputs
+set_output_delay {*}$outside -max $test [get_ports {dft_scan_out[*]}]
+set_output_delay {*}$outside -min 0     [get_ports {dft_scan_out[*]}]

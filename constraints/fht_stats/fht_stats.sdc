@@ -1,0 +1,112 @@
+# ==============================================================================
+# fht_stats.sdc
+# Statistics partition constraints shared by all modes
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+if {$fht_mode eq "shift"} {
+  set clock_name   scan_clk
+  set clock_period 5000
+} else {
+  set clock_name   core_clk
+  set clock_period 941
+}
+
+create_clock -name $clock_name -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks $clock_name]
+set_clock_uncertainty -hold  8  [get_clocks $clock_name]
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macro views are typical only, so they carry twice the cell derate.
+foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+switch $fht_mode {
+  func {
+    # Test logic is held off in functional operation.
+    set_case_analysis 0 [get_ports dft_test_mode]
+    # Scan shift is held off in functional operation.
+    set_case_analysis 0 [get_ports dft_scan_en]
+    # BIST holds every CE and WE low around a change of bist_sel, so the collars stay on the functional side.
+    set_case_analysis 0 [get_ports bist_sel]
+  }
+  mbist {
+    # Test logic is held off while BIST runs at the core clock.
+    set_case_analysis 0 [get_ports dft_test_mode]
+    # Scan shift is held off while BIST runs at the core clock.
+    set_case_analysis 0 [get_ports dft_scan_en]
+    # BIST holds every CE and WE low around a change of bist_sel, so the collars stay on the BIST side.
+    set_case_analysis 1 [get_ports bist_sel]
+  }
+  shift {
+    # Scan shift and capture both run with the test mode set.
+    set_case_analysis 1 [get_ports dft_test_mode]
+    # Reset is held inactive during scan.
+    set_case_analysis 1 [get_ports rst_n]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Port electrical
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $clock_name]
+
+# In shift every port has the test budget, otherwise each interface has its own.
+proc port_budget {budget} {
+  if {$::fht_mode eq "shift"} { return 2500 }
+  return $budget
+}
+
+set partition [port_budget [expr {0.65 * $clock_period}]]
+set test      [port_budget 2500]
+
+# Lane events
+set events [get_ports {lat_valid[*] lat_bin[*] err_valid[*] err_flow[*] err_count[*]}]
+set_input_delay {*}$outside -max $partition $events
+set_input_delay {*}$outside -min 0          $events
+
+# Configuration and BIST
+set top_inputs [get_ports {
+  rst_n lanes_idle
+  cfg_req cfg_write cfg_addr[*] cfg_wdata[*]
+  bist_sel bist_ce bist_we bist_bg bist_cmp bist_clr bist_addr[*]
+}]
+set top_outputs [get_ports {cfg_ack cfg_status[*] cfg_rdata[*] stats_sweeping bist_fail[*]}]
+set_input_delay  {*}$outside -max $partition $top_inputs
+set_input_delay  {*}$outside -min 0          $top_inputs
+set_output_delay {*}$outside -max $partition $top_outputs
+set_output_delay {*}$outside -min 0          $top_outputs
+
+# Test pins
+set test_inputs [get_ports {dft_scan_en dft_test_mode dft_scan_in[*]}]
+set_input_delay  {*}$outside -max $test $test_inputs
+set_input_delay  {*}$outside -min 0     $test_inputs
+set_output_delay {*}$outside -max $test [get_ports {dft_scan_out[*]}]
+set_output_delay {*}$outside -min 0     [get_ports {dft_scan_out[*]}]

@@ -1,0 +1,449 @@
+.. ============================================================================
+.. spec.rst
+.. Cheviot-FHT implementation specification
+.. ============================================================================
+
+=========================================
+Cheviot-FHT Implementation Specification
+=========================================
+
+1. Design
+=========
+
+Cheviot-FHT generates and analyzes eCPRI and IEEE 1914.3 fronthaul traffic on
+four 100GbE ports of a base-station test instrument. Each lane sends one
+128-bit AXI4-Stream beat per cycle to the MAC cluster and receives one per
+cycle from it, which is 136 Gb/s each way at 1.0625 GHz. The block runs on
+one clock ``clk`` with a period of 941 ps and one synchronous reset ``rst_n``,
+and is built in ASAP7 as three levels:
+
+- ``fht_lane``, the lane partition, placed four times as ``u_lane0`` to
+  ``u_lane3``;
+- ``fht_stats``, the statistics partition, placed once as ``u_stats``;
+- ``cheviot_fht``, the top level, which holds the time-of-day distribution,
+  the memory BIST controller and the configuration packet decoder.
+
+Ports, registers, frame formats and the outcome of every meeting of requests
+are given in the Cheviot-FHT Interface Specification. This document gives the
+structure, pipelines, floorplan, clocking, test and power plans, and the
+derivation of the main sizes.
+
+2. Lane Partition
+=================
+
+2.1 Units
+---------
+
+The lane contains the units in the following table. Transmit and receive are
+independent pipelines that share only the transmit-time table and the
+configuration registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``fht_sched``
+     - Keeps each flow's nominal and effective launch time, SEQ_ID and profile
+       index in flops, compares every flow's effective time with the time of
+       day each cycle, and picks one matched flow by round robin.
+   * - ``fht_profile``
+     - Reads the 64x28 timing-error profile for the scheduler's launch-time
+       updates.
+   * - ``fht_player``
+     - Reads the frame from the two 256x128 transmit pattern banks, stamps
+       SEQ_ID and transmit time into beat 1, inserts configuration responses
+       between frames, and drives the transmit port register and the
+       four-beat skid buffer ``fht_tx_skid``.
+   * - ``fht_txtime``
+     - Writes each frame's transmit time with its SEQ_ID tag into the 256x64
+       table and serves the receive side's lookups.
+   * - ``fht_rx_parser``
+     - Registers the receive port, classifies the EtherType, skips one VLAN
+       tag, maps the flow identifier to a flow and diverts configuration
+       frames.
+   * - ``fht_seqchk``
+     - Keeps each flow's expected SEQ_ID, 16-entry window and loss,
+       duplicate and reorder counts in flops.
+   * - ``fht_compare``
+     - Aligns the received frame to the stored one with a two-stage byte
+       rotator, reads the stored frame from the two receive pattern copies
+       and counts mismatched 16-bit samples.
+   * - ``fht_latency``
+     - Looks up the transmit time, computes the latency, bins it and counts
+       tag misses per flow.
+   * - ``fht_lane_regs``
+     - Configuration register target, per-flow static configuration, pattern
+       and profile write path, and lane counters.
+
+2.2 Transmit pipeline
+---------------------
+
+The transmit pipeline counts from the cycle in which the match register holds
+the flow (T0). T1 arbitrates, T2 holds the chosen flow's descriptor, T3 holds
+the pattern address in the memory wrapper's input register, T4 carries the
+218 ps access into the read register, T5 inserts the stamp, and T6 is the
+transmit port register. The first beat therefore reaches the port 6 cycles
+after the match, against a limit of 7. The player prefetches the next
+descriptor during the current frame, so back-to-back frames leave no gap.
+
+The stamp and the table entry carry the time of the cycle in which beat 0 is
+accepted by the MAC, so queueing behind other flows, a response frame or a
+low ``tx_tready`` never reaches the measured latency. The stamped fields lie
+in beat 1, which enters the port register at the edge that accepts beat 0, so
+the stamp is taken from the time of day in that same cycle.
+
+``tx_tready`` enables the transmit port register and the skid control in the
+cycle it arrives. The path has 941 - 410 - 28 = 503 ps for a fan-out tree of
+about 150 flops. The pipeline behind the port register stalls from a
+registered copy of ``tx_tready``, and the up to four beats already in flight
+go into the skid buffer.
+
+Each flow's launch time is its nominal time plus the offset of its current
+profile entry. The nominal time advances by the period alone, so a constant
+offset never turns into a rate change.
+
+2.3 Receive pipeline
+--------------------
+
+The receive pipeline counts from the port register (R0). R1 parses and
+computes the rotate amount, R2 selects the flow and forms the expected
+address, R3 presents it to the memory, R4 carries the access into the read
+register while the rotator output waits in step, R5 compares the eight
+samples under the field mask, and the next register holds the word's
+mismatch count. The aligner emits every aligned word one beat after the beat
+that starts it, and the last word of a frame in the cycle after its last beat,
+which is the slot of the next frame's beat 0 and carries no word. Every word's
+registered compare result therefore follows its last contributing beat in R0
+by exactly 7 cycles, against a limit of 8. The frame's result reaches the
+event outputs one cycle later.
+
+A received frame has at least four beats, so a lane issues at most one latency
+event and one error event every four cycles. Sequence state, events and
+counters are committed only on a last beat without a bad FCS, so one bit
+error costs one bad frame and nothing else.
+
+The sequence checker keeps a 16-entry window of received SEQ_IDs per flow,
+which tells a duplicate from a late frame. A late frame inside the window
+counts as reordered and takes one back off the loss count. A frame older than
+the window counts as reordered and leaves the loss count alone.
+
+2.4 Memories and the known risk
+-------------------------------
+
+Every memory pin is one mux away from a register. The address, data and
+control registers of each wrapper feed the BIST collar mux, and the read data
+passes only the scan bypass mux before the read register, so the 218 ps access
+never shares a cycle with logic. The MAC's byte-interleaved pin order crosses
+the transmit and receive datapaths at the south edge, where the four pattern
+macros also stand. The read registers sit in the pin channels beside the
+macros, and the stamp, rotator and comparator sit in the south band under
+their pins.
+
+The single-port table serves the receive lookup first. A transmit write that
+meets a lookup waits one cycle in a one-entry buffer. A frame returns at least
+12 cycles after it departs, so no lookup meets its own pending write.
+
+3. Statistics Partition
+=======================
+
+``fht_stats`` holds one ``fht_hist`` and one ``fht_flowcnt`` for each lane.
+``fht_hist`` keeps 256 bins of 32 bits in a 128x64 register file, two bins a
+word. ``fht_flowcnt`` keeps one 64-bit word per flow, frames in the upper half
+and mismatched samples in the lower half. Both accept one event per cycle.
+
+An event is registered, reads its word, is incremented in the read register's
+cycle, and is written. An event in the increment stage must see every older
+write that its read missed, so the increment forwards from the write register
+and the last two written words by word address. The last of these is needed
+because the register file returns the old word when a read and a write meet
+on one address. Counters saturate.
+
+A configuration read enters the same pipeline in the first cycle with no event
+for that lane and passes the same forwarding, so it sees every event accepted
+before it. After reset, and on a clear, each unit sweeps its words to zero in
+128 cycles. Lanes cannot be enabled during a sweep, and a clear is accepted
+only while every lane is idle.
+
+4. Top Level
+============
+
+``fht_tod`` registers ``tod_time`` at the pins and delivers it to every lane
+through the same number of register stages, a trunk up the channel between
+lanes 1 and 2 and a branch along the band to each lane. Every lane therefore
+sees the same time 3 cycles after the pins.
+
+``fht_cfg_decoder`` captures the header of lane 0's diverted frames on the
+fly and buffers up to eight 16-byte records. It executes them on the
+configuration bus once the packet's last beat has arrived without a bad FCS,
+and returns a response frame to lane 0's player. The host waits for each
+response. The configuration bus is a 32-bit request and acknowledge bus with a
+target select, registered at every partition boundary.
+
+``fht_mbist_ctrl`` is a configuration target that runs March C- on all 32
+macros (section 7). ``fht_reset`` registers ``rst_n`` and distributes it
+through two pipeline stages to the partitions, which register it again.
+
+Pattern and profile writes are accepted only while the lane is disabled and
+drained, and a pattern write stores the same word in the transmit bank and the
+receive copy.
+
+5. Resets
+=========
+
+Every level has the one reset ``rst_n``. Its minimum length is 4 cycles of
+``clk`` at the port of any level. The reset pipelines are 1 stage in each
+partition and 4 stages from the top pin, and every control register has a
+synchronous reset, so a single internal reset cycle clears every pipeline and
+handshake. The 4-cycle minimum leaves margin for the top's pipeline, in which
+every partition and top unit sees the reset in the same cycle.
+
+A level's reset ends in the first cycle in which its registered reset is
+released. In a partition that is the cycle after the first cycle with
+``rst_n`` high at its port, and at the top it is 4 cycles after the first
+cycle with ``rst_n`` high at the pin. A reset clears every valid bit, state,
+counter and configuration register
+(every lane and flow is then disabled). Memory contents are kept, except that
+the statistics partition sweeps its register files to zero after reset. While
+a level is in reset its receive beats are dropped and its configuration
+requests are not answered. In the first cycle after reset ends, a receive
+beat starts a frame and a configuration request is accepted.
+
+6. Memories
+===========
+
+The 32 macros are the kit's fakeram and fakeregfile views listed below. The
+kit ships no usable simulation model for ``fakeram7_64x28`` and the register
+files, so the project keeps behavioural models for all five types.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 14 8 8 8 10
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Lane
+     - Stats
+     - Total
+     - Power (mW)
+   * - Transmit pattern banks
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2
+     -
+     - 8
+     - 3.0
+   * - Receive pattern copies
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2
+     -
+     - 8
+     - 3.0
+   * - Transmit-time table
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1
+     -
+     - 4
+     - 1.8
+   * - Timing-error profile
+     - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 1
+     -
+     - 4
+     - 0.5
+   * - Latency histogram
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     -
+     - 4
+     - 4
+     - 2.0
+   * - Flow counters
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     -
+     - 4
+     - 4
+     - 1.2
+
+Every macro sits behind a wrapper (``fht_sram_sp`` or ``fht_sram_rf``) that
+holds its input registers, BIST collar mux, scan bypass mux, read register and
+a local read-data comparator with a sticky fail flag. All pins lie on M4 on
+one edge, so macros are placed only R0 or MY.
+
+7. Test
+=======
+
+7.1 Memory BIST
+---------------
+
+The BIST controller at the top broadcasts one narrow command bus to every
+partition, which enters each partition at its north edge. It runs March C- on
+all 32 macros at once, with each read on a register file's read port and each
+write on its write port. Addresses beyond a macro's depth are skipped for that
+macro. One pass is 10 operations for each of 256 addresses, about 2,600
+cycles, against a limit of 30,000. Each wrapper compares its own read register
+and keeps a sticky fail flag, and only the 32 flags return to the controller,
+which reports them by configuration read.
+
+BIST starts only while every lane is drained and the statistics partition is
+not sweeping, and lane enables and memory writes are answered BUSY while it
+runs, so no functional access meets a change of the collar select. The
+controller also holds CE and WE low on both sides of every collar for two
+cycles around each change of the select, and an assertion in each wrapper
+checks it. That assertion is the written reason for the select's case analysis
+in modes func and mbist. BIST leaves every macro at zero.
+
+7.2 Scan
+--------
+
+Scan uses ASAP7's ``SDFHx1``, which has no asynchronous reset, so every flop
+has a synchronous reset. Chains stay inside one level and hold at most 720
+flops, which leaves room for ECO flops under the limit of 800. A level's
+chain count is its flop count over 720, rounded up. The first estimates are 15
+chains per lane, 6 in the statistics partition and 5 at the top, 71 in all.
+Scan ports are declared in each level's RTL with their outputs tied low, and
+the scan outputs are constant in func and mbist. The memory scan bypass feeds
+each read register from the wrapper's own write-data register while
+``dft_test_mode`` is high.
+
+8. Clocks and Modes
+===================
+
+The three modes use one netlist and differ by clock and case analysis, as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Mode
+     - Clock
+     - Case analysis
+   * - func
+     - ``core_clk``, 941 ps
+     - ``dft_test_mode`` 0, ``dft_scan_en`` 0, collar select 0
+   * - mbist
+     - ``core_clk``, 941 ps
+     - ``dft_test_mode`` 0, ``dft_scan_en`` 0, collar select 1
+   * - shift
+     - ``scan_clk``, 5 ns
+     - ``dft_test_mode`` 1, ``rst_n`` 1
+
+Mode shift leaves ``dft_scan_en`` free, so both the shift paths and the
+capture paths (the memory scan bypass among them) are timed for setup and hold
+at 5 ns. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode,
+with 5% on-chip variation on cells and nets and 10% on the macros, whose
+views are typical only. Port delays count from the mean clock arrival at the
+registers.
+
+Every partition port is registered at the boundary with at most a buffer
+between pin and flop, static test and tie inputs aside, except ``tx_tready``.
+The first partition budgets give each side 35% of the period (329 ps) and the
+top's wire 30% (282 ps). The lane's MAC ports take the top's budgets plus
+30 ps for the short top-level stub, so 410 ps on inputs and 360 ps on outputs.
+Clock gates use ``ICGx1_ASAP7_75t_R`` behind the wrapper ``fht_clock_gate``,
+with the test enable on ``dft_test_mode``.
+
+9. Floorplan
+============
+
+The die is about 3:1. All four lanes' streams and the time-of-day bus sit on
+the south edge against the MAC cluster, in its pin order, which interleaves
+each lane's transmit and receive bytes. The four lanes sit in a row along the
+south edge in one orientation, with the statistics partition north of them.
+Test pins are on the west edge, and ``clk`` and ``rst_n`` at the centre of the
+north edge. The first regions are given below, as the plan estimated them
+before synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Region
+     - Size (um)
+     - Lower left (um)
+   * - Die
+     - 548 x 181
+     - 0, 0
+   * - Lane n, R0
+     - 126 x 111
+     - 4 + 138n, 4
+   * - Channels between lanes
+     - 12 wide
+     - x 130, 268 and 406
+   * - Band between lanes and statistics
+     - 20 high
+     - y 115 to 135
+   * - Statistics
+     - 168 x 42
+     - 190, 135
+   * - Top region, north-west
+     - 182 x 42
+     - 4, 135
+   * - Top region, north-east
+     - 182 x 42
+     - 362, 135
+
+The lane places its pattern macros in two facing pairs that stand on a 14 um
+south band, the transmit pair in the west half and the receive pair in the
+east half. Each pair faces a 12 um pin channel that holds its wrappers' read
+registers and hold buffers. The table and profile macros stand in the centre
+column. The MAC port registers, stamp, rotator and comparator sit in the south
+band under their pins, and per-flow state fills the north band and the sides
+of the macros. Configuration, BIST, time-of-day, event and scan ports are on
+the lane's north edge. The statistics partition places its eight register
+files in four facing pairs in lane order from west to east.
+
+Utilization is standard-cell area (taps, buffers and clock cells included,
+fill and decap excluded) over core area less macro area. The targets are 53%
+in a lane and 52% in the statistics partition, and plain channels are at most
+12 um wide. The band between lanes and statistics is a 20 um placement region
+of the top for its pipeline registers and repeaters, because as a plain 12 um
+channel it would have about 437 tracks for about 420 wires.
+
+The partitions route on M2 to M6 and the top adds M7. M8 and M9 carry power.
+
+10. Power
+=========
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with M5 straps across
+the macros' M4 supply pins, and brings VDD and VSS out as M6 pins. The top
+adds M8 and M9 straps over the whole die, joined to the partitions' M6 pins
+and to its own grid in the top regions. The static drop limit of 3% per rail
+is shared as 1% in each partition and 2% at the top. The estimated macro
+powers of section 6 are used for the drop analysis.
+
+11. Sizes
+=========
+
+The following estimates were made before synthesis and are replaced by the
+measured figures of the run table once the first synthesis is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Estimate
+     - Basis
+   * - Lane cells
+     - 24,000
+     - about 350 cells a flow at 32 flows, plus the datapaths
+   * - Lane scan flops
+     - about 10,500
+     - about 330 flops of per-flow state at 32 flows
+   * - Statistics cells
+     - 20,000
+     - eight forwarding pipelines and the read arbitration
+   * - Top cells (own logic)
+     - 9,000
+     - decoder record buffer, BIST controller, band registers
+   * - Lane standard-cell area
+     - about 4,000 um2
+     - 10,500 flops at 0.36 um2 and the rest at 0.06 um2

@@ -1,0 +1,53 @@
+# ==============================================================================
+# config.mk
+# Flow settings of the top level
+# ==============================================================================
+
+export DESIGN_NAME = cheviot_fht
+FHT_MACROS         = fakeram_256x128 fakeram_256x64 fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+FHT_TOP_DIR = $(FHT_FLOW_DIR)/cheviot_fht
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+
+# The partitions enter as views of their placed databases, one Liberty file
+# per corner, written by partition_views.tcl.
+FHT_VIEWS ?= $(FHT_ROOT)/build/top_flow/views
+
+export SYNTH_BLACKBOXES = fht_lane fht_stats
+export ADDITIONAL_LEFS += $(FHT_VIEWS)/fht_lane.lef $(FHT_VIEWS)/fht_stats.lef
+export SLOW_LIB_FILES  += $(FHT_VIEWS)/fht_lane_slow.lib $(FHT_VIEWS)/fht_stats_slow.lib
+export FAST_LIB_FILES  += $(FHT_VIEWS)/fht_lane_fast.lib $(FHT_VIEWS)/fht_stats_fast.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Keeps the four time-of-day branch registers apart, so that each can stand
+# beside its own lane, and cleans the partition instances.
+export SYNTH_CANONICALIZE_TCL = $(FHT_TOP_DIR)/synth_canonicalize.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Four lanes and three 12 um channels across, lane, band and statistics row up,
+# with a 4 um margin on every side. floorplan.tcl checks the sum again against
+# the partition views.
+export DIE_AREA  = 0 0 800 266
+export CORE_AREA = 1.08 1.08 798.92 264.92
+
+export FOOTPRINT_TCL       = $(FHT_TOP_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FHT_TOP_DIR)/partitions_fixed.tcl
+export PDN_TCL             = $(FHT_TOP_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement and routing
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY     = 0.50
+export MAX_ROUTING_LAYER = M7

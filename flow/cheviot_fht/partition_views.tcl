@@ -1,0 +1,64 @@
+# ==============================================================================
+# partition_views.tcl
+# Abstract and timing view of one partition
+# ==============================================================================
+
+file mkdir $::env(FHT_VIEWS_DIR)
+
+read_db $::env(FHT_PARTITION_ODB)
+
+# ------------------------------------------------------------------------------
+# Libraries of one corner
+# ------------------------------------------------------------------------------
+
+# A session holds one corner. With both loaded, write_timing_model gives the
+# fast view the slow clock-to-output.
+foreach library $::env(FHT_LIB_FILES) {
+  read_liberty $library
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The partition's input drivers stay out of the view, because the top times
+# its own drivers. Otherwise BUFx4 would be counted into every input arc.
+rename set_driving_cell partition_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(FHT_PARTITION_SDC)
+rename set_driving_cell {}
+rename partition_set_driving_cell set_driving_cell
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isPlaced] && ![$inst isBlock]} {
+    set placed 1
+    break
+  }
+}
+if {$placed} {
+  estimate_parasitics -placement
+}
+
+# Names are taken again here, since the partition SDC sets global variables
+# of its own (partition, clock_name).
+set partition $::env(FHT_PARTITION)
+set corner    $::env(FHT_CORNER)
+set views     $::env(FHT_VIEWS_DIR)
+
+# The clock is ideal until the partition has its tree, so the arcs carry no
+# insertion delay yet.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${partition}_$corner -cell_name $partition $views/${partition}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$partition.lef
+}
+
+puts "partition_views: $partition $corner from $::env(FHT_PARTITION_ODB) (placed $placed)"

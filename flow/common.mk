@@ -1,0 +1,73 @@
+# ==============================================================================
+# common.mk
+# Flow settings shared by every level
+# ==============================================================================
+
+FHT_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FHT_FLOW_DIR := $(FHT_ROOT)/flow
+
+export PLATFORM         = asap7
+export DESIGN_NICKNAME  = $(DESIGN_NAME)
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+FHT_DESIGN_JSON ?= $(FHT_ROOT)/designs/$(DESIGN_NAME).json
+FHT_RTL         ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(FHT_DESIGN_JSON)'))['files']))")
+export VERILOG_FILES = $(addprefix $(FHT_ROOT)/,$(FHT_RTL))
+export SDC_FILE      = $(FHT_ROOT)/constraints/$(DESIGN_NAME)/func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+export ASAP7_USE_VT = RVT LVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+FHT_MACRO_LEFS = $(foreach macro,$(FHT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+FHT_MACRO_LIBS = $(foreach macro,$(FHT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS += $(FHT_MACRO_LEFS)
+export ADDITIONAL_LIBS += $(FHT_MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(FHT_MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(FHT_MACRO_LIBS)
+
+# The fake macros have LEF and Liberty views only.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# The stock half-adder chain for increments missed the clock by 350 ps on the
+# counters, so adders are left to the Kogge-Stone map and ABC.
+export ADDER_MAP_FILE =
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export FOOTPRINT_TCL       = $(FHT_FLOW_DIR)/place_objects.tcl
+export MACRO_PLACEMENT_TCL = $(OBJECTS_DIR)/floorplan/macros.tcl
+export POST_FLOORPLAN_TCL  = $(FHT_FLOW_DIR)/scan_replace.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export MACRO_PLACE_HALO    = 2 2
+export TNS_END_PERCENT     = 100
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export POST_PDN_TCL = $(FHT_FLOW_DIR)/check_supply.tcl
+
+# ------------------------------------------------------------------------------
+# Placement and routing layers
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2

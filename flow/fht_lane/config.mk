@@ -1,0 +1,25 @@
+# ==============================================================================
+# config.mk
+# Flow settings of the lane partition
+# ==============================================================================
+
+export DESIGN_NAME = fht_lane
+FHT_MACROS         = fakeram_256x128 fakeram_256x64 fakeram7_64x28
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export DIE_AREA  = 0 0 189 196
+export CORE_AREA = 1.08 1.08 187.92 194.92
+
+export PDN_TCL = $(FHT_FLOW_DIR)/partition_pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement and routing
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY     = 0.62
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,1536 @@
+// ============================================================================
+// cheviot_fht_tb.sv
+// Self-checking testbench of the Cheviot-FHT top level
+// ============================================================================
+
+module cheviot_fht_tb;
+
+  import fht_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Sizes, delays and register map
+  // --------------------------------------------------------------------------
+
+  localparam int LANES         = 4;
+  localparam int SLOTS         = 2;
+  localparam int CYCLE_LIMIT   = 120000;
+  localparam int RSP_TIMEOUT   = 4000;
+
+  // Top pins to the lane's tod_q: fht_tod input register, trunk and branch
+  // stages, then the lane's own register
+  localparam int TOD_DELAY     = 1 + TOD_STAGES + 1;
+
+  // Top rst_n pin to a partition rst_n input: fht_reset register and two
+  // pipeline stages
+  localparam int RESET_DELAY   = 3;
+
+  // Loopback from acceptance of a transmit beat to its receive presentation
+  localparam int LOOP_DELAY    = 16;
+
+  localparam logic [7:0] OP_NOP   = 8'h00;
+  localparam logic [7:0] OP_READ  = 8'h01;
+  localparam logic [7:0] OP_WRITE = 8'h02;
+
+  localparam logic [15:0] LANE_CTRL     = 16'h0000;
+  localparam logic [15:0] LANE_STATUS   = 16'h0001;
+  localparam logic [15:0] LAT_OFFSET    = 16'h0002;
+  localparam logic [15:0] LAT_SHIFT     = 16'h0003;
+  localparam logic [15:0] PAT_ADDR      = 16'h0004;
+  localparam logic [15:0] PAT_DATA0     = 16'h0008;
+  localparam logic [15:0] RX_FRAMES     = 16'h0010;
+  localparam logic [15:0] RX_BAD_FCS    = 16'h0011;
+  localparam logic [15:0] RX_UNKNOWN    = 16'h0012;
+  localparam logic [15:0] RX_ALIGN_ERR  = 16'h0013;
+  localparam logic [15:0] TX_FRAMES     = 16'h0014;
+  localparam logic [15:0] TX_RSP_FRAMES = 16'h0015;
+
+  localparam int FLOW_CTRL     = 0;
+  localparam int FLOW_PAT      = 1;
+  localparam int FLOW_PERIOD   = 2;
+  localparam int FLOW_NOM_SEC  = 3;
+  localparam int FLOW_NOM_NS   = 4;
+  localparam int FLOW_SEQ      = 5;
+  localparam int FLOW_ID       = 7;
+  localparam int FLOW_TABLE    = 8;
+  localparam int FLOW_EXP_SEQ  = 9;
+  localparam int FLOW_LOSS     = 10;
+  localparam int FLOW_DUP      = 11;
+  localparam int FLOW_REORDER  = 12;
+  localparam int FLOW_LAT_MISS = 13;
+
+  localparam logic [15:0] STATS_CTRL   = 16'h0000;
+  localparam logic [15:0] STATS_STATUS = 16'h0001;
+
+  localparam logic [15:0] MBIST_CTRL   = 16'h0000;
+  localparam logic [15:0] MBIST_STATUS = 16'h0001;
+  localparam logic [15:0] MBIST_FAIL   = 16'h0002;
+  localparam logic [15:0] MBIST_CYCLES = 16'h0003;
+
+  localparam logic [15:0] DEC_PACKETS  = 16'h0000;
+  localparam logic [15:0] DEC_DROPPED  = 16'h0001;
+  localparam logic [15:0] DEC_OVERFLOW = 16'h0002;
+  localparam logic [15:0] DEC_BAD_FCS  = 16'h0003;
+
+  localparam logic [47:0] HOST_MAC  = 48'h02BB_0000_0002;
+  localparam logic [47:0] BLOCK_MAC = 48'h02AA_0000_0001;
+
+  localparam int ANY = -1;
+
+  // Flow slots on every lane, as written by model/gen_top_cases.py
+  localparam int SLOT_FLOW [SLOTS]   = '{3, 13};
+  localparam int SLOT_FORMAT [SLOTS] = '{0, 1};
+  localparam int SLOT_TAGGED [SLOTS] = '{0, 1};
+  localparam int SLOT_START [SLOTS]  = '{0, 254};
+  localparam int SLOT_BEATS [SLOTS]  = '{5, 6};
+  localparam int SLOT_LASTB [SLOTS]  = '{16, 10};
+  localparam int SLOT_TABLE [SLOTS]  = '{0, 128};
+  localparam int TABLE_LOG2          = 4;
+  localparam int PERIOD_NS           = 4;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+
+  logic                clk;
+  logic                rst_n;
+  logic [127:0]        tx_tdata  [LANES];
+  logic [15:0]         tx_tkeep  [LANES];
+  logic                tx_tlast  [LANES];
+  logic                tx_tvalid [LANES];
+  logic                tx_tready [LANES];
+  logic [127:0]        rx_tdata  [LANES];
+  logic [15:0]         rx_tkeep  [LANES];
+  logic                rx_tlast  [LANES];
+  logic                rx_tvalid [LANES];
+  logic                rx_tuser  [LANES];
+  logic [79:0]         tod_time;
+  logic                dft_scan_en;
+  logic                dft_test_mode;
+  logic [CHAINS-1:0]   dft_scan_in;
+  logic [CHAINS-1:0]   dft_scan_out;
+
+  cheviot_fht dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .tx0_tdata     (tx_tdata[0]),
+    .tx0_tkeep     (tx_tkeep[0]),
+    .tx0_tlast     (tx_tlast[0]),
+    .tx0_tvalid    (tx_tvalid[0]),
+    .tx0_tready    (tx_tready[0]),
+    .rx0_tdata     (rx_tdata[0]),
+    .rx0_tkeep     (rx_tkeep[0]),
+    .rx0_tlast     (rx_tlast[0]),
+    .rx0_tvalid    (rx_tvalid[0]),
+    .rx0_tuser     (rx_tuser[0]),
+    .tx1_tdata     (tx_tdata[1]),
+    .tx1_tkeep     (tx_tkeep[1]),
+    .tx1_tlast     (tx_tlast[1]),
+    .tx1_tvalid    (tx_tvalid[1]),
+    .tx1_tready    (tx_tready[1]),
+    .rx1_tdata     (rx_tdata[1]),
+    .rx1_tkeep     (rx_tkeep[1]),
+    .rx1_tlast     (rx_tlast[1]),
+    .rx1_tvalid    (rx_tvalid[1]),
+    .rx1_tuser     (rx_tuser[1]),
+    .tx2_tdata     (tx_tdata[2]),
+    .tx2_tkeep     (tx_tkeep[2]),
+    .tx2_tlast     (tx_tlast[2]),
+    .tx2_tvalid    (tx_tvalid[2]),
+    .tx2_tready    (tx_tready[2]),
+    .rx2_tdata     (rx_tdata[2]),
+    .rx2_tkeep     (rx_tkeep[2]),
+    .rx2_tlast     (rx_tlast[2]),
+    .rx2_tvalid    (rx_tvalid[2]),
+    .rx2_tuser     (rx_tuser[2]),
+    .tx3_tdata     (tx_tdata[3]),
+    .tx3_tkeep     (tx_tkeep[3]),
+    .tx3_tlast     (tx_tlast[3]),
+    .tx3_tvalid    (tx_tvalid[3]),
+    .tx3_tready    (tx_tready[3]),
+    .rx3_tdata     (rx_tdata[3]),
+    .rx3_tkeep     (rx_tkeep[3]),
+    .rx3_tlast     (rx_tlast[3]),
+    .rx3_tvalid    (rx_tvalid[3]),
+    .rx3_tuser     (rx_tuser[3]),
+    .tod_time      (tod_time),
+    .dft_scan_en   (dft_scan_en),
+    .dft_test_mode (dft_test_mode),
+    .dft_scan_in   (dft_scan_in),
+    .dft_scan_out  (dft_scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Clock and watchdog
+  // --------------------------------------------------------------------------
+
+  realtime period_ns;
+  realtime high_ns;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    high_ns = $rtoi(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(high_ns) clk = 1'b1;
+      #(period_ns - high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(period_ns * (CYCLE_LIMIT + 1000));
+    $display("BENCH FAIL watchdog at %0t", $realtime);
+    $finish;
+  end
+
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0]  keep;
+    logic         last;
+    logic         user;
+  } beat_t;
+
+  typedef struct packed {
+    beat_t        beat;
+    logic [31:0]  ready;
+  } loop_beat_t;
+
+  // One looped pattern frame, as the receive side will see it
+  typedef struct packed {
+    logic [1:0]   slot;
+    logic [15:0]  seq;
+    logic [47:0]  stamp;
+    logic [7:0]   errors;
+    logic         bad_fcs;
+  } loop_frame_t;
+
+  string        test_name;
+  int           cycle;
+  int           errors;
+  bit           checking;
+
+  logic [127:0] patterns [LANES * SLOTS * 8];
+
+  // Time of day driven at the pins, by cycle
+  logic [47:0]  tod_sec;
+  logic [31:0]  tod_ns;
+  logic [79:0]  tod_history [1024];
+  int           tod_step_min;
+  int           tod_step_max;
+
+  // MAC policy
+  int           ready_percent;
+  bit           loop_on [LANES];
+  int           loop_drop_every [LANES];
+  int           loop_corrupt_every [LANES];
+  int           loop_bad_every [LANES];
+
+  // Transmit monitor
+  bit           tx_in_frame [LANES];
+  bit           tx_response [LANES];
+  bit           tx_looped [LANES];
+  int           tx_slot [LANES];
+  int           tx_beat [LANES];
+  logic [15:0]  tx_seq [LANES];
+  logic [47:0]  tx_stamp [LANES];
+  logic [127:0] tx_corrupt [LANES];
+  bit           tx_hold [LANES];
+  beat_t        tx_last_beat [LANES];
+  bit           tx_last_valid [LANES];
+  int           tx_frames [LANES];
+  int           tx_quiet_from;
+  bit           flow_allowed [LANES][SLOTS];
+  logic [15:0]  seq_next [LANES][SLOTS];
+  int           frames_sent [LANES][SLOTS];
+
+  // Window counters for the figures
+  bit           window_on;
+  int           window_tx [LANES];
+  int           window_rx [LANES];
+  int           window_cycles;
+
+  // Receive drivers
+  loop_beat_t   loop_queue [LANES][$];
+  loop_frame_t  loop_frames [LANES][$];
+  int           loop_ready [LANES];
+  beat_t        cfg_queue [LANES][$];
+  int           inject_lane;
+  bit           rx_busy [LANES];
+  bit           rx_from_cfg [LANES];
+  bit           rx_enable;
+  int           rx_frames [LANES];
+
+  // Receive side expectations
+  int           lat_offset [LANES];
+  int           lat_shift [LANES];
+  int           hist_expected [LANES][256];
+  longint       frames_expected [LANES][SLOTS];
+  longint       samples_expected [LANES][SLOTS];
+  bit           seq_synced [LANES][SLOTS];
+  logic [15:0]  seq_expected [LANES][SLOTS];
+  int           loss_expected [LANES][SLOTS];
+  int           bad_expected [LANES];
+  logic [31:0]  rx_frames_read [LANES];
+  int           rx_frames_expect [LANES];
+
+  // Response frames seen on tx0
+  beat_t        rsp_beats [$];
+  int           rsp_lengths [$];
+  beat_t        rsp_building [$];
+  int           rsp_first_seen;
+  int           rsp_count;
+
+  // --------------------------------------------------------------------------
+  // Reporting
+  // --------------------------------------------------------------------------
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, text);
+    end
+  endfunction
+
+  function automatic void expect_value(string what, longint got, longint expected);
+    if (got != expected) begin
+      fail($sformatf("%s is %0h, expected %0h", what, got, expected));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Frame helpers
+  // --------------------------------------------------------------------------
+
+  function automatic logic [7:0] byte_of(logic [127:0] data, int index);
+    return data[8*index +: 8];
+  endfunction
+
+  function automatic logic [127:0] set_byte(logic [127:0] data, int index, logic [7:0] value);
+    logic [127:0] result;
+    result = data;
+    result[8*index +: 8] = value;
+    return result;
+  endfunction
+
+  function automatic logic [15:0] keep_of(int bytes);
+    return (bytes >= 16) ? 16'hFFFF : 16'((32'd1 << bytes) - 1);
+  endfunction
+
+  function automatic logic [127:0] keep_mask(logic [15:0] keep);
+    logic [127:0] mask;
+    for (int index = 0; index < 16; index++) begin
+      mask[8*index +: 8] = keep[index] ? 8'hFF : 8'h00;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [127:0] stored_word(int lane, int slot, int word);
+    return patterns[(lane * SLOTS + slot) * 8 + word];
+  endfunction
+
+  function automatic int header_length(int slot);
+    return SLOT_TAGGED[slot] ? HDR_TAGGED : HDR_UNTAGGED;
+  endfunction
+
+  // Expected transmit beat: stored word, SEQ_ID and stamp in beat 1
+  function automatic beat_t pattern_beat(int lane, int slot, int index, logic [15:0] seq,
+                                         logic [47:0] stamp);
+    beat_t beat;
+    int    base;
+    beat.data = stored_word(lane, slot, index);
+    beat.last = (index == SLOT_BEATS[slot] - 1);
+    beat.keep = beat.last ? keep_of(SLOT_LASTB[slot]) : 16'hFFFF;
+    beat.user = 1'b0;
+    if (index == 1) begin
+      base = header_length(slot) - 2 - 16;
+      beat.data = set_byte(beat.data, base, seq[15:8]);
+      beat.data = set_byte(beat.data, base + 1, seq[7:0]);
+      for (int position = 0; position < 6; position++) begin
+        beat.data = set_byte(beat.data, base + 2 + position, stamp[47 - 8*position -: 8]);
+      end
+    end
+    return beat;
+  endfunction
+
+  function automatic int match_slot(int lane, logic [127:0] data);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (data == stored_word(lane, slot, 0)) begin
+        return slot;
+      end
+    end
+    return -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Latency binning and sequence checks of the receive side
+  // --------------------------------------------------------------------------
+
+  function automatic int latency_bin(int lane, logic [47:0] tx_stamp, logic [79:0] rx_time);
+    logic [15:0] seconds;
+    longint      latency;
+    longint      shifted;
+    seconds = rx_time[47:32] - tx_stamp[47:32];
+    if (seconds >= 2) begin
+      return 255;
+    end
+    latency = longint'(seconds) * 1000000000 + longint'(rx_time[31:0]) - longint'(tx_stamp[31:0]);
+    latency = latency - longint'(unsigned'(lat_offset[lane]));
+    if (latency < 0) begin
+      return 0;
+    end
+    shifted = latency >>> lat_shift[lane];
+    return (shifted > 255) ? 255 : int'(shifted);
+  endfunction
+
+  function automatic void commit_frame(int lane, loop_frame_t frame, int bin);
+    logic [15:0] difference;
+    int          slot;
+    slot = frame.slot;
+    if (!seq_synced[lane][slot]) begin
+      seq_synced[lane][slot] = 1'b1;
+    end else begin
+      difference = frame.seq - seq_expected[lane][slot];
+      if (difference != 0 && difference < 16'h8000) begin
+        loss_expected[lane][slot] += difference;
+      end
+    end
+    seq_expected[lane][slot] = frame.seq + 1;
+    hist_expected[lane][bin]++;
+    frames_expected[lane][slot]++;
+    samples_expected[lane][slot] += frame.errors;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Per-cycle MAC, time of day and checks
+  // --------------------------------------------------------------------------
+
+  // Outputs are sampled and inputs driven at the falling edge. Test code runs
+  // after cycle_done and may still change inputs of the same cycle.
+  event cycle_done;
+
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > CYCLE_LIMIT) begin
+      $display("BENCH FAIL %s cycle limit", test_name);
+      $finish;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      transmit_side(lane);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      receive_side(lane);
+    end
+    drive_tod();
+    if (checking && dft_scan_out !== '0) begin
+      fail($sformatf("dft_scan_out %h", dft_scan_out));
+    end
+    dft_scan_in = {CHAINS{1'b0}} | CHAINS'({$urandom, $urandom, $urandom});
+    if (window_on) begin
+      window_cycles++;
+    end
+    ->cycle_done;
+  end
+
+  task automatic step();
+    @(cycle_done);
+  endtask
+
+  task automatic steps(int count);
+    repeat (count) begin
+      @(cycle_done);
+    end
+  endtask
+
+  function automatic void drive_tod();
+    int increment;
+    increment = $urandom_range(tod_step_max, tod_step_min);
+    tod_ns += increment;
+    if (tod_ns >= 1000000000) begin
+      tod_ns -= 1000000000;
+      tod_sec++;
+    end
+    tod_time = {tod_sec, tod_ns};
+    tod_history[cycle % 1024] = tod_time;
+  endfunction
+
+  function automatic logic [79:0] tod_at(int when);
+    return tod_history[when % 1024];
+  endfunction
+
+  // Transmit port of one lane: idle values, hold under tready, frame content
+  function automatic void transmit_side(int lane);
+    beat_t beat;
+    bit    valid;
+    bit    ready;
+    beat = '{tx_tdata[lane], tx_tkeep[lane], tx_tlast[lane], 1'b0};
+    valid = (tx_tvalid[lane] === 1'b1);
+
+    if (!checking) begin
+      tx_tready[lane] = 1'b1;
+      return;
+    end
+
+    // Reset reaches the lane: a frame in progress is cut
+    if (cycle == tx_quiet_from) begin
+      tx_in_frame[lane] = 1'b0;
+      tx_hold[lane] = 1'b0;
+      rsp_building.delete();
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        flow_allowed[lane][slot] = 1'b0;
+      end
+    end
+
+    if (tx_tvalid[lane] !== 1'b0 && tx_tvalid[lane] !== 1'b1) begin
+      fail($sformatf("tx%0d_tvalid unknown", lane));
+    end
+    if (!valid && (tx_tdata[lane] !== '0 || tx_tkeep[lane] !== '0 || tx_tlast[lane] !== 1'b0)) begin
+      fail($sformatf("tx%0d data %h keep %h last %b while tvalid is low", lane, tx_tdata[lane],
+                     tx_tkeep[lane], tx_tlast[lane]));
+    end
+    if (tx_hold[lane] && (!valid || beat != tx_last_beat[lane])) begin
+      fail($sformatf("tx%0d beat changed while tready was low", lane));
+    end
+
+    ready = ($urandom_range(99) < ready_percent);
+    tx_tready[lane] = ready;
+    tx_hold[lane] = valid && !ready;
+    tx_last_beat[lane] = beat;
+    if (!valid) begin
+      if (tx_in_frame[lane] && ready_percent == 100 && !tx_response[lane]) begin
+        fail($sformatf("tx%0d gap inside a pattern frame", lane));
+      end
+      return;
+    end
+    if (window_on) begin
+      window_tx[lane] += ready;
+    end
+    if (!ready) begin
+      return;
+    end
+    accept_beat(lane, beat);
+  endfunction
+
+  function automatic void accept_beat(int lane, beat_t beat);
+    beat_t       expected;
+    loop_frame_t frame;
+    loop_beat_t  entry;
+    logic [79:0] stamp_time;
+
+    // Beat 0 decides the kind of frame
+    if (!tx_in_frame[lane]) begin
+      tx_in_frame[lane] = 1'b1;
+      tx_beat[lane] = 0;
+      tx_response[lane] = ({byte_of(beat.data, 12), byte_of(beat.data, 13)} == ETH_CONFIG);
+      if (tx_response[lane]) begin
+        if (lane != 0) begin
+          fail($sformatf("response frame on tx%0d", lane));
+        end
+        rsp_first_seen = cycle;
+        tx_looped[lane] = 1'b0;
+      end else begin
+        tx_slot[lane] = match_slot(lane, beat.data);
+        if (tx_slot[lane] < 0 || !flow_allowed[lane][tx_slot[lane] < 0 ? 0 : tx_slot[lane]]) begin
+          fail($sformatf("tx%0d unexpected frame, beat 0 %h", lane, beat.data));
+          tx_slot[lane] = -1;
+        end else begin
+          tx_seq[lane] = seq_next[lane][tx_slot[lane]];
+          seq_next[lane][tx_slot[lane]]++;
+          stamp_time = tod_at(cycle - TOD_DELAY);
+          tx_stamp[lane] = {stamp_time[47:32], stamp_time[31:0]};
+          tx_looped[lane] = loop_on[lane];
+          tx_corrupt[lane] = '0;
+          frames_sent[lane][tx_slot[lane]]++;
+          if (tx_looped[lane]) begin
+            frame.slot = 2'(tx_slot[lane]);
+            frame.seq = tx_seq[lane];
+            frame.stamp = tx_stamp[lane];
+            frame.errors = 0;
+            frame.bad_fcs = 1'b0;
+            if (loop_drop_every[lane] > 0 && frames_sent[lane][tx_slot[lane]] % loop_drop_every[lane] == 0) begin
+              tx_looped[lane] = 1'b0;
+            end
+            if (loop_bad_every[lane] > 0 && frames_sent[lane][tx_slot[lane]] % loop_bad_every[lane] == 0) begin
+              frame.bad_fcs = 1'b1;
+            end
+            if (loop_corrupt_every[lane] > 0 && frames_sent[lane][tx_slot[lane]] % loop_corrupt_every[lane] == 0) begin
+              frame.errors = 8'(corrupt_samples(lane, tx_slot[lane], $urandom_range(3, 1)));
+            end
+            if (tx_looped[lane]) begin
+              loop_frames[lane].push_back(frame);
+            end
+          end
+        end
+      end
+    end
+
+    // Content
+    if (tx_response[lane]) begin
+      rsp_building.push_back(beat);
+    end else if (tx_slot[lane] >= 0) begin
+      if (tx_beat[lane] >= SLOT_BEATS[tx_slot[lane]]) begin
+        fail($sformatf("tx%0d frame longer than %0d beats", lane, SLOT_BEATS[tx_slot[lane]]));
+      end else begin
+        expected = pattern_beat(lane, tx_slot[lane], tx_beat[lane], tx_seq[lane], tx_stamp[lane]);
+        if (beat != expected) begin
+          fail($sformatf("tx%0d flow %0d beat %0d: %h/%h/%b, expected %h/%h/%b", lane,
+                         SLOT_FLOW[tx_slot[lane]], tx_beat[lane], beat.data, beat.keep, beat.last,
+                         expected.data, expected.keep, expected.last));
+        end
+      end
+      if (tx_looped[lane]) begin
+        entry.beat = beat;
+        for (int index = 0; index < 16; index++) begin
+          if (tx_corrupt[lane][16*tx_beat[lane] + index]) begin
+            entry.beat.data[8*index] = ~entry.beat.data[8*index];
+          end
+        end
+        entry.beat.user = beat.last && loop_frames[lane][$].bad_fcs;
+        entry.ready = cycle + LOOP_DELAY;
+        loop_queue[lane].push_back(entry);
+        if (beat.last) begin
+          loop_ready[lane]++;
+        end
+      end
+    end
+    tx_beat[lane]++;
+
+    // Frame end
+    if (beat.last) begin
+      tx_in_frame[lane] = 1'b0;
+      if (tx_response[lane]) begin
+        foreach (rsp_building[index]) begin
+          rsp_beats.push_back(rsp_building[index]);
+        end
+        rsp_lengths.push_back(rsp_building.size());
+        rsp_building.delete();
+        rsp_count++;
+      end else begin
+        tx_frames[lane]++;
+      end
+    end
+  endfunction
+
+  // Flip bit 0 of the first byte of distinct compared samples; returns the count
+  function automatic int corrupt_samples(int lane, int slot, int count);
+    int first;
+    int length;
+    int offset;
+    int done;
+    first = (header_length(slot) + 6) / 2;
+    length = (16 * (SLOT_BEATS[slot] - 1) + SLOT_LASTB[slot]) / 2;
+    done = 0;
+    while (done < count) begin
+      offset = 2 * $urandom_range(length - 1, first);
+      if (!tx_corrupt[lane][offset]) begin
+        tx_corrupt[lane][offset] = 1'b1;
+        done++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Receive port of one lane: injected frames first, then whole looped
+  // frames once their last beat has been sent
+  function automatic void receive_side(int lane);
+    loop_beat_t  entry;
+    beat_t       beat;
+    loop_frame_t frame;
+    bit          valid;
+
+    valid = 1'b0;
+    beat = '0;
+    if (rx_enable && !rx_busy[lane]) begin
+      if (cfg_queue[lane].size() > 0) begin
+        rx_busy[lane] = 1'b1;
+        rx_from_cfg[lane] = 1'b1;
+      end else if (loop_ready[lane] > 0 && loop_queue[lane][0].ready <= cycle) begin
+        rx_busy[lane] = 1'b1;
+        rx_from_cfg[lane] = 1'b0;
+        loop_ready[lane]--;
+        frame = loop_frames[lane].pop_front();
+        if (!frame.bad_fcs) begin
+          commit_frame(lane, frame, latency_bin(lane, frame.stamp, tod_at(cycle + 1 - TOD_DELAY)));
+        end else begin
+          bad_expected[lane]++;
+        end
+      end
+    end
+    if (rx_busy[lane]) begin
+      valid = 1'b1;
+      if (rx_from_cfg[lane]) begin
+        beat = cfg_queue[lane].pop_front();
+      end else begin
+        entry = loop_queue[lane].pop_front();
+        beat = entry.beat;
+      end
+      if (beat.last) begin
+        rx_busy[lane] = 1'b0;
+        rx_frames[lane]++;
+      end
+      if (window_on) begin
+        window_rx[lane]++;
+      end
+    end
+    rx_tvalid[lane] = valid;
+    rx_tdata[lane] = valid ? beat.data : {$urandom, $urandom, $urandom, $urandom};
+    rx_tkeep[lane] = valid ? beat.keep : 16'($urandom);
+    rx_tlast[lane] = valid ? beat.last : 1'($urandom);
+    rx_tuser[lane] = valid ? beat.user : 1'($urandom);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Configuration packets
+  // --------------------------------------------------------------------------
+
+  int           rec_count;
+  logic [7:0]   rec_op [9];
+  logic [7:0]   rec_target [9];
+  logic [15:0]  rec_addr [9];
+  logic [31:0]  rec_wdata [9];
+  int           rec_status_exp [9];
+  bit           rec_check [9];
+  logic [31:0]  rec_rdata_exp [9];
+  logic [31:0]  rec_rdata [9];
+  int           rec_status [9];
+  int           packet_tag;
+
+  function automatic void records_clear();
+    rec_count = 0;
+  endfunction
+
+  function automatic void add_record(logic [7:0] op, int target, logic [15:0] addr, logic [31:0] wdata,
+                                     int status_exp, bit check, logic [31:0] rdata_exp);
+    rec_op[rec_count] = op;
+    rec_target[rec_count] = 8'(target);
+    rec_addr[rec_count] = addr;
+    rec_wdata[rec_count] = wdata;
+    rec_status_exp[rec_count] = status_exp;
+    rec_check[rec_count] = check;
+    rec_rdata_exp[rec_count] = rdata_exp;
+    rec_count++;
+  endfunction
+
+  function automatic void add_write(int target, logic [15:0] addr, logic [31:0] wdata,
+                                    int status_exp = ST_OK);
+    add_record(OP_WRITE, target, addr, wdata, status_exp, 1'b0, 0);
+  endfunction
+
+  function automatic void add_read(int target, logic [15:0] addr, logic [31:0] rdata_exp,
+                                   int status_exp = ST_OK);
+    add_record(OP_READ, target, addr, 0, status_exp, status_exp == ST_OK, rdata_exp);
+  endfunction
+
+  function automatic void add_read_any(int target, logic [15:0] addr);
+    add_record(OP_READ, target, addr, 0, ST_OK, 1'b0, 0);
+  endfunction
+
+  function automatic logic [15:0] flow_addr(int slot, int register);
+    return 16'h0100 + 16'(16 * SLOT_FLOW[slot] + register);
+  endfunction
+
+  // Packet beats go to the rx0 injector queue
+  function automatic void queue_packet(logic [15:0] tag, bit bad_fcs);
+    beat_t beat;
+    beat.data = '0;
+    for (int index = 0; index < 6; index++) begin
+      beat.data = set_byte(beat.data, index, BLOCK_MAC[47 - 8*index -: 8]);
+      beat.data = set_byte(beat.data, 6 + index, HOST_MAC[47 - 8*index -: 8]);
+    end
+    beat.data = set_byte(beat.data, 12, ETH_CONFIG[15:8]);
+    beat.data = set_byte(beat.data, 13, ETH_CONFIG[7:0]);
+    beat.data = set_byte(beat.data, 14, tag[15:8]);
+    beat.data = set_byte(beat.data, 15, tag[7:0]);
+    beat.keep = 16'hFFFF;
+    beat.last = (rec_count == 0);
+    beat.user = bad_fcs && beat.last;
+    cfg_queue[inject_lane].push_back(beat);
+    // Bytes 8..15 of a record are ignored, so they carry a marker
+    for (int index = 0; index < rec_count; index++) begin
+      beat.data = {32'(packet_tag * 977 + index), 32'h5A5A_A5A5,
+                   rec_wdata[index][7:0], rec_wdata[index][15:8], rec_wdata[index][23:16],
+                   rec_wdata[index][31:24], rec_addr[index][7:0], rec_addr[index][15:8],
+                   rec_target[index], rec_op[index]};
+      beat.last = (index == rec_count - 1);
+      beat.user = bad_fcs && beat.last;
+      cfg_queue[inject_lane].push_back(beat);
+    end
+  endfunction
+
+  function automatic beat_t response_header(logic [15:0] tag);
+    beat_t beat;
+    beat.data = '0;
+    for (int index = 0; index < 6; index++) begin
+      beat.data = set_byte(beat.data, index, HOST_MAC[47 - 8*index -: 8]);
+      beat.data = set_byte(beat.data, 6 + index, BLOCK_MAC[47 - 8*index -: 8]);
+    end
+    beat.data = set_byte(beat.data, 12, ETH_CONFIG[15:8]);
+    beat.data = set_byte(beat.data, 13, ETH_CONFIG[7:0]);
+    beat.data = set_byte(beat.data, 14, tag[15:8]);
+    beat.data = set_byte(beat.data, 15, tag[7:0]);
+    beat.keep = 16'hFFFF;
+    beat.last = 1'b0;
+    beat.user = 1'b0;
+    return beat;
+  endfunction
+
+  task automatic wait_response(output bit got);
+    int start;
+    start = cycle;
+    while (rsp_lengths.size() == 0 && cycle - start < RSP_TIMEOUT) begin
+      step();
+    end
+    got = (rsp_lengths.size() > 0);
+    if (!got) begin
+      fail("no response frame");
+    end
+  endtask
+
+  // Send the records, wait for the response and check every field of it
+  task automatic exec_packet();
+    beat_t       beat;
+    beat_t       header;
+    bit          got;
+    int          length;
+    logic [15:0] tag;
+
+    while (cfg_queue[0].size() > 0 || rx_busy[0]) begin
+      step();
+    end
+    packet_tag++;
+    tag = 16'(packet_tag);
+    queue_packet(tag, 1'b0);
+    wait_response(got);
+    if (!got) begin
+      return;
+    end
+    length = rsp_lengths.pop_front();
+    if (length != rec_count + 1) begin
+      fail($sformatf("response of %0d beats to %0d records", length, rec_count));
+    end
+    header = response_header(tag);
+    for (int index = 0; index < length; index++) begin
+      beat = rsp_beats.pop_front();
+      if (index == 0) begin
+        expect_value("response header", beat.data, header.data);
+      end else if (index <= rec_count) begin
+        check_record(index - 1, beat);
+      end
+      expect_value("response tkeep", beat.keep, 16'hFFFF);
+      expect_value("response tlast", beat.last, index == length - 1);
+    end
+    steps(12);
+  endtask
+
+  function automatic void check_record(int index, beat_t beat);
+    logic [31:0] rdata;
+    rdata = {byte_of(beat.data, 4), byte_of(beat.data, 5), byte_of(beat.data, 6), byte_of(beat.data, 7)};
+    rec_rdata[index] = rdata;
+    rec_status[index] = byte_of(beat.data, 8);
+    expect_value($sformatf("record %0d opcode", index), byte_of(beat.data, 0), rec_op[index]);
+    expect_value($sformatf("record %0d target", index), byte_of(beat.data, 1), rec_target[index]);
+    expect_value($sformatf("record %0d address", index),
+                 {byte_of(beat.data, 2), byte_of(beat.data, 3)}, rec_addr[index]);
+    expect_value($sformatf("record %0d zero bytes", index), beat.data[127:72], 0);
+    if (rec_status_exp[index] != ANY) begin
+      expect_value($sformatf("record %0d (target %0d addr %h) status", index, rec_target[index],
+                             rec_addr[index]), rec_status[index], rec_status_exp[index]);
+    end
+    if (rec_op[index] != OP_READ) begin
+      expect_value($sformatf("record %0d write data field", index), rdata, 0);
+    end else if (rec_check[index] && rec_status[index] == ST_OK) begin
+      expect_value($sformatf("read target %0d addr %h", rec_target[index], rec_addr[index]),
+                   rdata, rec_rdata_exp[index]);
+    end
+  endfunction
+
+  // Writes accumulate and go out eight to a packet
+  int           pending_target [$];
+  logic [15:0]  pending_addr [$];
+  logic [31:0]  pending_data [$];
+
+  function automatic void queue_write(int target, logic [15:0] addr, logic [31:0] wdata);
+    pending_target.push_back(target);
+    pending_addr.push_back(addr);
+    pending_data.push_back(wdata);
+  endfunction
+
+  task automatic flush_writes();
+    while (pending_target.size() > 0) begin
+      records_clear();
+      while (pending_target.size() > 0 && rec_count < 8) begin
+        add_write(pending_target.pop_front(), pending_addr.pop_front(), pending_data.pop_front());
+      end
+      exec_packet();
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lane configuration
+  // --------------------------------------------------------------------------
+
+  function automatic void configure_lane(int lane, int offset, int shift, logic [15:0] seq_base);
+    logic [127:0] word;
+    int           address;
+    lat_offset[lane] = offset;
+    lat_shift[lane] = shift;
+    queue_write(lane, LAT_OFFSET, offset);
+    queue_write(lane, LAT_SHIFT, shift);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int index = 0; index < SLOT_BEATS[slot]; index++) begin
+        word = stored_word(lane, slot, index);
+        address = (SLOT_START[slot] + index) % 512;
+        for (int part = 0; part < 4; part++) begin
+          queue_write(lane, PAT_DATA0 + 16'(part), word[32*part +: 32]);
+        end
+        queue_write(lane, PAT_ADDR, address);
+      end
+      queue_write(lane, flow_addr(slot, FLOW_PAT), SLOT_START[slot] | (SLOT_BEATS[slot] << 16) |
+                                                   ((SLOT_LASTB[slot] - 1) << 28));
+      queue_write(lane, flow_addr(slot, FLOW_PERIOD), PERIOD_NS);
+      queue_write(lane, flow_addr(slot, FLOW_NOM_SEC), tod_sec[31:0]);
+      queue_write(lane, flow_addr(slot, FLOW_NOM_NS), tod_ns);
+      queue_write(lane, flow_addr(slot, FLOW_SEQ), seq_base + 16'(slot * 16'h4000));
+      queue_write(lane, flow_addr(slot, FLOW_ID), SLOT_FORMAT[slot] == 0 ? 32'h3A00 + lane : 32'hD0 + lane);
+      queue_write(lane, flow_addr(slot, FLOW_TABLE), SLOT_TABLE[slot] | (TABLE_LOG2 << 8));
+      seq_next[lane][slot] = seq_base + 16'(slot * 16'h4000);
+    end
+  endfunction
+
+  function automatic void clear_expectations();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bin = 0; bin < 256; bin++) begin
+        hist_expected[lane][bin] = 0;
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        frames_expected[lane][slot] = 0;
+        samples_expected[lane][slot] = 0;
+        seq_synced[lane][slot] = 1'b0;
+        seq_expected[lane][slot] = 0;
+        loss_expected[lane][slot] = 0;
+        frames_sent[lane][slot] = 0;
+        flow_allowed[lane][slot] = 1'b0;
+      end
+      bad_expected[lane] = 0;
+      rx_frames[lane] = 0;
+      tx_frames[lane] = 0;
+      lat_offset[lane] = 0;
+      lat_shift[lane] = 0;
+      loop_queue[lane].delete();
+      loop_frames[lane].delete();
+      loop_ready[lane] = 0;
+      rx_busy[lane] = 1'b0;
+      tx_in_frame[lane] = 1'b0;
+    end
+    rsp_count = 0;
+  endfunction
+
+  task automatic configure_all(int base_offset, int shift_base);
+    for (int lane = 0; lane < LANES; lane++) begin
+      configure_lane(lane, base_offset + 3 * lane, (shift_base + lane) % 4, 16'hFFF0 + 16'(lane));
+    end
+    flush_writes();
+  endtask
+
+  // Flow enables first, lane enables last
+  task automatic enable_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        flow_allowed[lane][slot] = 1'b1;
+        loop_on[lane] = 1'b1;
+        queue_write(lane, flow_addr(slot, FLOW_CTRL), 1 | (SLOT_FORMAT[slot] << 1) | (SLOT_TAGGED[slot] << 2));
+      end
+    end
+    flush_writes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_write(lane, LANE_CTRL, 1);
+    end
+    flush_writes();
+  endtask
+
+  // Stop looping, let looped frames arrive, then disable and drain
+  task automatic stop_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      loop_on[lane] = 1'b0;
+    end
+    steps(LOOP_DELAY + 20);
+    while (loop_queue[0].size() + loop_queue[1].size() + loop_queue[2].size() + loop_queue[3].size() > 0) begin
+      step();
+    end
+    steps(40);
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_write(lane, LANE_CTRL, 0);
+    end
+    flush_writes();
+    steps(60);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        flow_allowed[lane][slot] = 1'b0;
+      end
+    end
+  endtask
+
+  // Every counter the looped traffic touched, in lanes and statistics
+  task automatic check_counters();
+    int bin_low;
+    int bin_high;
+    for (int lane = 0; lane < LANES; lane++) begin
+      records_clear();
+      rx_frames_expect[lane] = rx_frames[lane] + (lane == 0 ? 1 : 0);
+      add_read(lane, RX_FRAMES, rx_frames_expect[lane]);
+      add_read(lane, RX_BAD_FCS, bad_expected[lane]);
+      add_read(lane, RX_UNKNOWN, 0);
+      add_read(lane, RX_ALIGN_ERR, 0);
+      add_read(lane, TX_FRAMES, tx_frames[lane]);
+      add_read(lane, TX_RSP_FRAMES, lane == 0 ? rsp_count : 0);
+      add_read(lane, LANE_STATUS, 32'h2);
+      add_read(lane, LANE_CTRL, 0);
+      exec_packet();
+      rx_frames_read[lane] = rec_rdata[0];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        records_clear();
+        add_read(lane, flow_addr(slot, FLOW_SEQ), seq_next[lane][slot]);
+        add_read(lane, flow_addr(slot, FLOW_EXP_SEQ), {15'd0, seq_synced[lane][slot], seq_expected[lane][slot]});
+        add_read(lane, flow_addr(slot, FLOW_LOSS), loss_expected[lane][slot]);
+        add_read(lane, flow_addr(slot, FLOW_DUP), 0);
+        add_read(lane, flow_addr(slot, FLOW_REORDER), 0);
+        add_read(lane, flow_addr(slot, FLOW_LAT_MISS), 0);
+        add_read(TGT_STATS, 16'h2000 + 16'(256 * lane + 2 * SLOT_FLOW[slot]), 32'(frames_expected[lane][slot]));
+        add_read(TGT_STATS, 16'h2001 + 16'(256 * lane + 2 * SLOT_FLOW[slot]), 32'(samples_expected[lane][slot]));
+        exec_packet();
+      end
+
+      // Bins around every populated one, and both ends
+      records_clear();
+      add_read(TGT_STATS, 16'h1000 + 16'(256 * lane), hist_expected[lane][0]);
+      add_read(TGT_STATS, 16'h1000 + 16'(256 * lane + 255), hist_expected[lane][255]);
+      for (int bin = 1; bin < 255; bin++) begin
+        if (hist_expected[lane][bin] > 0 || hist_expected[lane][bin - 1] > 0 || hist_expected[lane][bin + 1] > 0) begin
+          add_read(TGT_STATS, 16'h1000 + 16'(256 * lane + bin), hist_expected[lane][bin]);
+          if (rec_count == 8) begin
+            exec_packet();
+            records_clear();
+          end
+        end
+      end
+      if (rec_count > 0) begin
+        exec_packet();
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset
+  // --------------------------------------------------------------------------
+
+  // rst_n is low for exactly length cycles; returns in the first cycle with
+  // rst_n high
+  task automatic apply_reset(int length);
+    rst_n = 1'b0;
+    tx_quiet_from = cycle + RESET_DELAY + 2;
+    steps(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_sweep();
+    steps(200);
+  endtask
+
+  task automatic start_after_reset();
+    rx_enable = 1'b0;
+    apply_reset(8);
+    steps(RESET_DELAY + 2);
+    checking = 1'b1;
+    clear_expectations();
+    rx_enable = 1'b1;
+    wait_sweep();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+
+  task automatic traffic_window(int length);
+    for (int lane = 0; lane < LANES; lane++) begin
+      window_tx[lane] = 0;
+      window_rx[lane] = 0;
+    end
+    window_cycles = 0;
+    window_on = 1'b1;
+    steps(length);
+    window_on = 1'b0;
+  endtask
+
+  task automatic run_workload();
+    longint tx_total;
+    longint rx_total;
+    longint counted;
+    longint looped;
+    start_after_reset();
+    configure_all(0, 0);
+    enable_all();
+
+    // Writes that an enabled lane or flow must refuse
+    records_clear();
+    add_write(3, PAT_ADDR, 7, ST_ERROR);
+    add_write(2, flow_addr(0, FLOW_PAT), 32'h0004_0000, ST_ERROR);
+    add_write(1, 16'h0100 + 16'(16 * 5 + FLOW_PERIOD), 100);
+    add_read(1, 16'h0100 + 16'(16 * 5 + FLOW_PERIOD), 100);
+    add_read(0, LANE_STATUS, 32'h1);
+    add_write(0, LANE_STATUS, 0, ST_ERROR);
+    add_write(TGT_MBIST, MBIST_CTRL, 1, ST_BUSY);
+    add_write(TGT_STATS, STATS_CTRL, 1, ST_BUSY);
+    exec_packet();
+    steps(200);
+    traffic_window(3000);
+    stop_all();
+    check_counters();
+
+    // Receive beats count in the share of frames that RX_FRAMES accounted for
+    tx_total = 0;
+    rx_total = 0;
+    counted = 0;
+    looped = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_total += window_tx[lane];
+      rx_total += window_rx[lane];
+      counted += rx_frames_read[lane];
+      looped += rx_frames_expect[lane];
+    end
+    if (counted > looped) begin
+      counted = looped;
+    end
+    $display("FIGURE tx_beats_per_cycle %0.6f", real'(tx_total) / real'(LANES * window_cycles));
+    $display("FIGURE rx_beats_per_cycle %0.6f",
+             real'(rx_total) * real'(counted) / real'(looped) / real'(LANES * window_cycles));
+  endtask
+
+  task automatic run_tod();
+    start_after_reset();
+    tod_step_min = 0;
+    tod_step_max = 9;
+    ready_percent = 75;
+    loop_drop_every[2] = 7;
+    loop_bad_every[1] = 9;
+    loop_corrupt_every[3] = 3;
+    loop_corrupt_every[0] = 11;
+    configure_all(40, 1);
+    enable_all();
+    steps(300);
+
+    // A second boundary, with seconds[15:0] wrapping
+    tod_sec = 48'h0000_1234_FFFF;
+    tod_ns = 1000000000 - 1500;
+    steps(700);
+
+    // A jump of two seconds gives bin 255 to the frames in flight
+    tod_sec += 2;
+    steps(400);
+
+    // A packet between looped frames on rx0
+    records_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      add_read(lane, LANE_STATUS, 32'h1);
+      add_read(lane, LANE_CTRL, 1);
+    end
+    exec_packet();
+
+    // A step back gives negative latencies, which go to bin 0
+    tod_ns = (tod_ns > 5000) ? tod_ns - 5000 : 0;
+    steps(400);
+    stop_all();
+    check_counters();
+  endtask
+
+  task automatic run_reset();
+    logic [31:0] packets;
+    start_after_reset();
+    configure_all(12, 2);
+    enable_all();
+    steps($urandom_range(600, 150));
+
+    // Minimum reset in mid-traffic; receive beats keep coming until the
+    // lanes leave reset
+    apply_reset(4);
+    for (int lane = 0; lane < LANES; lane++) begin
+      loop_on[lane] = 1'b0;
+    end
+    steps(RESET_DELAY);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_busy[lane] = 1'b0;
+      loop_queue[lane].delete();
+      loop_frames[lane].delete();
+      loop_ready[lane] = 0;
+    end
+    clear_expectations();
+
+    // The lane partitions see rst_n high now but still hold their registered
+    // reset, so a beat in this cycle is dropped. A packet whose first beat
+    // follows in the first cycle after reset must execute.
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_tvalid[lane] = 1'b1;
+      rx_tlast[lane] = 1'b0;
+      rx_tuser[lane] = 1'b0;
+      rx_tkeep[lane] = 16'hFFFF;
+    end
+    rx_enable = 1'b1;
+    records_clear();
+    add_read(0, LANE_CTRL, 0);
+    add_read(1, LAT_OFFSET, 0);
+    add_read(2, LANE_STATUS, 32'h6);
+    add_read(TGT_STATS, STATS_STATUS, 1);
+    add_read(TGT_MBIST, MBIST_STATUS, 0);
+    add_read(TGT_STATS, 16'h1000 + 16'(256 * 1 + 20), 0, ST_BUSY);
+    add_write(3, LANE_CTRL, 1, ST_BUSY);
+    add_read_any(TGT_DECODER, DEC_PACKETS);
+    exec_packet();
+    if (rec_rdata[7] > 1) begin
+      fail($sformatf("DEC_PACKETS %0d after reset", rec_rdata[7]));
+    end
+    records_clear();
+    add_read(0, RX_FRAMES, 2);
+    add_read(1, RX_FRAMES, 0);
+    add_read(3, flow_addr(1, FLOW_CTRL), 0);
+    add_read(2, flow_addr(0, FLOW_EXP_SEQ), 0);
+    add_read(0, TX_RSP_FRAMES, 1);
+    add_read(TGT_DECODER, DEC_DROPPED, 0);
+    exec_packet();
+    wait_sweep();
+
+    // Everything counts from zero again
+    configure_all(12, 2);
+    enable_all();
+    steps(500);
+    stop_all();
+    check_counters();
+  endtask
+
+  logic [151:0] requests [512];
+  logic [151:0] responses [512];
+  logic [127:0] masks [512];
+  int           expected_position;
+  int           packets_read [$];
+
+  task automatic run_cfgpkt();
+    int           position;
+    int           waiting;
+    int           mode;
+    beat_t        beat;
+    bit           answered;
+
+    $readmemh("tests/cases/top/cfg_requests.hex", requests);
+    $readmemh("tests/cases/top/cfg_responses.hex", responses);
+    $readmemh("tests/cases/top/cfg_masks.hex", masks);
+    start_after_reset();
+
+    position = 0;
+    expected_position = 0;
+    waiting = 0;
+    while (requests[position][151] !== 1'b1) begin
+      mode = requests[position][151:144] & 8'h18;
+      if (mode == 0) begin
+        while (waiting > 0) begin
+          collect_file_response();
+          waiting--;
+        end
+        while (cfg_queue[0].size() > 0 || rx_busy[0]) begin
+          step();
+        end
+        steps(16);
+      end else if (mode == 16) begin
+        rsp_first_seen = 0;
+        while (rsp_first_seen == 0) begin
+          step();
+        end
+      end
+
+      // One packet into the injector
+      answered = 1'b1;
+      do begin
+        beat.data = requests[position][127:0];
+        beat.keep = requests[position][143:128];
+        beat.last = requests[position][144];
+        beat.user = requests[position][145];
+        if (beat.user || mode != 0) begin
+          answered = 1'b0;
+        end
+        cfg_queue[0].push_back(beat);
+        position++;
+      end while (!beat.last);
+      if (answered) begin
+        waiting++;
+      end
+    end
+    while (waiting > 0) begin
+      collect_file_response();
+      waiting--;
+    end
+    steps(2000);
+    if (rsp_lengths.size() != 0) begin
+      fail($sformatf("%0d responses to packets that must not answer", rsp_lengths.size()));
+    end
+
+    // Configuration frames on other lanes are unknown frames, never executed
+    inject_lane = 1;
+    records_clear();
+    add_write(1, LAT_OFFSET, 32'h77);
+    queue_packet(16'h0777, 1'b0);
+    inject_lane = 2;
+    records_clear();
+    add_write(2, LAT_SHIFT, 32'h3);
+    add_write(2, LAT_SHIFT, 32'h3);
+    add_write(2, LAT_SHIFT, 32'h3);
+    queue_packet(16'h0778, 1'b0);
+    inject_lane = 0;
+    steps(2000);
+    expect_value("responses to frames on rx1 and rx2", rsp_lengths.size(), 0);
+    records_clear();
+    add_read(1, LAT_OFFSET, 32'h1234_5678);
+    add_read(1, RX_UNKNOWN, 1);
+    add_read(1, RX_FRAMES, 1);
+    add_read(2, LAT_SHIFT, 32'h15);
+    add_read(2, RX_UNKNOWN, 1);
+    add_read(0, RX_UNKNOWN, 0);
+    add_read(3, RX_FRAMES, 0);
+    exec_packet();
+
+    // DEC_PACKETS counts the same packets whether or not it includes its own
+    if (packets_read.size() != 2) begin
+      fail("DEC_PACKETS reads missing");
+    end else begin
+      if (packets_read[0] != 4 && packets_read[0] != 5) begin
+        fail($sformatf("DEC_PACKETS %0d after four executed packets", packets_read[0]));
+      end
+      expect_value("DEC_PACKETS advance over four packets", packets_read[1] - packets_read[0], 4);
+    end
+  endtask
+
+  task automatic collect_file_response();
+    bit    got;
+    int    length;
+    beat_t beat;
+    logic [127:0] mask;
+    wait_response(got);
+    if (!got) begin
+      return;
+    end
+    length = rsp_lengths.pop_front();
+    for (int index = 0; index < length; index++) begin
+      beat = rsp_beats.pop_front();
+      mask = masks[expected_position];
+      if (responses[expected_position][151] === 1'b1) begin
+        fail("response beyond the expected ones");
+        return;
+      end
+      if ((beat.data & mask) != (responses[expected_position][127:0] & mask) ||
+          beat.keep != responses[expected_position][143:128] ||
+          beat.last != responses[expected_position][144]) begin
+        fail($sformatf("response beat %0d: %h/%h/%b, expected %h/%h/%b", index, beat.data, beat.keep,
+                       beat.last, responses[expected_position][127:0],
+                       responses[expected_position][143:128], responses[expected_position][144]));
+      end
+      if (index > 0 && byte_of(beat.data, 1) == TGT_DECODER && byte_of(beat.data, 3) == 0 &&
+          byte_of(beat.data, 0) == OP_READ) begin
+        packets_read.push_back({byte_of(beat.data, 4), byte_of(beat.data, 5), byte_of(beat.data, 6),
+                                byte_of(beat.data, 7)});
+      end
+      expected_position++;
+    end
+    if (responses[expected_position - 1][144] !== 1'b1) begin
+      fail("response shorter than expected");
+      while (responses[expected_position][144] !== 1'b1) begin
+        expected_position++;
+      end
+      expected_position++;
+    end
+  endtask
+
+  task automatic run_mbist();
+    int          fault_bit;
+    bit          faulty;
+    logic [31:0] fail_expected;
+    int          start_sent;
+    int          start_answered;
+    int          poll_sent;
+    int          poll_answered;
+    int          last_running_sent;
+    int          done_answered;
+    logic [31:0] status;
+    logic [31:0] cycles;
+    bit          done;
+
+    faulty = $value$plusargs("fault_bit=%d", fault_bit);
+    fail_expected = faulty ? 32'(1) << fault_bit : 32'd0;
+    if ($value$plusargs("fault_mask=%h", fail_expected)) begin
+      faulty = 1'b1;
+    end
+
+    // A start during the sweep after reset is refused
+    rx_enable = 1'b0;
+    apply_reset(8);
+    steps(RESET_DELAY + 2);
+    checking = 1'b1;
+    clear_expectations();
+    rx_enable = 1'b1;
+    records_clear();
+    add_write(TGT_MBIST, MBIST_CTRL, 1, ST_BUSY);
+    add_read(TGT_MBIST, MBIST_STATUS, 0);
+    exec_packet();
+    wait_sweep();
+
+    // Refused while a lane is enabled, and while it drains
+    configure_lane(1, 0, 0, 16'h0100);
+    flush_writes();
+    flow_allowed[1][0] = 1'b1;
+    flow_allowed[1][1] = 1'b1;
+    loop_on[1] = 1'b1;
+    queue_write(1, flow_addr(0, FLOW_CTRL), 1);
+    queue_write(1, flow_addr(1, FLOW_CTRL), 1 | 2 | 4);
+    queue_write(1, LANE_CTRL, 1);
+    flush_writes();
+    steps(100);
+    records_clear();
+    add_write(TGT_MBIST, MBIST_CTRL, 1, ST_BUSY);
+    add_write(1, LANE_CTRL, 0);
+    add_write(TGT_MBIST, MBIST_CTRL, 1, ST_BUSY);
+    add_read(TGT_MBIST, MBIST_STATUS, 0);
+    exec_packet();
+    loop_on[1] = 1'b0;
+    steps(200);
+    flow_allowed[1][0] = 1'b0;
+    flow_allowed[1][1] = 1'b0;
+
+    // Start, then requests that BIST must refuse while it runs
+    records_clear();
+    add_read(1, LANE_STATUS, 32'h2);
+    add_write(TGT_MBIST, MBIST_CTRL, 1);
+    start_sent = cycle;
+    exec_packet();
+    start_answered = cycle - 12;
+    records_clear();
+    add_read(TGT_MBIST, MBIST_STATUS, 1);
+    add_write(TGT_MBIST, MBIST_CTRL, 1, ST_BUSY);
+    add_write(0, LANE_CTRL, 1, ST_BUSY);
+    add_write(2, PAT_ADDR, 5, ST_BUSY);
+    add_read(3, LANE_STATUS, 32'h6);
+    add_write(3, LANE_CTRL, 0);
+    add_read(TGT_STATS, 16'h1000, 0, ST_BUSY);
+    add_read(0, LANE_CTRL, 0);
+    exec_packet();
+
+    // Poll until done; MBIST_CYCLES must fall between the bench's bounds
+    done = 1'b0;
+    last_running_sent = start_sent;
+    done_answered = 0;
+    while (!done && cycle - start_sent < 40000) begin
+      records_clear();
+      add_read_any(TGT_MBIST, MBIST_STATUS);
+      poll_sent = cycle;
+      exec_packet();
+      status = rec_rdata[0];
+      if (status[0]) begin
+        last_running_sent = poll_sent;
+      end else begin
+        done = 1'b1;
+        done_answered = cycle - 12;
+      end
+    end
+    expect_value("MBIST_STATUS after the run", status, faulty ? 32'h6 : 32'h2);
+    records_clear();
+    add_read_any(TGT_MBIST, MBIST_CYCLES);
+    add_read(TGT_MBIST, MBIST_FAIL, fail_expected);
+    add_read(TGT_MBIST, MBIST_STATUS, faulty ? 32'h6 : 32'h2);
+    add_read(0, LANE_STATUS, 32'h2);
+    if (!faulty) begin
+      add_read(TGT_STATS, 16'h1000 + 16'(256 * 2 + 9), 0);
+      add_read(TGT_STATS, 16'h2000 + 16'(256 * 3 + 1), 0);
+    end
+    exec_packet();
+    cycles = rec_rdata[0];
+    if (!faulty) begin
+      $display("FIGURE mbist_cycles %0d", cycles);
+    end
+    if (cycles < 10 * 256 + 20) begin
+      fail($sformatf("MBIST_CYCLES %0d is shorter than March C- on 256 addresses", cycles));
+    end
+    if (cycles < last_running_sent - start_answered || cycles > done_answered - start_sent) begin
+      fail($sformatf("MBIST_CYCLES %0d outside the bench's bounds %0d..%0d", cycles,
+                     last_running_sent - start_answered, done_answered - start_sent));
+    end
+
+    // Lanes accept enables again after the run
+    records_clear();
+    add_write(2, LANE_CTRL, 1);
+    add_read(2, LANE_CTRL, 1);
+    add_write(2, LANE_CTRL, 0);
+    exec_packet();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    checking = 1'b0;
+    rst_n = 1'b0;
+    tod_sec = 48'h0000_0000_5A00;
+    tod_ns = 32'd1000;
+    tod_step_min = 1;
+    tod_step_max = 1;
+    tod_time = {tod_sec, tod_ns};
+    ready_percent = 100;
+    rx_enable = 1'b0;
+    window_on = 1'b0;
+    tx_quiet_from = -1;
+    packet_tag = 16'h0200;
+    inject_lane = 0;
+    rsp_first_seen = 0;
+    rsp_count = 0;
+    dft_scan_en = 1'b0;
+    dft_test_mode = 1'b0;
+    dft_scan_in = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_tready[lane] = 1'b1;
+      rx_tvalid[lane] = 1'b0;
+      rx_tdata[lane] = '0;
+      rx_tkeep[lane] = '0;
+      rx_tlast[lane] = 1'b0;
+      rx_tuser[lane] = 1'b0;
+      loop_on[lane] = 1'b0;
+      loop_drop_every[lane] = 0;
+      loop_corrupt_every[lane] = 0;
+      loop_bad_every[lane] = 0;
+      tx_hold[lane] = 1'b0;
+      rx_from_cfg[lane] = 1'b0;
+    end
+    clear_expectations();
+    $readmemh("tests/cases/top/patterns.hex", patterns);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "cfgpkt":   run_cfgpkt();
+      "mbist":    run_mbist();
+      "tod":      run_tod();
+      "reset":    run_reset();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    steps(20);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
