@@ -53,7 +53,7 @@
       "+test=regs",
       "+test=badfcs",
       "+test=reset +seed=1",
-      "+test=reset +seed=5"
+      "+test=reset +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

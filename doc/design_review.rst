@@ -167,7 +167,8 @@ that covers it.
        behind it took the spare cycle.
      - The aligner emits every word one beat after the beat that starts it,
        and the last word in the slot of the next frame's beat 0, which carries
-       no word. The receive latency is therefore 7 cycles for every word.
+       no word. The receive latency is therefore at most 7 cycles for every
+       word, and the frame's events come 9 cycles after its last beat.
      - ``fht_lane:vlan`` (a tagged frame followed by an untagged one with no
        gap), ``fht_lane:latency``
    * - DR-17

@@ -513,7 +513,12 @@ The stamp is the lane's time of day in the cycle in which beat 0 is accepted
 (``tx_tvalid`` and ``tx_tready`` high), as 16-bit seconds and 32-bit
 nanoseconds. SEQ_ID is the flow's FLOW_SEQ, which then increments by one
 modulo 2^16. The same SEQ_ID and time are written into the transmit-time
-table. Back-to-back frames leave no idle cycle.
+table. Back-to-back frames leave no idle cycle. One flow launches at most once
+every 9 cycles, so line rate with frames shorter than 9 beats needs two or
+more flows. SEQ_ID advances in the cycle after the pick, and the table write
+follows the acceptance of beat 0 by one cycle. The first effective time of a
+flow enabled while the lane is disabled is computed once the lane is enabled,
+so no profile read can meet BIST.
 
 ``tx_tready`` low holds ``tx_tdata``, ``tx_tkeep``, ``tx_tlast`` and
 ``tx_tvalid`` in the same cycle. No beat is lost, repeated or reordered.
@@ -568,9 +573,13 @@ both bytes lie at stored offsets of at least Hs + 6, inside the stored frame
 and inside the received frame. A compared sample that differs in any bit
 counts once, and the counts of a frame add up into ``err_count``.
 
-The following constants hold for every aligned word, including the last word
-of a frame that grew by a VLAN tag, which is compared in the slot of the next
-frame's beat 0.
+The following constants hold for a frame received with back-to-back beats.
+The compare result of every aligned word is registered exactly 7 cycles after
+the beat that holds the word's first byte is in R0. That is 7 cycles after the
+word's last contributing beat when ``d = 0`` and for the last word of every
+frame (which is compared in the slot of the next frame's beat 0), and 6 cycles
+for the other words of a frame that grew by a VLAN tag. A gap inside a frame
+delays the word that waits for the next beat, but not the frame's events.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +591,7 @@ frame's beat 0.
      - p
    * - the beat held in the receive port register (R0)
      - p + 1
-   * - compare result of the word registered (receive latency 7)
+   * - compare result of the frame's last word registered (receive latency 7)
      - p + 8
    * - ``err_valid`` and ``lat_valid`` high
      - p + 9

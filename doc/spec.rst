@@ -115,9 +115,10 @@ samples under the field mask, and the next register holds the word's
 mismatch count. The aligner emits every aligned word one beat after the beat
 that starts it, and the last word of a frame in the cycle after its last beat,
 which is the slot of the next frame's beat 0 and carries no word. Every word's
-registered compare result therefore follows its last contributing beat in R0
-by exactly 7 cycles, against a limit of 8. The frame's result reaches the
-event outputs one cycle later.
+registered compare result therefore follows the beat that holds its first byte
+by exactly 7 cycles, and its last contributing beat by at most 7 cycles,
+against a limit of 8. The frame's result reaches the event outputs one cycle
+later, 9 cycles after its last beat was at the pins.
 
 A received frame has at least four beats, so a lane issues at most one latency
 event and one error event every four cycles. Sequence state, events and

@@ -14,6 +14,11 @@ PIN_WIDTH = 0.024
 PIN_DEPTH = 0.240
 PIN_MARGIN = 1.0
 
+# Macro origins sit on the site width in x and on the M4 pitch in y, so that
+# the macros' M4 pins line up with the routing tracks.
+SITE_WIDTH = 0.054
+M4_PITCH = 0.048
+
 # ------------------------------------------------------------------------------
 # Lane partition
 # ------------------------------------------------------------------------------
@@ -124,8 +129,11 @@ class Floorplan:
     # Writers
 
     def place_macro(self, inst, x, y, orientation):
-        x = round(x / 0.054) * 0.054
-        y = round(y / 0.048) * 0.048
+        wide, tall = self.master_size(inst.getMaster().getName())
+        x = round(x / SITE_WIDTH) * SITE_WIDTH
+        y = round(y / M4_PITCH) * M4_PITCH
+        x = min(max(x, self.core[0]), self.core[2] - wide)
+        y = min(max(y, self.core[1]), self.core[3] - tall)
         self.macro_lines.append(
             f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}")
 
@@ -143,30 +151,6 @@ class Floorplan:
             self.pin_lines.append(
                 f"place_pin -pin_name {{{name}}} -layer {PIN_LAYER} -location {{{x:.3f} {y:.3f}}} "
                 f"-pin_size {{{PIN_WIDTH} {PIN_DEPTH}}} -force_to_die_boundary")
-            self.placed_pins.add(name)
-
-    def place_at(self, name, x, y):
-        tracks = self.tracks(PIN_LAYER)
-        x = min(tracks, key=lambda track: abs(track - x))
-        self.pin_lines.append(
-            f"place_pin -pin_name {{{name}}} -layer {PIN_LAYER} -location {{{x:.3f} {y:.3f}}} "
-            f"-pin_size {{{PIN_WIDTH} {PIN_DEPTH}}} -force_to_die_boundary")
-        self.placed_pins.add(name)
-
-    def place_column(self, names, edge, y_lo, y_hi):
-        """Spread pins evenly over [y_lo, y_hi] on the west or east edge."""
-        layer = self.block.getDb().getTech().findLayer("M4")
-        grid = self.block.findTrackGrid(layer)
-        tracks = [y / self.units for y in grid.getGridY() if y_lo <= y / self.units <= y_hi]
-        if len(tracks) < len(names):
-            sys.exit(f"floorplan: {len(names)} pins do not fit the {edge} edge")
-        step = (len(tracks) - 1) / max(len(names) - 1, 1)
-        x = self.die[0] if edge == "west" else self.die[2]
-        for index, name in enumerate(names):
-            y = tracks[round(index * step)]
-            self.pin_lines.append(
-                f"place_pin -pin_name {{{name}}} -layer M4 -location {{{x:.3f} {y:.3f}}} "
-                f"-pin_size {{{PIN_DEPTH} {PIN_WIDTH}}} -force_to_die_boundary")
             self.placed_pins.add(name)
 
     def check_all_pins(self):
@@ -189,27 +173,29 @@ class Floorplan:
 def lane(plan):
     x0, y0, x1, y1 = plan.core
     found = {}
+    turn = {}
     for role, master, pattern, orientation in LANE_MACROS:
         hits = [inst for inst in plan.macros_of(master) if re.search(pattern, inst.getName())]
         if len(hits) != 1:
             sys.exit(f"floorplan: {role} matches {len(hits)} instances of {master}")
         found[role] = hits[0]
+        turn[role] = orientation
 
     wide, tall = plan.master_size("fakeram_256x128")
     y = plan.die[1] + LANE_SOUTH_BAND
 
     # Transmit pair west, receive pair east, pins facing across each channel
-    plan.place_macro(found["txbank0"], x0, y, "MY")
-    plan.place_macro(found["txbank1"], x0 + wide + LANE_CHANNEL, y, "R0")
-    plan.place_macro(found["rxcopy0"], x1 - 2 * wide - LANE_CHANNEL, y, "MY")
-    plan.place_macro(found["rxcopy1"], x1 - wide, y, "R0")
+    plan.place_macro(found["txbank0"], x0, y, turn["txbank0"])
+    plan.place_macro(found["txbank1"], x0 + wide + LANE_CHANNEL, y, turn["txbank1"])
+    plan.place_macro(found["rxcopy0"], x1 - 2 * wide - LANE_CHANNEL, y, turn["rxcopy0"])
+    plan.place_macro(found["rxcopy1"], x1 - wide, y, turn["rxcopy1"])
 
     # Table at the foot and profile at the head of the centre column
     table_wide, _ = plan.master_size("fakeram_256x64")
     profile_wide, profile_tall = plan.master_size("fakeram7_64x28")
-    centre = (x0 + 2 * wide + LANE_CHANNEL + x1 - 2 * wide - LANE_CHANNEL) / 2
-    plan.place_macro(found["table"], centre - table_wide / 2, y, "MY")
-    plan.place_macro(found["profile"], centre - profile_wide / 2, y + tall - profile_tall, "R0")
+    centre = (x0 + x1) / 2
+    plan.place_macro(found["table"], centre - table_wide / 2, y, turn["table"])
+    plan.place_macro(found["profile"], centre - profile_wide / 2, y + tall - profile_tall, turn["profile"])
 
     # MAC pins south, everything else north
     names = {bterm.getName() for bterm in plan.block.getBTerms()}
@@ -227,11 +213,13 @@ def lane(plan):
 def stats(plan):
     x0, y0, x1, y1 = plan.core
     groups = {}
+    turn = {}
     for role, master, orientation in STATS_MACROS:
         hits = plan.macros_of(master)
         if len(hits) != STATS_LANES:
             sys.exit(f"floorplan: {len(hits)} instances of {master}, {STATS_LANES} expected")
         groups[role] = hits
+        turn[role] = orientation
 
     hist_wide, hist_tall = plan.master_size("fakeregfile_128x64")
     count_wide, count_tall = plan.master_size("fakeregfile_64x64")
@@ -242,8 +230,8 @@ def stats(plan):
     spans = []
     for lane_index in range(STATS_LANES):
         left = x0 + lane_index * (pair + gap)
-        plan.place_macro(groups["hist"][lane_index], left, y1 - hist_tall, "MY")
-        plan.place_macro(groups["flowcnt"][lane_index], left + hist_wide + STATS_CHANNEL, y1 - count_tall, "R0")
+        plan.place_macro(groups["hist"][lane_index], left, y1 - hist_tall, turn["hist"])
+        plan.place_macro(groups["flowcnt"][lane_index], left + hist_wide + STATS_CHANNEL, y1 - count_tall, turn["flowcnt"])
         spans.append((left, left + pair))
 
     # Each lane's event pins under its own pair, control pins in the middle gap
@@ -256,65 +244,7 @@ def stats(plan):
     plan.place_row(control, "south", spans[1][1] + PIN_MARGIN, spans[2][0] - PIN_MARGIN)
 
 
-# ------------------------------------------------------------------------------
-# Top
-# ------------------------------------------------------------------------------
-
-TOP_EDGE = 4.0
-TOP_LANES = 4
-TOP_LANE_CHANNEL = 12.0
-TOP_BAND = 20.0
-
-
-def top(plan):
-    x0, y0, x1, y1 = plan.die
-    lanes = []
-    for lane_index in range(TOP_LANES):
-        hits = [inst for inst in plan.macros_of("fht_lane") if inst.getName() == f"u_lane{lane_index}"]
-        if len(hits) != 1:
-            sys.exit(f"floorplan: u_lane{lane_index} is not an instance of fht_lane")
-        lanes.append(hits[0])
-    stats_hits = plan.macros_of("fht_stats")
-    if len(stats_hits) != 1:
-        sys.exit(f"floorplan: {len(stats_hits)} instances of fht_stats, 1 expected")
-
-    # Lanes in a row on the south edge, one orientation, statistics centred above the band
-    lane_wide, lane_tall = plan.master_size("fht_lane")
-    stats_wide, _ = plan.master_size("fht_stats")
-    origins = []
-    for lane_index, inst in enumerate(lanes):
-        x = x0 + TOP_EDGE + lane_index * (lane_wide + TOP_LANE_CHANNEL)
-        plan.place_macro(inst, x, y0 + TOP_EDGE, "R0")
-        origins.append(round(x / 0.054) * 0.054)
-    band_top = y0 + TOP_EDGE + lane_tall + TOP_BAND
-    plan.place_macro(stats_hits[0], (x0 + x1 - stats_wide) / 2, band_top, "R0")
-
-    # Each MAC pin straight below the lane pin that it feeds
-    master = plan.block.getDb().findMaster("fht_lane")
-    offsets = {}
-    for mterm in master.getMTerms():
-        for mpin in mterm.getMPins():
-            for box in mpin.getGeometry():
-                offsets[mterm.getName()] = (box.xMin() + box.xMax()) / 2 / plan.units
-    names = {bterm.getName() for bterm in plan.block.getBTerms()}
-    for lane_index, origin in enumerate(origins):
-        for name in mac_pin_order({name for name in offsets}):
-            top_name = name.replace("tx_", f"tx{lane_index}_").replace("rx_", f"rx{lane_index}_")
-            if top_name not in names:
-                sys.exit(f"floorplan: top pin {top_name} is missing")
-            plan.place_at(top_name, origin + offsets[name], y0)
-
-    # Time of day at the foot of the channel between lanes 1 and 2
-    channel_lo = origins[1] + lane_wide
-    plan.place_row(plan.ports_matching(r"tod_time"), "south", channel_lo + 0.5, channel_lo + TOP_LANE_CHANNEL - 0.5)
-
-    # Test pins along the west edge, clock and reset at the north centre
-    plan.place_column(plan.ports_matching(r"dft_.*"), "west", y0 + TOP_EDGE, y1 - TOP_EDGE)
-    centre = (x0 + x1) / 2
-    plan.place_row(plan.ports_matching(r"clk|rst_n"), "north", centre - 1.0, centre + 1.0)
-
-
-LEVELS = {"fht_lane": lane, "fht_stats": stats, "cheviot_fht": top}
+LEVELS = {"fht_lane": lane, "fht_stats": stats}
 
 
 def main():

@@ -5,6 +5,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+FHT_BUILD ?= $(CURDIR)/build
 
 FHT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FHT_RESULTS  = results/asap7/$(1)/base
@@ -13,7 +14,7 @@ FHT_RESULTS  = results/asap7/$(1)/base
 # DFFHQx4 has no scan twin, so synthesis must not use it.
 define fht_orfs
 cd $(CURDIR) && TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FHT_BUILD)/$(1) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FHT_DONT_USE)"
 endef
 
@@ -42,22 +43,6 @@ stats-place:
 	$(call fht_orfs,fht_stats) place
 
 # ------------------------------------------------------------------------------
-# Placed abstracts for the top
-# ------------------------------------------------------------------------------
-
-# One session a corner, since a session with both loaded gives the fast view the
-# slow clock-to-output.
-.PHONY: lane-abstract stats-abstract
-
-lane-abstract: lane-place
-	$(call fht_orfs,fht_lane) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(call fht_orfs,fht_lane) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-
-stats-abstract: stats-place
-	$(call fht_orfs,fht_stats) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(call fht_orfs,fht_stats) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-
-# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -67,33 +52,41 @@ FHT_MODES = func mbist shift
 
 lane-constraints:
 	for mode in $(FHT_MODES); do \
-	  FHT_LEVEL=fht_lane FHT_MODE=$$mode FHT_ODB=build/fht_lane/$(call FHT_RESULTS,fht_lane)/3_place.odb \
+	  FHT_LEVEL=fht_lane FHT_MODE=$$mode FHT_ODB=$(FHT_BUILD)/fht_lane/$(call FHT_RESULTS,fht_lane)/3_place.odb \
 	    openroad -exit -no_init flow/check_constraints.tcl || exit 1; \
 	done
 
 lane-check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --level fht_lane \
-	  --odb build/fht_lane/$(call FHT_RESULTS,fht_lane)/3_place.odb
+	  --odb $(FHT_BUILD)/fht_lane/$(call FHT_RESULTS,fht_lane)/3_place.odb
 	! openroad -python -exit scripts/check_floorplan.py --level fht_lane --corrupt \
-	  --odb build/fht_lane/$(call FHT_RESULTS,fht_lane)/3_place.odb
+	  --odb $(FHT_BUILD)/fht_lane/$(call FHT_RESULTS,fht_lane)/3_place.odb
 
 stats-check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --level fht_stats \
-	  --odb build/fht_stats/$(call FHT_RESULTS,fht_stats)/3_place.odb
+	  --odb $(FHT_BUILD)/fht_stats/$(call FHT_RESULTS,fht_stats)/3_place.odb
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
+# The lane runs through global placement, and the other levels stop at their
+# synthesized netlists, which is as far as the early sign-off needs them.
+FHT_LANE_GP = $(FHT_BUILD)/fht_lane/$(call FHT_RESULTS,fht_lane)/3_3_place_gp.odb
+FHT_NETLIST = $(FHT_BUILD)/$(1)/$(call FHT_RESULTS,$(1))/1_2_yosys.v
+
 .PHONY: ci-flow
 
-ci-flow: lane-place lane-constraints
-	signoff run signoff/fht_lane.toml --early build/fht_lane/$(call FHT_RESULTS,fht_lane)/3_place.odb \
-	  --out build/ci/early-fht_lane
-	$(call fht_orfs,fht_stats) synth
-	signoff run signoff/fht_stats.toml --early build/fht_stats/$(call FHT_RESULTS,fht_stats)/1_2_yosys.v \
-	  --out build/ci/early-fht_stats
-	$(call fht_orfs,cheviot_fht) synth
-	signoff run signoff/cheviot_fht.toml --early build/cheviot_fht/$(call FHT_RESULTS,cheviot_fht)/1_2_yosys.v \
-	  --out build/ci/early-cheviot_fht
-	$(MAKE) lane-check-floorplan
+ci-flow:
+	$(call fht_orfs,fht_lane) $(FHT_LANE_GP)
+	for mode in $(FHT_MODES); do \
+	  FHT_LEVEL=fht_lane FHT_MODE=$$mode FHT_ODB=$(FHT_LANE_GP) \
+	    openroad -exit -no_init flow/check_constraints.tcl || exit 1; \
+	done
+	openroad -python -exit scripts/check_floorplan.py --level fht_lane --odb $(FHT_LANE_GP)
+	! openroad -python -exit scripts/check_floorplan.py --level fht_lane --odb $(FHT_LANE_GP) --corrupt
+	signoff run signoff/fht_lane.toml --early $(FHT_LANE_GP) --out $(FHT_BUILD)/ci/early-fht_lane
+	$(call fht_orfs,fht_stats) $(call FHT_NETLIST,fht_stats)
+	signoff run signoff/fht_stats.toml --early $(call FHT_NETLIST,fht_stats) --out $(FHT_BUILD)/ci/early-fht_stats
+	$(call fht_orfs,cheviot_fht) $(call FHT_NETLIST,cheviot_fht)
+	signoff run signoff/cheviot_fht.toml --early $(call FHT_NETLIST,cheviot_fht) --out $(FHT_BUILD)/ci/early-cheviot_fht

@@ -7,7 +7,6 @@
 import os
 import sys
 
-import compare
 import fht_model
 import frames
 import latency
@@ -62,27 +61,36 @@ def static_files(layout):
 # Profile run: launch times
 # ============================================================================
 
-PROFILE_START = (0x1C0001000, NS - 6000)
-PROFILE_FLOWS = (
-    # flow, nominal offset from the start, period, profile base, length
-    (0, 1540, 200, 0, 16),
-    (15, 1700, 200, 20, 44),
-    (9, 1802, 200, 16, 2),
+# Each group: start time, frames per flow, then per flow its nominal offset
+# from the start, period, profile base and length. The first group crosses a
+# seconds boundary with a borrow (flow 9) and a carry (flow 15); the second
+# gives every other flow of the first sixteen a profile of its own, 70 ns
+# apart.
+PROFILE_GROUPS = (
+    ((0x1C0001000, NS - 6000), 64, (
+        (0, 1540, 200, 0, 16),
+        (15, 1700, 200, 20, 44),
+        (9, 1802, 200, 16, 2),
+    )),
+    ((0x1C0001010, 0), 16, tuple(
+        (flow, 1600 + 70 * i, 1000, 42 + (5 * i) % 16, 2 + i % 6)
+        for i, flow in enumerate((1, 2, 3, 4, 5, 6, 7, 8, 10, 11, 12, 13, 14)))),
 )
-PROFILE_FRAMES = 64
 
 
 def profile_file():
     profile = profile_entries()
-    lines = ["T %09x %08x" % PROFILE_START]
-    start_sec, start_ns = PROFILE_START
-    for flow, offset, period, base, length in PROFILE_FLOWS:
-        nominal = latency.normalize(start_sec, start_ns + offset)
-        lines.append("F %02x %08x %08x %08x %02x %02x" % (flow, nominal[0], nominal[1],
-                                                         period, base, length))
-        times = latency.launch_times(nominal, period, profile, base, length, PROFILE_FRAMES)
-        for k, (sec, ns) in enumerate(times):
-            lines.append("E %02x %02x %08x %08x" % (flow, k, sec, ns))
+    lines = []
+    for (start_sec, start_ns), count, flows in PROFILE_GROUPS:
+        lines.append("T %09x %08x %02x" % (start_sec, start_ns, count))
+        for flow, offset, period, base, length in flows:
+            assert base + length <= 64 and not base <= 41 < base + length or flow == 15
+            nominal = latency.normalize(start_sec, start_ns + offset)
+            lines.append("F %02x %08x %08x %08x %02x %02x" % (flow, nominal[0], nominal[1],
+                                                             period, base, length))
+            times = latency.launch_times(nominal, period, profile, base, length, count)
+            for k, (sec, ns) in enumerate(times):
+                lines.append("E %02x %02x %08x %08x" % (flow, k, sec, ns))
     write("profile_launch.txt", lines)
 
 
@@ -115,10 +123,8 @@ class Replay:
             # lands in its own word, so the order of writes does not matter.
             assert sent_bound <= 1 << log2
             self.first_seq[flow] = seq0
-            state = self.lane.flows[flow]
             for k in range(sent_bound):
                 self.lane.table.write(base, log2, seq0 + k, 0, 0)
-            state.regs[fht_model.FLOW_SEQ] = seq0
         self.lane.access(1, fht_model.LANE_CTRL, 1)
 
     def pattern(self, flow, k, add_tag=0, remove_tag=0, xor=(), trim=0, extend=0,
@@ -194,6 +200,12 @@ def sequence_file():
     run.pattern(0, 45)
     for k, high in ((46, 0x70), (47, 0xB0), (48, 0xF0), (49, 0x30), (50, 0x70)):
         run.pattern(0, k, xor=[(layout.header - 2, high)])
+
+    # Counts past 16 in DUP and REORDER
+    for _ in range(16):
+        run.pattern(0, 50, xor=[(layout.header - 2, 0x70)])
+    for k in range(3, 20):
+        run.pattern(0, k)
     for k in (0, 1, 2, 1):
         run.pattern(9, k)
     for k in (0, 2, 1):
@@ -366,6 +378,28 @@ def regs_file():
             op(1, flow_register(flow, index), value)
         for index in values:
             op(0, flow_register(flow, index))
+
+    # Two settings per flow that between them drive every field bit both ways
+    for pattern in (0xAAAAAAAA, 0x55555555):
+        high = pattern & 1
+        for flow in range(frames.FLOWS):
+            start = pattern & 0x1FF
+            values = {
+                fht_model.FLOW_PAT: start | (start << 16) | ((pattern >> 28) << 28),
+                fht_model.FLOW_PERIOD: (pattern & 0x3FFFFFFF) ^ (flow << 4)
+                                       if high == 0 else 0x15555555 ^ (flow << 4),
+                fht_model.FLOW_NOM_SEC: pattern ^ flow,
+                fht_model.FLOW_NOM_NS: 0x15555555 if high else 0x2AAAAAAA,
+                fht_model.FLOW_SEQ: (pattern ^ flow) & 0xFFFF,
+                fht_model.FLOW_PROFILE: 0x152A if high else 0x2A15,
+                fht_model.FLOW_ID: (pattern ^ (flow << 8)) & 0xFFFF,
+                fht_model.FLOW_TABLE: (0x855 if high else 0x7AA),
+                fht_model.FLOW_CTRL: 0x0 if high else 0x6,
+            }
+            for index, value in values.items():
+                op(1, flow_register(flow, index), value)
+            for index in values:
+                op(0, flow_register(flow, index))
 
     # Out-of-range values are refused and leave the register alone
     for flow in (0, 13, 15):

@@ -63,26 +63,43 @@ def stats_cases(directory):
 # Lane patterns for the top bench
 # ----------------------------------------------------------------------------
 
-# Flow slots used on every lane: (flow, format, tagged, start, beats, last bytes)
-TOP_FLOWS = [
-    (3, 0, 0, 0, 5, 16),
-    (13, 1, 1, 254, 6, 10),
-]
-PATTERN_SLOT_WORDS = 8
+CHAIN_FLOWS = 14
+SLOT_COUNT = 16
 
 
-def flow_identifier(lane, fmt):
-    return 0x3A00 + lane if fmt == 0 else 0xD0 + lane
+def flow_slots():
+    """(flow, format, tagged, start, beats, last bytes, table base, table log2) per slot.
+
+    Flows 0..13 are chained: flow s starts at word 2s and its beats 2 and 3
+    are beats 0 and 1 of flow s+1, so each needs only two words of its own.
+    Flows 4 and 5 share one table entry, so flow 4 finds it overwritten.
+    """
+    slots = []
+    for flow in range(CHAIN_FLOWS):
+        fmt = flow & 1
+        base = 64 if flow == 5 else 16 * flow
+        log2 = 0 if flow in (4, 5) else 4
+        slots.append((flow, fmt, fmt, 2 * flow, 4, 16, base, log2))
+    slots.append((14, 1, 1, 250, 9, 10, 224, 4))
+    slots.append((15, 0, 0, 300, 5, 16, 240, 4))
+    return slots
 
 
-def pattern_bytes(generator, lane, slot):
-    flow, fmt, tagged, _, beats, last_bytes = TOP_FLOWS[slot]
-    length = 16 * (beats - 1) + last_bytes
+def flow_identifier(lane, flow, fmt):
+    return 0x3A00 + 16 * lane + flow if fmt == 0 else 0x40 + 16 * lane + flow
+
+
+def seq_base(flow):
+    return (0x1000 * flow + 0xFFF0) & 0xFFFF
+
+
+def header_bytes(lane, flow, fmt, tagged, length):
+    """The first 32 bytes of a stored frame, SEQ_ID and stamp as markers."""
     frame = [0x02, 0x00, 0x00, 0x5E, lane, flow]
     frame += [0x02, 0x00, 0x00, 0x6E, lane, flow]
     if tagged:
         frame += [0x81, 0x00, 0x20 | lane, flow]
-    identifier = flow_identifier(lane, fmt)
+    identifier = flow_identifier(lane, flow, fmt)
     if fmt == 0:
         frame += [0xAE, 0xFE, 0x10, 0x00]
         frame += cfgpkt.be_bytes(length - len(frame) - 4, 2)
@@ -93,24 +110,54 @@ def pattern_bytes(generator, lane, slot):
         frame += [0x80 | lane, flow]
     # SEQ_ID and stamp are overwritten on transmit, so hold a marker here
     frame += [0xEE] * 8
-    while len(frame) < length:
-        frame.append(generator.randrange(256))
     return frame
+
+
+def words_of(frame):
+    frame = frame + [0] * (-len(frame) % 16)
+    words = []
+    for start in range(0, len(frame), 16):
+        value = 0
+        for index in range(16):
+            value |= frame[start + index] << (8 * index)
+        words.append(value)
+    return words
+
+
+def lane_image(generator, lane):
+    image = {}
+    for flow, fmt, tagged, start, beats, last_bytes, _, _ in flow_slots():
+        length = 16 * (beats - 1) + last_bytes
+        frame = header_bytes(lane, flow, fmt, tagged, length)
+        if flow < CHAIN_FLOWS:
+            frame = frame[:32]
+            if flow == CHAIN_FLOWS - 1:
+                frame += [generator.randrange(256) for _ in range(32)]
+        else:
+            while len(frame) < length:
+                frame.append(generator.randrange(256))
+        for offset, word in enumerate(words_of(frame)):
+            image[start + offset] = word
+    return image
 
 
 def top_patterns(directory):
     generator = random.Random(0x70F)
-    words = []
+    lines = []
     for lane in range(4):
-        for slot in range(len(TOP_FLOWS)):
-            frame = pattern_bytes(generator, lane, slot)
-            frame += [0] * (16 * PATTERN_SLOT_WORDS - len(frame))
-            for word in range(PATTERN_SLOT_WORDS):
-                value = 0
-                for index in range(16):
-                    value |= frame[16 * word + index] << (8 * index)
-                words.append(value)
-    write_hex(os.path.join(directory, "patterns.hex"), 128, words)
+        image = lane_image(generator, lane)
+        for address in range(512):
+            if address in image:
+                lines.append(1 << 128 | image[address])
+            else:
+                lines.append(0)
+    write_hex(os.path.join(directory, "patterns.hex"), 132, lines)
+    flows = []
+    for flow, fmt, tagged, start, beats, last_bytes, base, log2 in flow_slots():
+        identifier = flow_identifier(0, flow, fmt)
+        flows.append(flow | fmt << 8 | tagged << 16 | start << 24 | beats << 40 | last_bytes << 56 |
+                     base << 64 | log2 << 72 | seq_base(flow) << 80 | identifier << 96)
+    write_hex(os.path.join(directory, "flows.hex"), 128, flows)
 
 
 # ----------------------------------------------------------------------------

@@ -68,9 +68,9 @@ module fht_compare
       p2_commit <= 1'b0;
     end else begin
       p2_valid  <= aw_valid;
-      p2_final  <= aw_valid & aw_final;
-      p2_solo   <= aw_valid & aw_solo;
-      p2_commit <= aw_valid & aw_commit;
+      p2_final  <= aw_final;
+      p2_solo   <= aw_solo;
+      p2_commit <= aw_commit;
     end
   end
 

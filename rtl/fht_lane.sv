@@ -481,6 +481,7 @@ module fht_lane
   fht_seqchk u_seqchk (
     .clk         (clk),
     .rst_n       (rst_q),
+    .test_mode   (dft_test_mode),
     .flow_en     (flow_en),
     .fr_commit   (fr_commit),
     .fr_flow     (fr_flow),
@@ -523,6 +524,7 @@ module fht_lane
   fht_latency u_latency (
     .clk        (clk),
     .rst_n      (rst_q),
+    .test_mode  (dft_test_mode),
     .flow_en    (flow_en),
     .lat_offset (lat_offset),
     .lat_shift  (lat_shift),

@@ -145,7 +145,6 @@ module fht_lane_regs
   logic [3:0]        reg_a;
   logic              flow_on;
   logic [1:0]        status_a;
-  logic              static_reg_a;
   logic              sched_reg_a;
   logic [1:0]        sched_sel_a;
   logic [7:0]        profile_end;
@@ -164,8 +163,6 @@ module fht_lane_regs
     end
   end
 
-  assign static_reg_a = (reg_a == R_CTRL)    || (reg_a == R_PAT)   || (reg_a == R_PERIOD) ||
-                        (reg_a == R_PROFILE) || (reg_a == R_ID)    || (reg_a == R_TABLE);
   assign sched_reg_a  = (reg_a == R_NOM_SEC) || (reg_a == R_NOM_NS) || (reg_a == R_SEQ);
   assign sched_sel_a  = 2'(reg_a - R_NOM_SEC);
 
@@ -266,7 +263,7 @@ module fht_lane_regs
       dec_local       <= is_local;
       dec_local_write <= write_ok && is_local;
       for (int f = 0; f < FLOWS; f++) begin
-        flow_write[f] <= write_ok && is_flow && static_reg_a && (flow_a == FLOW_W'(f));
+        flow_write[f] <= write_ok && is_flow && (flow_a == FLOW_W'(f));
       end
       sched_wr        <= write_ok && is_flow && sched_reg_a;
       pat_wr          <= write_ok && is_local && (addr_a[7:0] == A_PAT_ADDR);
@@ -274,16 +271,23 @@ module fht_lane_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_a) begin
-      dec_addr   <= addr_a[4:0];
-      dec_flow   <= flow_a;
-      dec_reg    <= reg_a;
-      dec_wdata  <= wdata_a;
-      sched_rsel <= sched_sel_a;
-      pat_waddr  <= wdata_a[PAT_AW-1:0];
-      prof_waddr <= wdata_a[PROF_AW-1:0];
-    end
+  logic dec_clk;
+
+  fht_clock_gate u_dec_gate (
+    .clk         (clk),
+    .enable      (req_a),
+    .test_enable (test_mode),
+    .gated_clk   (dec_clk)
+  );
+
+  always_ff @(posedge dec_clk) begin
+    dec_addr   <= addr_a[4:0];
+    dec_flow   <= flow_a;
+    dec_reg    <= reg_a;
+    dec_wdata  <= wdata_a;
+    sched_rsel <= sched_sel_a;
+    pat_waddr  <= wdata_a[PAT_AW-1:0];
+    prof_waddr <= wdata_a[PROF_AW-1:0];
   end
 
   assign sched_wsel  = sched_rsel;
@@ -297,31 +301,77 @@ module fht_lane_regs
   // Lane registers
   // ==========================================================================
 
-  logic [31:0]     pat_data_q [4];
+  logic [31:0]       pat_data_q [4];
   logic [PROF_W-1:0] prof_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_en     <= 1'b0;
-      lat_offset  <= '0;
-      lat_shift   <= '0;
-      prof_data_q <= '0;
-      for (int word = 0; word < 4; word++) begin
-        pat_data_q[word] <= '0;
-      end
+      lane_en   <= 1'b0;
+      lat_shift <= '0;
     end else if (dec_local_write) begin
-      case ({3'b000, dec_addr})
-        A_LANE_CTRL:  lane_en     <= dec_wdata[0];
-        A_LAT_OFFSET: lat_offset  <= dec_wdata;
-        A_LAT_SHIFT:  lat_shift   <= dec_wdata[4:0];
-        A_PROF_DATA:  prof_data_q <= dec_wdata[PROF_W-1:0];
-        default: begin
-          if (dec_addr[4:2] == 3'b010) begin
-            pat_data_q[dec_addr[1:0]] <= dec_wdata;
-          end
-        end
-      endcase
+      if (dec_addr == A_LANE_CTRL[4:0]) begin
+        lane_en <= dec_wdata[0];
+      end
+      if (dec_addr == A_LAT_SHIFT[4:0]) begin
+        lat_shift <= dec_wdata[4:0];
+      end
     end
+  end
+
+  // The wide lane registers have a gate each, open during reset
+  logic offset_clk;
+  logic prof_clk;
+
+  fht_clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (dec_local_write & (dec_addr == A_LAT_OFFSET[4:0]))),
+    .test_enable (test_mode),
+    .gated_clk   (offset_clk)
+  );
+
+  fht_clock_gate u_prof_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (dec_local_write & (dec_addr == A_PROF_DATA[4:0]))),
+    .test_enable (test_mode),
+    .gated_clk   (prof_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    if (!rst_n) begin
+      lat_offset <= '0;
+    end else begin
+      lat_offset <= dec_wdata;
+    end
+  end
+
+  always_ff @(posedge prof_clk) begin
+    if (!rst_n) begin
+      prof_data_q <= '0;
+    end else begin
+      prof_data_q <= dec_wdata[PROF_W-1:0];
+    end
+  end
+
+  for (genvar word = 0; word < 4; word++) begin : g_pat_data
+    logic        word_clk;
+    logic [31:0] word_q;
+
+    fht_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n | (dec_local_write & (dec_addr == A_PAT_DATA0[4:0] + 5'(word)))),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!rst_n) begin
+        word_q <= '0;
+      end else begin
+        word_q <= dec_wdata;
+      end
+    end
+
+    assign pat_data_q[word] = word_q;
   end
 
   assign pat_wdata  = {pat_data_q[3], pat_data_q[2], pat_data_q[1], pat_data_q[0]};
@@ -331,73 +381,109 @@ module fht_lane_regs
   // Per-flow registers
   // ==========================================================================
 
-  // Each flow's registers sit behind their own clock gate. The gate opens
-  // during reset as well, since the flops reset synchronously.
+  localparam int G_CTRL    = 0;
+  localparam int G_PAT     = 1;
+  localparam int G_PERIOD  = 2;
+  localparam int G_PROFILE = 3;
+  localparam int G_ID      = 4;
+  localparam int G_TABLE   = 5;
+  localparam int GROUPS    = 6;
+
+  logic [GROUPS-1:0] group_hit;
+
+  assign group_hit[G_CTRL]    = (dec_reg == R_CTRL);
+  assign group_hit[G_PAT]     = (dec_reg == R_PAT);
+  assign group_hit[G_PERIOD]  = (dec_reg == R_PERIOD);
+  assign group_hit[G_PROFILE] = (dec_reg == R_PROFILE);
+  assign group_hit[G_ID]      = (dec_reg == R_ID);
+  assign group_hit[G_TABLE]   = (dec_reg == R_TABLE);
+
+  // One clock gate per flow and register. Every gate opens during reset as
+  // well, since the flops behind it reset synchronously.
   for (genvar f = 0; f < FLOWS; f++) begin : g_flow
-    logic        flow_clk;
-    logic        en_q;
-    logic        format_q;
-    logic        tagged_q;
-    logic [8:0]  start_q;
-    logic [8:0]  len_q;
-    logic [3:0]  lastb_q;
-    logic [29:0] period_q;
-    logic [5:0]  prof_base_q;
-    logic [6:0]  prof_len_q;
-    logic [15:0] id_q;
-    logic [7:0]  tbl_base_q;
-    logic [3:0]  tbl_log2_q;
+    logic [GROUPS-1:0] group_load;
+    logic [GROUPS-1:0] group_clk;
+    logic              en_q;
+    logic              format_q;
+    logic              tagged_q;
+    logic [8:0]        start_q;
+    logic [8:0]        len_q;
+    logic [3:0]        lastb_q;
+    logic [29:0]       period_q;
+    logic [5:0]        prof_base_q;
+    logic [6:0]        prof_len_q;
+    logic [15:0]       id_q;
+    logic [7:0]        tbl_base_q;
+    logic [3:0]        tbl_log2_q;
 
-    fht_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (flow_write[f] | !rst_n),
-      .test_enable (test_mode),
-      .gated_clk   (flow_clk)
-    );
+    assign group_load = {GROUPS{!rst_n}} | ({GROUPS{flow_write[f]}} & group_hit);
 
-    always_ff @(posedge flow_clk) begin
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      fht_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (group_load[group]),
+        .test_enable (test_mode),
+        .gated_clk   (group_clk[group])
+      );
+    end
+
+    always_ff @(posedge group_clk[G_CTRL]) begin
       if (!rst_n) begin
-        en_q        <= 1'b0;
-        format_q    <= 1'b0;
-        tagged_q    <= 1'b0;
-        start_q     <= '0;
-        len_q       <= '0;
-        lastb_q     <= '0;
-        period_q    <= '0;
+        en_q     <= 1'b0;
+        format_q <= 1'b0;
+        tagged_q <= 1'b0;
+      end else begin
+        en_q     <= dec_wdata[0];
+        format_q <= dec_wdata[1];
+        tagged_q <= dec_wdata[2];
+      end
+    end
+
+    always_ff @(posedge group_clk[G_PAT]) begin
+      if (!rst_n) begin
+        start_q <= '0;
+        len_q   <= '0;
+        lastb_q <= '0;
+      end else begin
+        start_q <= dec_wdata[8:0];
+        len_q   <= dec_wdata[24:16];
+        lastb_q <= dec_wdata[31:28];
+      end
+    end
+
+    always_ff @(posedge group_clk[G_PERIOD]) begin
+      if (!rst_n) begin
+        period_q <= '0;
+      end else begin
+        period_q <= dec_wdata[29:0];
+      end
+    end
+
+    always_ff @(posedge group_clk[G_PROFILE]) begin
+      if (!rst_n) begin
         prof_base_q <= '0;
         prof_len_q  <= '0;
-        id_q        <= '0;
-        tbl_base_q  <= '0;
-        tbl_log2_q  <= '0;
       end else begin
-        case (dec_reg)
-          R_CTRL: begin
-            en_q     <= dec_wdata[0];
-            format_q <= dec_wdata[1];
-            tagged_q <= dec_wdata[2];
-          end
-          R_PAT: begin
-            start_q <= dec_wdata[8:0];
-            len_q   <= dec_wdata[24:16];
-            lastb_q <= dec_wdata[31:28];
-          end
-          R_PERIOD: begin
-            period_q <= dec_wdata[29:0];
-          end
-          R_PROFILE: begin
-            prof_base_q <= dec_wdata[5:0];
-            prof_len_q  <= dec_wdata[14:8];
-          end
-          R_ID: begin
-            id_q <= dec_wdata[15:0];
-          end
-          R_TABLE: begin
-            tbl_base_q <= dec_wdata[7:0];
-            tbl_log2_q <= dec_wdata[11:8];
-          end
-          default: begin
-          end
-        endcase
+        prof_base_q <= dec_wdata[5:0];
+        prof_len_q  <= dec_wdata[14:8];
+      end
+    end
+
+    always_ff @(posedge group_clk[G_ID]) begin
+      if (!rst_n) begin
+        id_q <= '0;
+      end else begin
+        id_q <= dec_wdata[15:0];
+      end
+    end
+
+    always_ff @(posedge group_clk[G_TABLE]) begin
+      if (!rst_n) begin
+        tbl_base_q <= '0;
+        tbl_log2_q <= '0;
+      end else begin
+        tbl_base_q <= dec_wdata[7:0];
+        tbl_log2_q <= dec_wdata[11:8];
       end
     end
 
@@ -425,14 +511,26 @@ module fht_lane_regs
   assign counter_inc = {tx_rsp_inc, tx_frame_inc, rx_align_inc, rx_unknown_inc,
                         rx_badfcs_inc, rx_frame_inc};
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < COUNTERS; index++) begin
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] count_q;
+
+    fht_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n | (counter_inc[index] & (count_q != '1))),
+      .test_enable (test_mode),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
-        counter_q[index] <= '0;
-      end else if (counter_inc[index] && counter_q[index] != '1) begin
-        counter_q[index] <= counter_q[index] + 32'd1;
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 32'd1;
       end
     end
+
+    assign counter_q[index] = count_q;
   end
 
   // ==========================================================================

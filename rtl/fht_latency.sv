@@ -8,6 +8,7 @@ module fht_latency
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
 
   input  logic [FLOWS-1:0]      flow_en,
   input  logic [31:0]           lat_offset,
@@ -261,15 +262,44 @@ module fht_latency
   // ==========================================================================
 
   logic [15:0] miss [FLOWS];
+  logic [15:0] frame_miss;
+  logic        miss_count;
+  logic [15:0] miss_next;
 
-  always_ff @(posedge clk) begin
+  // All flows share one incrementer on the flow of the ending frame.
+  always_comb begin
+    frame_miss = '0;
     for (int f = 0; f < FLOWS; f++) begin
+      frame_miss = frame_miss | ({16{32'(frame_flow) == f}} & miss[f]);
+    end
+  end
+
+  assign miss_count = frame_count & !l2_hit & (frame_miss != COUNT_MAX);
+  assign miss_next  = frame_miss + 16'd1;
+
+  for (genvar f = 0; f < FLOWS; f++) begin : g_flow
+    logic        flow_clk;
+    logic        flow_load;
+    logic [15:0] miss_q;
+
+    assign flow_load = !rst_n | clear[f] | (miss_count & (32'(frame_flow) == f));
+
+    fht_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (flow_load),
+      .test_enable (test_mode),
+      .gated_clk   (flow_clk)
+    );
+
+    always_ff @(posedge flow_clk) begin
       if (!rst_n || clear[f]) begin
-        miss[f] <= '0;
-      end else if (frame_count && !l2_hit && 32'(frame_flow) == f && miss[f] != COUNT_MAX) begin
-        miss[f] <= miss[f] + 16'd1;
+        miss_q <= '0;
+      end else begin
+        miss_q <= miss_next;
       end
     end
+
+    assign miss[f] = miss_q;
   end
 
   always_comb begin

@@ -406,7 +406,8 @@ module fht_player
   logic                 out_tagged;
   logic [FLOW_W-1:0]    out_flow;
 
-  // tx_tready reaches only the port register enable and the skid pointers.
+  // tx_tready reaches only the port register enable, the skid read pointer
+  // and count, and the single-bit event flops below.
   assign load = ~tx_tvalid | tx_tready;
 
   fht_tx_skid u_skid (

@@ -170,7 +170,9 @@ module fht_sched
   // ==========================================================================
 
   // Enabled flows that still need their first effective time wait in a
-  // select register, and a take always has priority over it.
+  // select register, and a take always has priority over it. Both start a
+  // profile read, so neither happens while the lane is disabled, which keeps
+  // the profile macro quiet during memory BIST.
 
   logic                    sel_valid_q;
   logic [FLOW_W-1:0]       sel_flow_q;
@@ -183,7 +185,7 @@ module fht_sched
   logic [FLOW_W-1:0]       wait_flow;
   logic                    sel_en;
 
-  assign waiting  = pending_q & flow_en;
+  assign waiting  = pending_q & flow_en & {FLOWS{lane_en}};
   assign sel_go   = sel_valid_q & ~take;
   assign sel_load = ~sel_valid_q | sel_go;
 

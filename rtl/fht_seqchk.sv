@@ -8,6 +8,7 @@ module fht_seqchk
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
 
   input  logic [FLOWS-1:0]      flow_en,
 
@@ -251,24 +252,51 @@ module fht_seqchk
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int f = 0; f < FLOWS; f++) begin
+  // One clock gate per flow. The gate opens for reset and for the clear on
+  // enable as well, because the state flops reset synchronously.
+  for (genvar f = 0; f < FLOWS; f++) begin : g_flow
+    logic        flow_clk;
+    logic        flow_load;
+    logic        synced_q;
+    logic [15:0] expected_q;
+    logic [15:0] window_q;
+    logic [15:0] loss_q;
+    logic [15:0] dup_q;
+    logic [15:0] reorder_q;
+
+    assign flow_load = !rst_n | clear[f] | (s3_valid & (s3_flow == FLOW_W'(f)));
+
+    fht_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (flow_load),
+      .test_enable (test_mode),
+      .gated_clk   (flow_clk)
+    );
+
+    always_ff @(posedge flow_clk) begin
       if (!rst_n || clear[f]) begin
-        synced[f]   <= 1'b0;
-        expected[f] <= '0;
-        window[f]   <= '0;
-        loss[f]     <= '0;
-        dup[f]      <= '0;
-        reorder[f]  <= '0;
-      end else if (s3_valid && 32'(s3_flow) == f) begin
-        synced[f]   <= 1'b1;
-        expected[f] <= new_expected;
-        window[f]   <= new_window;
-        loss[f]     <= new_loss;
-        dup[f]      <= new_dup;
-        reorder[f]  <= new_reorder;
+        synced_q   <= 1'b0;
+        expected_q <= '0;
+        window_q   <= '0;
+        loss_q     <= '0;
+        dup_q      <= '0;
+        reorder_q  <= '0;
+      end else begin
+        synced_q   <= 1'b1;
+        expected_q <= new_expected;
+        window_q   <= new_window;
+        loss_q     <= new_loss;
+        dup_q      <= new_dup;
+        reorder_q  <= new_reorder;
       end
     end
+
+    assign synced[f]   = synced_q;
+    assign expected[f] = expected_q;
+    assign window[f]   = window_q;
+    assign loss[f]     = loss_q;
+    assign dup[f]      = dup_q;
+    assign reorder[f]  = reorder_q;
   end
 
   // ==========================================================================

@@ -3,8 +3,6 @@
 # Holds a placed level to its floorplan targets
 # ==============================================================================
 
-# Run as: openroad -python -exit scripts/check_floorplan.py --level fht_lane --odb FILE [--corrupt]
-
 import argparse
 import os
 import re
@@ -264,7 +262,7 @@ def corrupt(block):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Run under openroad -python.")
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--odb", required=True)
     parser.add_argument("--corrupt", action="store_true", help="check a broken copy, which must fail")

@@ -12,7 +12,7 @@ module cheviot_fht_tb;
   // --------------------------------------------------------------------------
 
   localparam int LANES         = 4;
-  localparam int SLOTS         = 2;
+  localparam int SLOTS         = 16;
   localparam int CYCLE_LIMIT   = 120000;
   localparam int RSP_TIMEOUT   = 4000;
 
@@ -76,16 +76,17 @@ module cheviot_fht_tb;
 
   localparam int ANY = -1;
 
-  // Flow slots on every lane, as written by model/gen_top_cases.py
-  localparam int SLOT_FLOW [SLOTS]   = '{3, 13};
-  localparam int SLOT_FORMAT [SLOTS] = '{0, 1};
-  localparam int SLOT_TAGGED [SLOTS] = '{0, 1};
-  localparam int SLOT_START [SLOTS]  = '{0, 254};
-  localparam int SLOT_BEATS [SLOTS]  = '{5, 6};
-  localparam int SLOT_LASTB [SLOTS]  = '{16, 10};
-  localparam int SLOT_TABLE [SLOTS]  = '{0, 128};
-  localparam int TABLE_LOG2          = 4;
   localparam int PERIOD_NS           = 4;
+
+  // Paced flow on slot 0: launches at nominal time plus a profile offset
+  localparam int PACED_PERIOD        = 200;
+  localparam int PACED_LEAD          = 4000;
+  localparam int PROFILE_BASE        = 8;
+  localparam int PROFILE [4]         = '{20, 0, -10, 5};
+
+  // Top tod pins reaching a flow's effective time to beat 0 at the port: the
+  // lane input lags the pins by three cycles and the lane adds eight
+  localparam int LAUNCH_DELAY        = (TOD_DELAY - 1) + 8;
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -202,7 +203,7 @@ module cheviot_fht_tb;
 
   // One looped pattern frame, as the receive side will see it
   typedef struct packed {
-    logic [1:0]   slot;
+    logic [3:0]   slot;
     logic [15:0]  seq;
     logic [47:0]  stamp;
     logic [7:0]   errors;
@@ -214,7 +215,25 @@ module cheviot_fht_tb;
   int           errors;
   bit           checking;
 
-  logic [127:0] patterns [LANES * SLOTS * 8];
+  // Pattern memory images and flow slots, as written by model/gen_top_cases.py
+  logic [131:0] patterns [LANES * 512];
+  logic [127:0] flow_lines [SLOTS];
+  int           slot_flow [SLOTS];
+  int           slot_format [SLOTS];
+  int           slot_tagged [SLOTS];
+  int           slot_start [SLOTS];
+  int           slot_beats [SLOTS];
+  int           slot_lastb [SLOTS];
+  int           slot_table [SLOTS];
+  int           slot_log2 [SLOTS];
+  logic [15:0]  slot_seq [SLOTS];
+  logic [15:0]  slot_id [SLOTS];
+
+  logic [31:0]  nominal_sec [LANES];
+  logic [31:0]  nominal_ns [LANES];
+
+  // Transmit-time table as the lanes must hold it: {valid, tag, sec, ns}
+  logic [64:0]  table_model [LANES][256];
 
   // Time of day driven at the pins, by cycle
   logic [47:0]  tod_sec;
@@ -248,6 +267,12 @@ module cheviot_fht_tb;
   logic [15:0]  seq_next [LANES][SLOTS];
   int           frames_sent [LANES][SLOTS];
 
+  // Launch times of paced flows, in cycles of beat 0 at the port
+  bit           paced [LANES];
+  longint       paced_nominal [LANES];
+  int           paced_index [LANES];
+  int           paced_due [LANES][$];
+
   // Window counters for the figures
   bit           window_on;
   int           window_tx [LANES];
@@ -274,6 +299,7 @@ module cheviot_fht_tb;
   bit           seq_synced [LANES][SLOTS];
   logic [15:0]  seq_expected [LANES][SLOTS];
   int           loss_expected [LANES][SLOTS];
+  int           miss_expected [LANES][SLOTS];
   int           bad_expected [LANES];
   logic [31:0]  rx_frames_read [LANES];
   int           rx_frames_expect [LANES];
@@ -330,11 +356,11 @@ module cheviot_fht_tb;
   endfunction
 
   function automatic logic [127:0] stored_word(int lane, int slot, int word);
-    return patterns[(lane * SLOTS + slot) * 8 + word];
+    return patterns[lane * 512 + (slot_start[slot] + word) % 512][127:0];
   endfunction
 
   function automatic int header_length(int slot);
-    return SLOT_TAGGED[slot] ? HDR_TAGGED : HDR_UNTAGGED;
+    return slot_tagged[slot] ? HDR_TAGGED : HDR_UNTAGGED;
   endfunction
 
   // Expected transmit beat: stored word, SEQ_ID and stamp in beat 1
@@ -343,8 +369,8 @@ module cheviot_fht_tb;
     beat_t beat;
     int    base;
     beat.data = stored_word(lane, slot, index);
-    beat.last = (index == SLOT_BEATS[slot] - 1);
-    beat.keep = beat.last ? keep_of(SLOT_LASTB[slot]) : 16'hFFFF;
+    beat.last = (index == slot_beats[slot] - 1);
+    beat.keep = beat.last ? keep_of(slot_lastb[slot]) : 16'hFFFF;
     beat.user = 1'b0;
     if (index == 1) begin
       base = header_length(slot) - 2 - 16;
@@ -370,6 +396,10 @@ module cheviot_fht_tb;
   // Latency binning and sequence checks of the receive side
   // --------------------------------------------------------------------------
 
+  function automatic int table_address(int slot, logic [15:0] seq);
+    return (slot_table[slot] + int'(seq & ((16'd1 << slot_log2[slot]) - 1))) % 256;
+  endfunction
+
   function automatic int latency_bin(int lane, logic [47:0] tx_stamp, logic [79:0] rx_time);
     logic [15:0] seconds;
     longint      latency;
@@ -387,10 +417,18 @@ module cheviot_fht_tb;
     return (shifted > 255) ? 255 : int'(shifted);
   endfunction
 
-  function automatic void commit_frame(int lane, loop_frame_t frame, int bin);
+  // A tag miss issues no latency event and counts in FLOW_LAT_MISS
+  function automatic void commit_frame(int lane, loop_frame_t frame, logic [79:0] rx_time);
     logic [15:0] difference;
+    logic [64:0] entry;
     int          slot;
     slot = frame.slot;
+    entry = table_model[lane][table_address(slot, frame.seq)];
+    if (entry[64] && entry[63:48] == frame.seq) begin
+      hist_expected[lane][latency_bin(lane, entry[47:0], rx_time)]++;
+    end else begin
+      miss_expected[lane][slot]++;
+    end
     if (!seq_synced[lane][slot]) begin
       seq_synced[lane][slot] = 1'b1;
     end else begin
@@ -400,7 +438,6 @@ module cheviot_fht_tb;
       end
     end
     seq_expected[lane][slot] = frame.seq + 1;
-    hist_expected[lane][bin]++;
     frames_expected[lane][slot]++;
     samples_expected[lane][slot] += frame.errors;
   endfunction
@@ -426,6 +463,9 @@ module cheviot_fht_tb;
       receive_side(lane);
     end
     drive_tod();
+    for (int lane = 0; lane < LANES; lane++) begin
+      pace(lane);
+    end
     if (checking && dft_scan_out !== '0) begin
       fail($sformatf("dft_scan_out %h", dft_scan_out));
     end
@@ -460,6 +500,23 @@ module cheviot_fht_tb;
 
   function automatic logic [79:0] tod_at(int when);
     return tod_history[when % 1024];
+  endfunction
+
+  // Schedule times compare seconds[31:0] and nanoseconds
+  function automatic longint schedule_time(logic [31:0] seconds, logic [31:0] nanoseconds);
+    return longint'(seconds) * 1000000000 + longint'(nanoseconds);
+  endfunction
+
+  function automatic void pace(int lane);
+    longint due;
+    if (!paced[lane]) begin
+      return;
+    end
+    due = paced_nominal[lane] + longint'(paced_index[lane]) * PACED_PERIOD + PROFILE[paced_index[lane] % 4];
+    if (schedule_time(tod_sec[31:0], tod_ns) >= due) begin
+      paced_due[lane].push_back(cycle + LAUNCH_DELAY);
+      paced_index[lane]++;
+    end
   endfunction
 
   // Transmit port of one lane: idle values, hold under tready, frame content
@@ -539,6 +596,17 @@ module cheviot_fht_tb;
           tx_slot[lane] = -1;
         end else begin
           tx_seq[lane] = seq_next[lane][tx_slot[lane]];
+          stamp_time = tod_at(cycle - TOD_DELAY);
+          table_model[lane][table_address(tx_slot[lane], tx_seq[lane])] =
+            {1'b1, tx_seq[lane], stamp_time[47:32], stamp_time[31:0]};
+          if (paced[lane] && tx_slot[lane] == 0) begin
+            if (paced_due[lane].size() == 0) begin
+              fail($sformatf("tx%0d launch before the flow is due", lane));
+            end else begin
+              expect_value($sformatf("tx%0d launch cycle of frame %0d", lane, frames_sent[lane][0]),
+                           cycle, paced_due[lane].pop_front());
+            end
+          end
           seq_next[lane][tx_slot[lane]]++;
           stamp_time = tod_at(cycle - TOD_DELAY);
           tx_stamp[lane] = {stamp_time[47:32], stamp_time[31:0]};
@@ -546,7 +614,7 @@ module cheviot_fht_tb;
           tx_corrupt[lane] = '0;
           frames_sent[lane][tx_slot[lane]]++;
           if (tx_looped[lane]) begin
-            frame.slot = 2'(tx_slot[lane]);
+            frame.slot = 4'(tx_slot[lane]);
             frame.seq = tx_seq[lane];
             frame.stamp = tx_stamp[lane];
             frame.errors = 0;
@@ -572,13 +640,13 @@ module cheviot_fht_tb;
     if (tx_response[lane]) begin
       rsp_building.push_back(beat);
     end else if (tx_slot[lane] >= 0) begin
-      if (tx_beat[lane] >= SLOT_BEATS[tx_slot[lane]]) begin
-        fail($sformatf("tx%0d frame longer than %0d beats", lane, SLOT_BEATS[tx_slot[lane]]));
+      if (tx_beat[lane] >= slot_beats[tx_slot[lane]]) begin
+        fail($sformatf("tx%0d frame longer than %0d beats", lane, slot_beats[tx_slot[lane]]));
       end else begin
         expected = pattern_beat(lane, tx_slot[lane], tx_beat[lane], tx_seq[lane], tx_stamp[lane]);
         if (beat != expected) begin
           fail($sformatf("tx%0d flow %0d beat %0d: %h/%h/%b, expected %h/%h/%b", lane,
-                         SLOT_FLOW[tx_slot[lane]], tx_beat[lane], beat.data, beat.keep, beat.last,
+                         slot_flow[tx_slot[lane]], tx_beat[lane], beat.data, beat.keep, beat.last,
                          expected.data, expected.keep, expected.last));
         end
       end
@@ -622,7 +690,7 @@ module cheviot_fht_tb;
     int offset;
     int done;
     first = (header_length(slot) + 6) / 2;
-    length = (16 * (SLOT_BEATS[slot] - 1) + SLOT_LASTB[slot]) / 2;
+    length = (16 * (slot_beats[slot] - 1) + slot_lastb[slot]) / 2;
     done = 0;
     while (done < count) begin
       offset = 2 * $urandom_range(length - 1, first);
@@ -654,7 +722,7 @@ module cheviot_fht_tb;
         loop_ready[lane]--;
         frame = loop_frames[lane].pop_front();
         if (!frame.bad_fcs) begin
-          commit_frame(lane, frame, latency_bin(lane, frame.stamp, tod_at(cycle + 1 - TOD_DELAY)));
+          commit_frame(lane, frame, tod_at(cycle + 1 - TOD_DELAY));
         end else begin
           bad_expected[lane]++;
         end
@@ -698,6 +766,7 @@ module cheviot_fht_tb;
   logic [31:0]  rec_rdata [9];
   int           rec_status [9];
   int           packet_tag;
+  int           extra_records;
 
   function automatic void records_clear();
     rec_count = 0;
@@ -730,7 +799,7 @@ module cheviot_fht_tb;
   endfunction
 
   function automatic logic [15:0] flow_addr(int slot, int register);
-    return 16'h0100 + 16'(16 * SLOT_FLOW[slot] + register);
+    return 16'h0100 + 16'(16 * slot_flow[slot] + register);
   endfunction
 
   // Packet beats go to the rx0 injector queue
@@ -755,7 +824,14 @@ module cheviot_fht_tb;
                    rec_wdata[index][7:0], rec_wdata[index][15:8], rec_wdata[index][23:16],
                    rec_wdata[index][31:24], rec_addr[index][7:0], rec_addr[index][15:8],
                    rec_target[index], rec_op[index]};
-      beat.last = (index == rec_count - 1);
+      beat.last = (index == rec_count - 1 + extra_records);
+      beat.user = bad_fcs && beat.last;
+      cfg_queue[inject_lane].push_back(beat);
+    end
+
+    // Records beyond the eighth repeat the last one
+    for (int index = 0; index < extra_records; index++) begin
+      beat.last = (index == extra_records - 1);
       beat.user = bad_fcs && beat.last;
       cfg_queue[inject_lane].push_back(beat);
     end
@@ -873,36 +949,99 @@ module cheviot_fht_tb;
   // Lane configuration
   // --------------------------------------------------------------------------
 
-  function automatic void configure_lane(int lane, int offset, int shift, logic [15:0] seq_base);
+  function automatic logic [31:0] flow_ctrl_value(int slot);
+    return 1 | (slot_format[slot] << 1) | (slot_tagged[slot] << 2);
+  endfunction
+
+  function automatic logic [31:0] flow_pat_value(int slot);
+    return slot_start[slot] | (slot_beats[slot] << 16) | ((slot_lastb[slot] - 1) << 28);
+  endfunction
+
+  function automatic logic [31:0] flow_id_value(int lane, int slot);
+    return slot_id[slot] + 16 * lane;
+  endfunction
+
+  function automatic logic [31:0] flow_table_value(int slot);
+    return slot_table[slot] | (slot_log2[slot] << 8);
+  endfunction
+
+  function automatic void configure_lane(int lane, int offset, int shift);
     logic [127:0] word;
-    int           address;
+    nominal_sec[lane] = tod_sec[31:0];
+    nominal_ns[lane] = tod_ns;
     lat_offset[lane] = offset;
     lat_shift[lane] = shift;
     queue_write(lane, LAT_OFFSET, offset);
     queue_write(lane, LAT_SHIFT, shift);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int index = 0; index < SLOT_BEATS[slot]; index++) begin
-        word = stored_word(lane, slot, index);
-        address = (SLOT_START[slot] + index) % 512;
+    for (int address = 0; address < 512; address++) begin
+      if (patterns[lane * 512 + address][128]) begin
+        word = patterns[lane * 512 + address][127:0];
         for (int part = 0; part < 4; part++) begin
           queue_write(lane, PAT_DATA0 + 16'(part), word[32*part +: 32]);
         end
         queue_write(lane, PAT_ADDR, address);
       end
-      queue_write(lane, flow_addr(slot, FLOW_PAT), SLOT_START[slot] | (SLOT_BEATS[slot] << 16) |
-                                                   ((SLOT_LASTB[slot] - 1) << 28));
-      queue_write(lane, flow_addr(slot, FLOW_PERIOD), PERIOD_NS);
-      queue_write(lane, flow_addr(slot, FLOW_NOM_SEC), tod_sec[31:0]);
-      queue_write(lane, flow_addr(slot, FLOW_NOM_NS), tod_ns);
-      queue_write(lane, flow_addr(slot, FLOW_SEQ), seq_base + 16'(slot * 16'h4000));
-      queue_write(lane, flow_addr(slot, FLOW_ID), SLOT_FORMAT[slot] == 0 ? 32'h3A00 + lane : 32'hD0 + lane);
-      queue_write(lane, flow_addr(slot, FLOW_TABLE), SLOT_TABLE[slot] | (TABLE_LOG2 << 8));
-      seq_next[lane][slot] = seq_base + 16'(slot * 16'h4000);
     end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      queue_write(lane, flow_addr(slot, FLOW_PAT), flow_pat_value(slot));
+      queue_write(lane, flow_addr(slot, FLOW_PERIOD), PERIOD_NS);
+      queue_write(lane, flow_addr(slot, FLOW_NOM_SEC), nominal_sec[lane]);
+      queue_write(lane, flow_addr(slot, FLOW_NOM_NS), nominal_ns[lane]);
+      queue_write(lane, flow_addr(slot, FLOW_SEQ), slot_seq[slot] + 16'(lane));
+      queue_write(lane, flow_addr(slot, FLOW_ID), flow_id_value(lane, slot));
+      queue_write(lane, flow_addr(slot, FLOW_TABLE), flow_table_value(slot));
+      seq_next[lane][slot] = slot_seq[slot] + 16'(lane);
+    end
+  endfunction
+
+  // Every flow register reads back as written while the flows are disabled
+  task automatic verify_lane(int lane);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      records_clear();
+      add_read(lane, flow_addr(slot, FLOW_CTRL), 0);
+      add_read(lane, flow_addr(slot, FLOW_PAT), flow_pat_value(slot));
+      add_read(lane, flow_addr(slot, FLOW_PERIOD), PERIOD_NS);
+      add_read(lane, flow_addr(slot, FLOW_NOM_SEC), nominal_sec[lane]);
+      add_read(lane, flow_addr(slot, FLOW_NOM_NS), nominal_ns[lane]);
+      add_read(lane, flow_addr(slot, FLOW_SEQ), seq_next[lane][slot]);
+      add_read(lane, flow_addr(slot, FLOW_ID), flow_id_value(lane, slot));
+      add_read(lane, flow_addr(slot, FLOW_TABLE), flow_table_value(slot));
+      exec_packet();
+    end
+  endtask
+
+  // Slot 0 only, paced, with a four-entry profile. Patterns stay in the
+  // macros across a reset, so they are not written again.
+  function automatic void configure_paced(int lane, int offset, int shift, logic [15:0] seq_base);
+    lat_offset[lane] = offset;
+    lat_shift[lane] = shift;
+    queue_write(lane, LAT_OFFSET, offset);
+    queue_write(lane, LAT_SHIFT, shift);
+    for (int entry = 0; entry < 4; entry++) begin
+      queue_write(lane, 16'h0006, 32'(PROFILE[entry]) & 32'h0FFF_FFFF);
+      queue_write(lane, 16'h0005, PROFILE_BASE + entry);
+    end
+    paced_nominal[lane] = schedule_time(tod_sec[31:0], tod_ns) + PACED_LEAD;
+    paced_index[lane] = 0;
+    paced_due[lane].delete();
+    queue_write(lane, flow_addr(0, FLOW_PAT), flow_pat_value(0));
+    queue_write(lane, flow_addr(0, FLOW_PERIOD), PACED_PERIOD);
+    queue_write(lane, flow_addr(0, FLOW_NOM_SEC), 32'(paced_nominal[lane] / 1000000000));
+    queue_write(lane, flow_addr(0, FLOW_NOM_NS), 32'(paced_nominal[lane] % 1000000000));
+    queue_write(lane, flow_addr(0, FLOW_SEQ), seq_base);
+    queue_write(lane, flow_addr(0, 6), PROFILE_BASE | (4 << 8));
+    queue_write(lane, flow_addr(0, FLOW_ID), flow_id_value(lane, 0));
+    queue_write(lane, flow_addr(0, FLOW_TABLE), flow_table_value(0));
+    for (int slot = 1; slot < SLOTS; slot++) begin
+      seq_next[lane][slot] = 0;
+    end
+    seq_next[lane][0] = seq_base;
   endfunction
 
   function automatic void clear_expectations();
     for (int lane = 0; lane < LANES; lane++) begin
+      paced[lane] = 1'b0;
+      paced_due[lane].delete();
       for (int bin = 0; bin < 256; bin++) begin
         hist_expected[lane][bin] = 0;
       end
@@ -912,6 +1051,7 @@ module cheviot_fht_tb;
         seq_synced[lane][slot] = 1'b0;
         seq_expected[lane][slot] = 0;
         loss_expected[lane][slot] = 0;
+        miss_expected[lane][slot] = 0;
         frames_sent[lane][slot] = 0;
         flow_allowed[lane][slot] = 1'b0;
       end
@@ -931,9 +1071,12 @@ module cheviot_fht_tb;
 
   task automatic configure_all(int base_offset, int shift_base);
     for (int lane = 0; lane < LANES; lane++) begin
-      configure_lane(lane, base_offset + 3 * lane, (shift_base + lane) % 4, 16'hFFF0 + 16'(lane));
+      configure_lane(lane, base_offset + 3 * lane, (shift_base + lane) % 4);
     end
     flush_writes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      verify_lane(lane);
+    end
   endtask
 
   // Flow enables first, lane enables last
@@ -942,7 +1085,7 @@ module cheviot_fht_tb;
       for (int slot = 0; slot < SLOTS; slot++) begin
         flow_allowed[lane][slot] = 1'b1;
         loop_on[lane] = 1'b1;
-        queue_write(lane, flow_addr(slot, FLOW_CTRL), 1 | (SLOT_FORMAT[slot] << 1) | (SLOT_TAGGED[slot] << 2));
+        queue_write(lane, flow_addr(slot, FLOW_CTRL), flow_ctrl_value(slot));
       end
     end
     flush_writes();
@@ -952,10 +1095,18 @@ module cheviot_fht_tb;
     flush_writes();
   endtask
 
-  // Stop looping, let looped frames arrive, then disable and drain
+  // Stop looping, let looped frames arrive, then disable and drain. Every
+  // enabled flow must have sent frames by now.
   task automatic stop_all();
     for (int lane = 0; lane < LANES; lane++) begin
       loop_on[lane] = 1'b0;
+      paced[lane] = 1'b0;
+      paced_due[lane].delete();
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (flow_allowed[lane][slot] && frames_sent[lane][slot] < 3) begin
+          fail($sformatf("lane %0d flow %0d sent %0d frames", lane, slot_flow[slot], frames_sent[lane][slot]));
+        end
+      end
     end
     steps(LOOP_DELAY + 20);
     while (loop_queue[0].size() + loop_queue[1].size() + loop_queue[2].size() + loop_queue[3].size() > 0) begin
@@ -998,9 +1149,9 @@ module cheviot_fht_tb;
         add_read(lane, flow_addr(slot, FLOW_LOSS), loss_expected[lane][slot]);
         add_read(lane, flow_addr(slot, FLOW_DUP), 0);
         add_read(lane, flow_addr(slot, FLOW_REORDER), 0);
-        add_read(lane, flow_addr(slot, FLOW_LAT_MISS), 0);
-        add_read(TGT_STATS, 16'h2000 + 16'(256 * lane + 2 * SLOT_FLOW[slot]), 32'(frames_expected[lane][slot]));
-        add_read(TGT_STATS, 16'h2001 + 16'(256 * lane + 2 * SLOT_FLOW[slot]), 32'(samples_expected[lane][slot]));
+        add_read(lane, flow_addr(slot, FLOW_LAT_MISS), miss_expected[lane][slot]);
+        add_read(TGT_STATS, 16'h2000 + 16'(256 * lane + 2 * slot_flow[slot]), 32'(frames_expected[lane][slot]));
+        add_read(TGT_STATS, 16'h2001 + 16'(256 * lane + 2 * slot_flow[slot]), 32'(samples_expected[lane][slot]));
         exec_packet();
       end
 
@@ -1078,8 +1229,8 @@ module cheviot_fht_tb;
     records_clear();
     add_write(3, PAT_ADDR, 7, ST_ERROR);
     add_write(2, flow_addr(0, FLOW_PAT), 32'h0004_0000, ST_ERROR);
-    add_write(1, 16'h0100 + 16'(16 * 5 + FLOW_PERIOD), 100);
-    add_read(1, 16'h0100 + 16'(16 * 5 + FLOW_PERIOD), 100);
+    add_write(1, flow_addr(7, FLOW_PERIOD), 100, ST_ERROR);
+    add_read(1, flow_addr(7, FLOW_PERIOD), PERIOD_NS);
     add_read(0, LANE_STATUS, 32'h1);
     add_write(0, LANE_STATUS, 0, ST_ERROR);
     add_write(TGT_MBIST, MBIST_CTRL, 1, ST_BUSY);
@@ -1104,6 +1255,11 @@ module cheviot_fht_tb;
     if (counted > looped) begin
       counted = looped;
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (window_tx[lane] != window_cycles) begin
+        fail($sformatf("tx%0d sent %0d beats in %0d cycles", lane, window_tx[lane], window_cycles));
+      end
+    end
     $display("FIGURE tx_beats_per_cycle %0.6f", real'(tx_total) / real'(LANES * window_cycles));
     $display("FIGURE rx_beats_per_cycle %0.6f",
              real'(rx_total) * real'(counted) / real'(looped) / real'(LANES * window_cycles));
@@ -1123,7 +1279,7 @@ module cheviot_fht_tb;
     steps(300);
 
     // A second boundary, with seconds[15:0] wrapping
-    tod_sec = 48'h0000_1234_FFFF;
+    tod_sec = 48'h8001_9234_FFFF;
     tod_ns = 1000000000 - 1500;
     steps(700);
 
@@ -1144,6 +1300,18 @@ module cheviot_fht_tb;
     steps(400);
     stop_all();
     check_counters();
+
+    // Enabling a flow again clears its receive state
+    records_clear();
+    add_read(2, flow_addr(4, FLOW_LAT_MISS), miss_expected[2][4]);
+    add_write(2, flow_addr(1, FLOW_CTRL), 0);
+    add_write(2, flow_addr(1, FLOW_CTRL), flow_ctrl_value(1));
+    add_read(2, flow_addr(1, FLOW_EXP_SEQ), 0);
+    add_read(2, flow_addr(1, FLOW_LOSS), 0);
+    add_write(2, flow_addr(4, FLOW_CTRL), 0);
+    add_write(2, flow_addr(4, FLOW_CTRL), flow_ctrl_value(4));
+    add_read(2, flow_addr(4, FLOW_LAT_MISS), 0);
+    exec_packet();
   endtask
 
   task automatic run_reset();
@@ -1201,10 +1369,50 @@ module cheviot_fht_tb;
     exec_packet();
     wait_sweep();
 
-    // Everything counts from zero again
-    configure_all(12, 2);
-    enable_all();
-    steps(500);
+    // Every lane register is back at its reset value
+    for (int lane = 0; lane < LANES; lane++) begin
+      records_clear();
+      add_read(lane, LANE_CTRL, 0);
+      add_read(lane, LANE_STATUS, 32'h2);
+      add_read(lane, LAT_OFFSET, 0);
+      add_read(lane, LAT_SHIFT, 0);
+      add_read(lane, 16'h0006, 0);
+      add_read(lane, PAT_DATA0, 0);
+      add_read(lane, PAT_DATA0 + 1, 0);
+      add_read(lane, PAT_DATA0 + 3, 0);
+      exec_packet();
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        for (int half = 0; half < 2; half++) begin
+          records_clear();
+          for (int register = 8 * half; register < 8 * half + 8; register++) begin
+            add_read(lane, 16'h0100 + 16'(16 * flow + register), 0, register < 14 ? ST_OK : ST_ERROR);
+          end
+          exec_packet();
+        end
+      end
+    end
+
+    // Everything counts from zero again. The patterns written before the
+    // reset are still in the macros.
+    for (int lane = 0; lane < LANES; lane++) begin
+      configure_paced(lane, 2 * lane, 0, 16'h7FFE);
+    end
+    flush_writes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      paced[lane] = 1'b1;
+      flow_allowed[lane][0] = 1'b1;
+      loop_on[lane] = 1'b1;
+      queue_write(lane, flow_addr(0, FLOW_CTRL), 1);
+    end
+    flush_writes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      queue_write(lane, LANE_CTRL, 1);
+    end
+    flush_writes();
+    while (paced_index[0] < 8) begin
+      step();
+    end
+    steps(300);
     stop_all();
     check_counters();
   endtask
@@ -1298,6 +1506,20 @@ module cheviot_fht_tb;
     add_read(3, RX_FRAMES, 0);
     exec_packet();
 
+    // Twelve records beyond the eighth are dropped and counted
+    records_clear();
+    for (int index = 0; index < 8; index++) begin
+      add_read(2, LAT_SHIFT, 32'h15);
+    end
+    extra_records = 12;
+    exec_packet();
+    extra_records = 0;
+    records_clear();
+    add_read(TGT_DECODER, DEC_OVERFLOW, 13);
+    add_read(TGT_DECODER, DEC_DROPPED, 2);
+    add_read(TGT_DECODER, DEC_BAD_FCS, 1);
+    exec_packet();
+
     // DEC_PACKETS counts the same packets whether or not it includes its own
     if (packets_read.size() != 2) begin
       fail("DEC_PACKETS reads missing");
@@ -1383,13 +1605,13 @@ module cheviot_fht_tb;
     wait_sweep();
 
     // Refused while a lane is enabled, and while it drains
-    configure_lane(1, 0, 0, 16'h0100);
+    configure_lane(1, 0, 0);
     flush_writes();
     flow_allowed[1][0] = 1'b1;
     flow_allowed[1][1] = 1'b1;
     loop_on[1] = 1'b1;
-    queue_write(1, flow_addr(0, FLOW_CTRL), 1);
-    queue_write(1, flow_addr(1, FLOW_CTRL), 1 | 2 | 4);
+    queue_write(1, flow_addr(0, FLOW_CTRL), flow_ctrl_value(0));
+    queue_write(1, flow_addr(1, FLOW_CTRL), flow_ctrl_value(1));
     queue_write(1, LANE_CTRL, 1);
     flush_writes();
     steps(100);
@@ -1479,7 +1701,7 @@ module cheviot_fht_tb;
     errors = 0;
     checking = 1'b0;
     rst_n = 1'b0;
-    tod_sec = 48'h0000_0000_5A00;
+    tod_sec = 48'hA5C3_8000_5A00;
     tod_ns = 32'd1000;
     tod_step_min = 1;
     tod_step_max = 1;
@@ -1489,6 +1711,7 @@ module cheviot_fht_tb;
     window_on = 1'b0;
     tx_quiet_from = -1;
     packet_tag = 16'h0200;
+    extra_records = 0;
     inject_lane = 0;
     rsp_first_seen = 0;
     rsp_count = 0;
@@ -1511,6 +1734,24 @@ module cheviot_fht_tb;
     end
     clear_expectations();
     $readmemh("tests/cases/top/patterns.hex", patterns);
+    $readmemh("tests/cases/top/flows.hex", flow_lines);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_flow[slot] = flow_lines[slot][7:0];
+      slot_format[slot] = flow_lines[slot][15:8];
+      slot_tagged[slot] = flow_lines[slot][23:16];
+      slot_start[slot] = flow_lines[slot][39:24];
+      slot_beats[slot] = flow_lines[slot][55:40];
+      slot_lastb[slot] = flow_lines[slot][63:56];
+      slot_table[slot] = flow_lines[slot][71:64];
+      slot_log2[slot] = flow_lines[slot][79:72];
+      slot_seq[slot] = flow_lines[slot][95:80];
+      slot_id[slot] = flow_lines[slot][111:96];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int entry = 0; entry < 256; entry++) begin
+        table_model[lane][entry] = '0;
+      end
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

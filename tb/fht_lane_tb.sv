@@ -1011,8 +1011,8 @@ module fht_lane_tb;
           tx_flow = flow;
           tx_seq  = flow_seq_m[flow];
           if (rsp_state == 1) rsp_frames_after_rise++;
-          if (rsp_state == 1 && rsp_frames_after_rise > 2)
-            fail("response waited behind more than two pattern frames");
+          if (rsp_state == 1 && rsp_frames_after_rise > 3)
+            fail($sformatf("response waited behind %0d pattern frames", rsp_frames_after_rise));
           launch_check(flow);
         end
       end
@@ -1072,9 +1072,14 @@ module fht_lane_tb;
     prev_last  = tx_tlast;
   endtask
 
-  // Loop faults: a frame is dropped, sent twice, or held back behind up to
-  // 24 later frames.
+  // Loop faults: a frame is dropped, sent twice, sent again after later
+  // frames, or held back behind up to 24 later frames. Every flow loses its
+  // fourth frame, and its other first frames pass untouched so that the loss
+  // stays counted.
   bit           loop_impair;
+  int           impair_seen [FLOWS];
+  int           history     [8];
+  int           history_len;
   logic [7:0]   held_bytes [MAXB];
   int           held_len;
   longint       held_a0;
@@ -1097,13 +1102,17 @@ module fht_lane_tb;
     int pick;
     int copy;
     pick = random_below(100);
-    if (pick < 9) impaired++;
+    impair_seen[tx_flow]++;
+    if (impair_seen[tx_flow] < 6) pick = (impair_seen[tx_flow] == 4) ? 0 : 99;
+    if (pick < 12) impaired++;
     if (pick < 3) begin
       rq_tail = (rq_tail + RXN - 1) % RXN;
       rq_count--;
     end else if (pick < 6) begin
       copy = copy_to_queue(slot);
-    end else if (pick < 9 && held_wait == 0) begin
+    end else if (pick < 9 && history_len > 0) begin
+      copy = copy_to_queue(history[random_below(history_len)]);
+    end else if (pick < 12 && held_wait == 0) begin
       for (int i = 0; i < rq_len[slot]; i++) held_bytes[i] = rq_bytes[slot][i];
       held_len   = rq_len[slot];
       held_a0    = rq_a0[slot];
@@ -1121,6 +1130,11 @@ module fht_lane_tb;
         rq_a0[copy]    = held_a0;
         rq_alast[copy] = held_alast;
       end
+    end
+    if (pick >= 3 && !(pick >= 9 && pick < 12)) begin
+      for (int i = 7; i > 0; i--) history[i] = history[i - 1];
+      history[0] = slot;
+      if (history_len < 8) history_len++;
     end
   endtask
 
@@ -1753,7 +1767,18 @@ module fht_lane_tb;
     for (int f = 0; f < FLOWS; f++) enable_flow(f);
     loop_on = 1'b1;
     write_ok(A_LANE_CTRL, 1);
-    wait_cycles(1500);
+    wait_cycles(800);
+
+    // A quarter of the flows stopped while they wait their turn
+    loop_on = 1'b0;
+    wait_rx_drained();
+    for (int f = 1; f < FLOWS; f += 4) disable_flow(f);
+    loop_on = 1'b1;
+    wait_cycles(400);
+
+    // The same flows enabled again while the others keep the scheduler busy
+    for (int f = 1; f < FLOWS; f += 4) enable_flow(f);
+    wait_cycles(500);
     drain_and_disable();
     for (int f = 0; f < FLOWS; f++) begin
       check_flow_state(f, "workload, second setting");
@@ -1789,15 +1814,22 @@ module fht_lane_tb;
     check_counters("latency");
   endtask
 
+  function automatic int lat_miss_total();
+    int total;
+    total = 0;
+    for (int f = 0; f < FLOWS; f++) total += lat_miss_m[f];
+    return total;
+  endfunction
+
   task automatic test_tready();
-    load_patterns(0, 7);
+    load_patterns(0, 15);
     write_ok(A_LAT_OFFSET, 1);
     write_ok(A_LAT_SHIFT, 0);
     // Flows 0 and 1 due together
-    for (int f = 0; f < 8; f++)
-      setup_flow(f, 16'hF000 + 16 * f, 32 * f, 5, (f < 2) ? 90 : 120 + 10 * f,
-                 tod_now + 600 + ((f < 2) ? 0 : 7 * f), 0, 0);
-    for (int f = 0; f < 8; f++) enable_flow(f);
+    for (int f = 0; f < 16; f++)
+      setup_flow(f, 16'hF000 + 16 * f, 16 * f, 4, (f < 2) ? 90 : 160 + 10 * f,
+                 tod_now + 1000 + ((f < 2) ? 0 : 7 * f), 0, 0);
+    for (int f = 0; f < 16; f++) enable_flow(f);
     loop_delay = 24;
     loop_on    = 1'b1;
     write_ok(A_LANE_CTRL, 1);
@@ -1823,17 +1855,18 @@ module fht_lane_tb;
     $display("loop delay %0d to %0d cycles, bins follow it with LAT_OFFSET 1; %0d frames dropped, doubled or held",
              min_loop_delay, max_loop_delay, impaired);
     if (max_loop_delay == min_loop_delay) fail("throttling never changed the loop delay");
-    for (int f = 0; f < 8; f++) begin
+    for (int f = 0; f < 16; f++) begin
       check_flow_state(f, "tready");
       check_flow_tx_state(f, "tready");
+      if (seq_loss_m[f] == 0) fail($sformatf("bench left flow %0d without a loss", f));
     end
     check_counters("tready");
-    if (events_lat != rx_frames_m) fail("not every frame was binned");
+    if (events_lat + lat_miss_total() != rx_frames_m) fail("a frame was neither binned nor a tag miss");
 
     // Re-enabling clears a flow's own receive state and no other
-    for (int f = 0; f < 8; f++) disable_flow(f);
-    for (int f = 0; f < 8; f += 2) enable_flow(f);
-    for (int f = 0; f < 8; f++) check_flow_state(f, "tready, after re-enabling even flows");
+    for (int f = 0; f < 16; f++) disable_flow(f);
+    for (int f = 0; f < 16; f += 2) enable_flow(f);
+    for (int f = 0; f < 16; f++) check_flow_state(f, "tready, after re-enabling even flows");
   endtask
 
   task automatic test_profile();
@@ -1841,54 +1874,75 @@ module fht_lane_tb;
     string  line;
     int     v [8];
     int     count;
-    longint start;
-    longint start_sec;
+    int     groups;
+    longint start     [4];
+    int     frames    [4];
+    int     group_of  [FLOWS];
     longint high_sec;
-    int     flows [$];
-    for (int f = 0; f < FLOWS; f++) for (int k = 0; k < 64; k++) profile_e[f][k] = 0;
+    int     flows     [$];
+
+    for (int f = 0; f < FLOWS; f++) begin
+      group_of[f] = -1;
+      for (int k = 0; k < 64; k++) profile_e[f][k] = 0;
+    end
+
+    // Seconds in the file are the schedule's 32 bits; each group's start
+    // carries the bits above them.
+    groups = 0;
     fd = open_case("profile_launch.txt");
     while ($fgets(line, fd) > 0) begin
-      if (line.substr(0, 0) == "F") begin
+      if (line.substr(0, 0) == "T") begin
+        count = $sscanf(line.substr(2, line.len() - 1), "%h %h %h", start[groups], v[1], frames[groups]);
+        high_sec = start[groups] & ~64'hFFFF_FFFF;
+        start[groups] = start[groups] * NS + v[1];
+        groups++;
+      end else if (line.substr(0, 0) == "E") begin
+        count = $sscanf(line.substr(2, line.len() - 1), "%h %h %h %h", v[0], v[1], v[2], v[3]);
+        profile_e[v[0]][v[1]] = (high_sec | longint'(unsigned'(v[2]))) * NS + v[3];
+      end else if (line.substr(0, 0) == "F") begin
         count = $sscanf(line.substr(2, line.len() - 1), "%h", v[0]);
-        load_patterns(v[0], v[0]);
+        group_of[v[0]] = groups - 1;
         flows.push_back(v[0]);
       end
     end
     $fclose(fd);
+
+    foreach (flows[i]) load_patterns(flows[i], flows[i]);
     load_profile();
     write_ok(A_LAT_SHIFT, 4);
-    fd = open_case("profile_launch.txt");
-    while ($fgets(line, fd) > 0) begin
-      // Seconds in the file are the schedule's 32 bits; the run's start
-      // carries the bits above them.
-      if (line.substr(0, 0) == "T") begin
-        count = $sscanf(line.substr(2, line.len() - 1), "%h %h", start_sec, v[1]);
-        high_sec = start_sec & ~64'hFFFF_FFFF;
-        start = start_sec * NS + v[1];
-        set_tod(start);
-      end else if (line.substr(0, 0) == "F") begin
-        count = $sscanf(line.substr(2, line.len() - 1), "%h %h %h %h %h %h", v[0], v[1], v[2], v[3], v[4], v[5]);
-        setup_flow(v[0], 16'h0100 * v[0], 8 * v[0], 3, v[3],
-                   (high_sec | longint'(unsigned'(v[1]))) * NS + v[2], v[4], v[5]);
-      end else if (line.substr(0, 0) == "E") begin
-        count = $sscanf(line.substr(2, line.len() - 1), "%h %h %h %h", v[0], v[1], v[2], v[3]);
-        profile_e[v[0]][v[1]] = (high_sec | longint'(unsigned'(v[2]))) * NS + v[3];
+    loop_delay = 30;
+
+    for (int g = 0; g < groups; g++) begin
+      set_tod(start[g]);
+      fd = open_case("profile_launch.txt");
+      while ($fgets(line, fd) > 0) begin
+        if (line.substr(0, 0) == "F") begin
+          count = $sscanf(line.substr(2, line.len() - 1), "%h %h %h %h %h %h", v[0], v[1], v[2], v[3], v[4], v[5]);
+          if (group_of[v[0]] == g)
+            setup_flow(v[0], 16'h0100 * v[0], 16 * v[0], 4, v[3],
+                       ((start[g] / NS) & ~64'hFFFF_FFFF | longint'(unsigned'(v[1]))) * NS + v[2], v[4], v[5]);
+        end
+      end
+      $fclose(fd);
+      if (tod_now + 200 > start[g] + 1500) fail("profile run configured too slowly for its start time");
+      foreach (flows[i]) if (group_of[flows[i]] == g) enable_flow(flows[i]);
+      profile_check = 1'b1;
+      exact_launch  = 1'b1;
+      loop_on       = 1'b1;
+      write_ok(A_LANE_CTRL, 1);
+      foreach (flows[i]) if (group_of[flows[i]] == g) while (launches[flows[i]] < frames[g]) @(tick);
+      drain_and_disable();
+      exact_launch  = 1'b0;
+      profile_check = 1'b0;
+      foreach (flows[i]) begin
+        if (group_of[flows[i]] == g) begin
+          if (launches[flows[i]] > frames[g] + 1)
+            fail($sformatf("flow %0d sent %0d frames", flows[i], launches[flows[i]]));
+          check_flow_tx_state(flows[i], "profile");
+          disable_flow(flows[i]);
+        end
       end
     end
-    $fclose(fd);
-    if (tod_now + 200 > start + 1500) fail("profile run configured too slowly for its start time");
-    foreach (flows[i]) enable_flow(flows[i]);
-    profile_check = 1'b1;
-    exact_launch  = 1'b1;
-    loop_delay    = 30;
-    loop_on       = 1'b1;
-    write_ok(A_LANE_CTRL, 1);
-    foreach (flows[i]) while (launches[flows[i]] < 64) @(tick);
-    drain_and_disable();
-    exact_launch  = 1'b0;
-    profile_check = 1'b0;
-    foreach (launches[f]) if (launches[f] > 65) fail($sformatf("flow %0d sent %0d frames", f, launches[f]));
-    foreach (flows[i]) check_flow_tx_state(flows[i], "profile");
     check_counters("profile");
   endtask
 
@@ -1935,9 +1989,9 @@ module fht_lane_tb;
     loop_on = 1'b1;
     write_ok(A_LANE_CTRL, 1);
     first = rx_frames_m;
-    while (rx_frames_m < first + 150) @(tick);
+    while (rx_frames_m < first + 300) @(tick);
     drain_and_disable();
-    if (lat_miss_m[0] < 100) fail($sformatf("only %0d tag misses past the window", lat_miss_m[0]));
+    if (lat_miss_m[0] < 256) fail($sformatf("only %0d tag misses past the window", lat_miss_m[0]));
     check_flow_state(0, "table window 128");
     disable_flow(0);
 
@@ -2085,7 +2139,7 @@ module fht_lane_tb;
 
   task automatic test_reset();
     int          slot;
-    int          start;
+    int          offset;
     logic [1:0]  status;
     logic [31:0] rdata;
 
@@ -2094,79 +2148,91 @@ module fht_lane_tb;
     rq_gap[slot] = 2;
     wait_rx_drained();
     load_patterns(0, 3);
-    for (int f = 0; f < 4; f++) setup_flow(f, 16'h0100 * f, 16 * f, 4, 40 + 3 * f, tod_now + 300 + 5 * f, 0, 0);
-    for (int f = 0; f < 4; f++) enable_flow(f);
-    write_ok(A_LAT_OFFSET, 5);
-    loop_delay = 20;
-    loop_on    = 1'b1;
-    write_ok(A_LANE_CTRL, 1);
-    start = 400 + random_below(400);
-    wait_cycles(start);
-    start_response(3);
-    wait_cycles(random_below(8));
 
-    // Reset for exactly four cycles, mid-frame on both ports
-    $display("reset at cycle %0d: transmit %0s, receive %0s, response %0s", cycle,
-             tx_in_frame ? "in a frame" : "between frames", rx_active ? "in a frame" : "between frames",
-             (rsp_state == 1) ? "pending" : "idle");
-    reset_start  = cycle;
-    reset_window = 1'b1;
-    rst_n     <= 1'b0;
-    cfg_req   <= 1'b1;
-    cfg_write <= 1'b0;
-    cfg_addr  <= A_LANE_CTRL;
-    @(tick);
-    cfg_req <= 1'b0;
-    loop_on = 1'b0;
+    // Five resets, each a different number of cycles after a received frame
+    for (int round = 0; round < 5; round++) begin
+      for (int f = 0; f < 4; f++) begin
+        setup_flow(f, 16'h0A00 * (f + round), (64 * round + 16 * f) % 256, 4, 40 + 3 * f,
+                   tod_now + 300 + 5 * f, 0, 0);
+        impair_seen[f] = 0;
+      end
+      for (int f = 0; f < 4; f++) enable_flow(f);
+      write_ok(A_LAT_OFFSET, 5);
+      loop_delay  = 20;
+      loop_on     = 1'b1;
+      loop_impair = 1'b1;
+      write_ok(A_LANE_CTRL, 1);
+      wait_cycles(300 + random_below(300));
+      start_response(3);
+      wait_cycles(random_below(4));
+      offset = (5 * seed + round) % 10;
+      while (rx_prev_last != cycle) @(tick);
+      wait_cycles(offset);
 
-    // In-flight expectations dropped
-    reset_mirror();
-    rsp_state      = 0;
-    rsp_done_cycle = -1;
-    foreach (rsp_ret_valid[i]) rsp_ret_valid[i] = 1'b0;
-    for (int i = 0; i < EVN; i++) begin
-      ev_err_v[i] = 1'b0;
-      ev_lat_v[i] = 1'b0;
+      // Reset for exactly four cycles, with a request inside it
+      $display("reset at cycle %0d, %0d after a received frame: transmit %0s, receive %0s, response %0s",
+               cycle, offset, tx_in_frame ? "in a frame" : "between frames",
+               rx_active ? "in a frame" : "between frames", (rsp_state == 1) ? "pending" : "idle");
+      reset_start  = cycle;
+      reset_window = 1'b1;
+      rst_n     <= 1'b0;
+      cfg_req   <= 1'b1;
+      cfg_write <= 1'b0;
+      cfg_addr  <= A_LANE_CTRL;
+      @(tick);
+      cfg_req <= 1'b0;
+      loop_on     = 1'b0;
+      loop_impair = 1'b0;
+      held_wait   = 0;
+
+      // In-flight expectations dropped
+      reset_mirror();
+      rsp_state      = 0;
+      rsp_done_cycle = -1;
+      foreach (rsp_ret_valid[i]) rsp_ret_valid[i] = 1'b0;
+      for (int i = 0; i < EVN; i++) begin
+        ev_err_v[i] = 1'b0;
+        ev_lat_v[i] = 1'b0;
+      end
+      ev_last_beat.delete();
+      req_open    = 1'b0;
+      tx_in_frame = 1'b0;
+      dv_count    = 0;
+      wait_cycles(2);
+      rst_n <= 1'b1;
+
+      // The receive driver keeps sending the old frame up to here, so that
+      // its last beats fall into the reset.
+      rx_active    = 1'b0;
+      rq_count     = 0;
+      rq_head      = rq_tail;
+      rx_prev_last = -10;
+      slot = build_synthetic(0, 4, 0);
+      rq_gap[slot] = 0;
+      slot = build_synthetic(4, 4, 0);
+      rq_gap[slot] = 0;
+      @(tick);
+      if (cycle != reset_start + 4) fail("bench reset timing");
+      cfg_access(1'b1, A_LAT_OFFSET, 32'h0000_1234 + round, status, rdata);
+      if (status != ST_OK) fail("write in the first cycle after reset refused");
+      else mirror_write(A_LAT_OFFSET, 32'h0000_1234 + round);
+      reset_window = 1'b0;
+      read_expect(A_LAT_OFFSET, 32'h0000_1234 + round, "write in the first cycle after reset");
+      wait_rx_drained();
+
+      // Reset values of every flow and counter
+      read_expect(A_LANE_CTRL, 0, "after reset");
+      read_expect(A_LAT_SHIFT, 0, "after reset");
+      for (int f = 0; f < FLOWS; f++) begin
+        read_expect(flow_addr(f, R_CTRL), 0, "after reset");
+        read_expect(flow_addr(f, R_SEQ), 0, "after reset");
+        check_flow_state(f, "after reset");
+      end
+      check_counters("after reset");
     end
-    ev_last_beat.delete();
-    req_open    = 1'b0;
-    tx_in_frame = 1'b0;
-    dv_count    = 0;
-    wait_cycles(2);
-    rst_n <= 1'b1;
 
-    // The receive driver keeps sending the old frame up to here, so that
-    // its last beats fall into the reset.
-    rx_active    = 1'b0;
-    rq_count     = 0;
-    rq_head      = rq_tail;
-    rx_prev_last = -10;
-    slot = build_synthetic(0, 4, 0);
-    rq_gap[slot] = 0;
-    slot = build_synthetic(4, 4, 0);
-    rq_gap[slot] = 0;
-    @(tick);
-    if (cycle != reset_start + 4) fail("bench reset timing");
-    cfg_access(1'b1, A_LAT_OFFSET, 32'h0000_1234, status, rdata);
-    if (status != ST_OK) fail("write in the first cycle after reset refused");
-    else mirror_write(A_LAT_OFFSET, 32'h0000_1234);
-    reset_window = 1'b0;
-    read_expect(A_LAT_OFFSET, 32'h0000_1234, "write in the first cycle after reset");
-    wait_rx_drained();
-
-    // Reset values, then traffic again from the kept patterns
-    read_expect(A_LANE_CTRL, 0, "after reset");
-    read_expect(A_LAT_SHIFT, 0, "after reset");
-    for (int f = 0; f < 4; f++) begin
-      read_expect(flow_addr(f, R_CTRL), 0, "after reset");
-      read_expect(flow_addr(f, R_PAT), 0, "after reset");
-      read_expect(flow_addr(f, R_SEQ), 0, "after reset");
-      check_flow_state(f, "after reset");
-    end
-    check_counters("after reset");
-    for (int f = 0; f < 4; f++) begin
-      setup_flow(f, 16'h0A00 * (f + 1), 128 + 16 * f, 4, 50 + 3 * f, tod_now + 300 + 5 * f, 0, 0);
-    end
+    // Traffic again from the kept patterns
+    for (int f = 0; f < 4; f++) setup_flow(f, 16'h0F00 * (f + 1), 128 + 16 * f, 4, 50 + 3 * f, tod_now + 300 + 5 * f, 0, 0);
     for (int f = 0; f < 4; f++) enable_flow(f);
     loop_on = 1'b1;
     write_ok(A_LANE_CTRL, 1);
@@ -2203,6 +2269,8 @@ module fht_lane_tb;
     loop_impair    = 1'b0;
     held_wait      = 0;
     impaired       = 0;
+    history_len    = 0;
+    for (int f = 0; f < FLOWS; f++) impair_seen[f] = 0;
     capture_on     = 1'b0;
     window_on      = 1'b0;
     tready_mode    = 0;

@@ -40,7 +40,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x28 fakeregfile_128x64 
 
 # The collar select leaves the BIST controller from its select register, whose
 # only output is inverted (QN), so the pin is held at the opposite value.
-set bist_select [get_pins -of_objects [get_cells {u_mbist.sel_q*}] -filter "direction == output"]
+set bist_select [get_pins -of_objects [get_cells {u_mbist.bist_sel*}] -filter "direction == output"]
 
 switch $fht_mode {
   func {

@@ -51,3 +51,10 @@ export PDN_TCL             = $(FHT_TOP_DIR)/pdn.tcl
 
 export PLACE_DENSITY     = 0.50
 export MAX_ROUTING_LAYER = M7
+
+# The MAC pins feed the lane pins over a 4 um stub, which the partition
+# budgets already count, so no port buffer is put between them.
+export DONT_BUFFER_PORTS = 1
+
+export POST_GLOBAL_PLACE_TCL = $(FHT_TOP_DIR)/place_tod_register.tcl
+export PRE_RESIZE_TCL       = $(FHT_TOP_DIR)/scan_enable.tcl

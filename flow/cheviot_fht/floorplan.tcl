@@ -241,7 +241,6 @@ if {$placed_pins != $signal_pins} {
 # buffers may still go there.
 set pocket_height 24.0
 set west_region_east [expr {$stats_x - $margin}]
-set east_region_west [expr {$stats_x + $stats_width + $margin}]
 
 set open_regions [list \
   [list $lane_x0 $band_bottom $row_east $band_top] \

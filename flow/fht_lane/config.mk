@@ -12,8 +12,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # Floorplan
 # ------------------------------------------------------------------------------
 
-export DIE_AREA  = 0 0 189 196
-export CORE_AREA = 1.08 1.08 187.92 194.92
+export DIE_AREA  = 0 0 164 163
+export CORE_AREA = 1.08 1.08 162.92 161.92
 
 export PDN_TCL = $(FHT_FLOW_DIR)/partition_pdn.tcl
 

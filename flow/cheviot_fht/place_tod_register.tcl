@@ -1,0 +1,48 @@
+# ==============================================================================
+# place_tod_register.tcl
+# Puts the time-of-day pin register at the channel foot
+# ==============================================================================
+
+# Global placement leaves the pin register anywhere on the line between its
+# pins and the trunk register, and an exclusive fence of this size makes it
+# diverge (GPL-0304). The 80 flops are therefore set in rows at the foot of
+# the centre channel, in bit order under their pins, and detailed placement
+# legalises them. Names keep the escaped brackets of the netlist.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set halo  [expr {2 * $units}]
+set row   [expr {round(0.27 * $units)}]
+
+foreach inst [$block getInsts] {
+  switch [$inst getName] {
+    u_lane1 { set west [expr {[[$inst getBBox] xMax] + $halo}] }
+    u_lane2 { set east [expr {[[$inst getBBox] xMin] - $halo}] }
+  }
+}
+set south [[[$block findInst u_lane1] getBBox] yMin]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_tod\.tod_pin_q\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+    lappend flops [list $bit $inst]
+  }
+}
+if {[llength $flops] != 80} {
+  utl::error FLW 40 "place_tod_register: [llength $flops] time-of-day pin flops found, 80 expected"
+}
+
+set x $west
+set y $south
+foreach entry [lsort -integer -index 0 $flops] {
+  set inst  [lindex $entry 1]
+  set width [[$inst getMaster] getWidth]
+  if {$x + $width > $east} {
+    set x $west
+    incr y $row
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr x $width
+}
+utl::info FLW 41 [format "place_tod_register: 80 flops in %.2f um of the centre channel foot" \
+  [expr {double($y + $row - $south) / $units}]]
