@@ -57,6 +57,8 @@ export MACRO_PLACEMENT_TCL = $(OBJECTS_DIR)/floorplan/macros.tcl
 export POST_FLOORPLAN_TCL  = $(FHT_FLOW_DIR)/scan_replace.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
+# The macro placer checks even fixed macros against its halo, and the
+# platform's 10 um does not fit a register file in the statistics row.
 export MACRO_PLACE_HALO    = 2 2
 export TNS_END_PERCENT     = 100
 

@@ -196,6 +196,9 @@ class Lane:
                 return ST_OK, flow.regs[index]
             if index != FLOW_CTRL and flow.enabled:
                 return ST_ERROR, 0
+            # Enabling a flow reads its profile entry, which BIST may own.
+            if index == FLOW_CTRL and (data & 1) and self.lane_lock:
+                return ST_BUSY, 0
             if write_error(index, data):
                 return ST_ERROR, 0
             if index == FLOW_CTRL and (data & 1) and not flow.enabled:

@@ -38,8 +38,8 @@ export SYNTH_CANONICALIZE_TCL = $(FHT_TOP_DIR)/synth_canonicalize.tcl
 # Four lanes and three 12 um channels across, lane, band and statistics row up,
 # with a 4 um margin on every side. floorplan.tcl checks the sum again against
 # the partition views.
-export DIE_AREA  = 0 0 800 266
-export CORE_AREA = 1.08 1.08 798.92 264.92
+export DIE_AREA  = 0 0 700 233.2
+export CORE_AREA = 1.08 1.08 698.92 232.12
 
 export FOOTPRINT_TCL       = $(FHT_TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FHT_TOP_DIR)/partitions_fixed.tcl
@@ -57,4 +57,4 @@ export MAX_ROUTING_LAYER = M7
 export DONT_BUFFER_PORTS = 1
 
 export POST_GLOBAL_PLACE_TCL = $(FHT_TOP_DIR)/place_tod_register.tcl
-export PRE_RESIZE_TCL       = $(FHT_TOP_DIR)/scan_enable.tcl
+export PRE_RESIZE_TCL        = $(FHT_TOP_DIR)/test_nets.tcl

@@ -201,12 +201,15 @@ foreach name $tod_pins {
 }
 
 # Test pins
+# They stand beside the band and the north-west region, where the chains
+# enter the partitions and where the top has rows for the buffers that the
+# long test nets need. The 4 um margin beside lane 0 has room for neither.
 # Each chain's input and output stand side by side.
 set test_pins {dft_scan_en dft_test_mode}
 foreach scan_in [ports_matching dft_scan_in*] scan_out [ports_matching dft_scan_out*] {
   lappend test_pins $scan_in $scan_out
 }
-set tracks [track_positions $west_layer y $margin [expr {$die_height - $margin}]]
+set tracks [track_positions $west_layer y $band_bottom [expr {$die_height - $margin}]]
 set step [expr {double([llength $tracks] - 1) / ([llength $test_pins] - 1)}]
 set width [microns [[$tech findLayer $west_layer] getWidth]]
 foreach name $test_pins index [lsearch -all $test_pins *] {

@@ -12,6 +12,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# Sized from the synthesized cell area with scan flops for 44 to 46% after
+# placement, which leaves the tree and repair room under the 53% target.
 export DIE_AREA  = 0 0 164 163
 export CORE_AREA = 1.08 1.08 162.92 161.92
 

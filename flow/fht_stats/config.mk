@@ -12,6 +12,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# The register files set the height. The width is sized from the synthesized
+# cell area with scan flops for 45% after placement, under the 52% target.
 export DIE_AREA  = 0 0 196 42
 export CORE_AREA = 1.08 1.08 194.92 40.92
 
