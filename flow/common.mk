@@ -16,7 +16,7 @@ export DESIGN_NICKNAME  = $(DESIGN_NAME)
 FHT_DESIGN_JSON ?= $(FHT_ROOT)/designs/$(DESIGN_NAME).json
 FHT_RTL         ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(FHT_DESIGN_JSON)'))['files']))")
 export VERILOG_FILES = $(addprefix $(FHT_ROOT)/,$(FHT_RTL))
-export SDC_FILE      = $(FHT_ROOT)/constraints/$(DESIGN_NAME)/func.sdc
+export SDC_FILE      = $(FHT_ROOT)/constraints/$(DESIGN_NAME)/flow.sdc
 
 # ------------------------------------------------------------------------------
 # Libraries and corners

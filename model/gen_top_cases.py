@@ -64,7 +64,8 @@ def stats_cases(directory):
 # ----------------------------------------------------------------------------
 
 CHAIN_FLOWS = 14
-SLOT_COUNT = 16
+LONG_START = 470
+LONG_BEATS = 72
 
 
 def flow_slots():
@@ -72,16 +73,15 @@ def flow_slots():
 
     Flows 0..13 are chained: flow s starts at word 2s and its beats 2 and 3
     are beats 0 and 1 of flow s+1, so each needs only two words of its own.
-    Flows 4 and 5 share one table entry, so flow 4 finds it overwritten.
+    Flow 14 crosses from bank 0 to bank 1. Flow 15 has 72 beats, wraps from
+    word 511 to word 0 and ends on the chain.
     """
     slots = []
     for flow in range(CHAIN_FLOWS):
         fmt = flow & 1
-        base = 64 if flow == 5 else 16 * flow
-        log2 = 0 if flow in (4, 5) else 4
-        slots.append((flow, fmt, fmt, 2 * flow, 4, 16, base, log2))
+        slots.append((flow, fmt, fmt, 2 * flow, 4, 16, 16 * flow, 4))
     slots.append((14, 1, 1, 250, 9, 10, 224, 4))
-    slots.append((15, 0, 0, 300, 5, 16, 240, 4))
+    slots.append((15, 0, 0, LONG_START, LONG_BEATS, 16, 240, 4))
     return slots
 
 
@@ -133,6 +133,9 @@ def lane_image(generator, lane):
             frame = frame[:32]
             if flow == CHAIN_FLOWS - 1:
                 frame += [generator.randrange(256) for _ in range(32)]
+        elif start + beats > 512:
+            while len(frame) < 16 * (512 - start):
+                frame.append(generator.randrange(256))
         else:
             while len(frame) < length:
                 frame.append(generator.randrange(256))

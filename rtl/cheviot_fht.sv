@@ -158,7 +158,10 @@ module cheviot_fht
   logic [3:0]          band_lat_valid;
   logic [31:0]         band_lat_bin;
   logic [3:0]          band_err_valid;
-  logic [4*FLOW_W-1:0] band_err_flow;
+  localparam int FLOW_USED = $clog2(FLOWS);
+
+  logic [4*FLOW_W-1:0]    band_err_flow;
+  logic [4*FLOW_USED-1:0] band_err_flow_q;
   logic [63:0]         band_err_count;
 
   logic                band_cfgrx_valid;
@@ -285,11 +288,19 @@ module cheviot_fht
     end
   end
 
+  // Flow numbers above FLOWS-1 never occur, so only the used bits are
+  // registered and the upper bits of the statistics inputs are tied low.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      band_lat_bin[8*lane +: 8]            <= lane_lat_bin[lane];
-      band_err_flow[FLOW_W*lane +: FLOW_W] <= lane_err_flow[lane];
-      band_err_count[16*lane +: 16]        <= lane_err_count[lane];
+      band_lat_bin[8*lane +: 8]                  <= lane_lat_bin[lane];
+      band_err_flow_q[FLOW_USED*lane +: FLOW_USED] <= lane_err_flow[lane][FLOW_USED-1:0];
+      band_err_count[16*lane +: 16]              <= lane_err_count[lane];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      band_err_flow[FLOW_W*lane +: FLOW_W] = FLOW_W'(band_err_flow_q[FLOW_USED*lane +: FLOW_USED]);
     end
   end
 

@@ -13,7 +13,7 @@ module cheviot_fht_tb;
 
   localparam int LANES         = 4;
   localparam int SLOTS         = 16;
-  localparam int CYCLE_LIMIT   = 120000;
+  localparam int CYCLE_LIMIT   = 200000;
   localparam int RSP_TIMEOUT   = 4000;
 
   // Top pins to the lane's tod_q: fht_tod input register, trunk and branch
@@ -257,7 +257,7 @@ module cheviot_fht_tb;
   int           tx_beat [LANES];
   logic [15:0]  tx_seq [LANES];
   logic [47:0]  tx_stamp [LANES];
-  logic [127:0] tx_corrupt [LANES];
+  int           tx_corrupt [LANES][$];
   bit           tx_hold [LANES];
   beat_t        tx_last_beat [LANES];
   bit           tx_last_valid [LANES];
@@ -611,7 +611,7 @@ module cheviot_fht_tb;
           stamp_time = tod_at(cycle - TOD_DELAY);
           tx_stamp[lane] = {stamp_time[47:32], stamp_time[31:0]};
           tx_looped[lane] = loop_on[lane];
-          tx_corrupt[lane] = '0;
+          tx_corrupt[lane].delete();
           frames_sent[lane][tx_slot[lane]]++;
           if (tx_looped[lane]) begin
             frame.slot = 4'(tx_slot[lane]);
@@ -652,9 +652,9 @@ module cheviot_fht_tb;
       end
       if (tx_looped[lane]) begin
         entry.beat = beat;
-        for (int index = 0; index < 16; index++) begin
-          if (tx_corrupt[lane][16*tx_beat[lane] + index]) begin
-            entry.beat.data[8*index] = ~entry.beat.data[8*index];
+        foreach (tx_corrupt[lane][position]) begin
+          if (tx_corrupt[lane][position] / 16 == tx_beat[lane]) begin
+            entry.beat.data[8 * (tx_corrupt[lane][position] % 16)] ^= 1'b1;
           end
         end
         entry.beat.user = beat.last && loop_frames[lane][$].bad_fcs;
@@ -688,22 +688,25 @@ module cheviot_fht_tb;
     int first;
     int length;
     int offset;
-    int done;
+    bit taken;
     first = (header_length(slot) + 6) / 2;
     length = (16 * (slot_beats[slot] - 1) + slot_lastb[slot]) / 2;
-    done = 0;
-    while (done < count) begin
+    while (tx_corrupt[lane].size() < count) begin
       offset = 2 * $urandom_range(length - 1, first);
-      if (!tx_corrupt[lane][offset]) begin
-        tx_corrupt[lane][offset] = 1'b1;
-        done++;
+      taken = 1'b0;
+      foreach (tx_corrupt[lane][position]) begin
+        taken |= (tx_corrupt[lane][position] == offset);
+      end
+      if (!taken) begin
+        tx_corrupt[lane].push_back(offset);
       end
     end
     return count;
   endfunction
 
-  // Receive port of one lane: injected frames first, then whole looped
-  // frames once their last beat has been sent
+  // Receive port of one lane: injected frames first, then looped frames.
+  // With tready always high a looped frame streams LOOP_DELAY cycles behind
+  // the transmit port; otherwise it waits until its last beat has been sent.
   function automatic void receive_side(int lane);
     loop_beat_t  entry;
     beat_t       beat;
@@ -716,10 +719,10 @@ module cheviot_fht_tb;
       if (cfg_queue[lane].size() > 0) begin
         rx_busy[lane] = 1'b1;
         rx_from_cfg[lane] = 1'b1;
-      end else if (loop_ready[lane] > 0 && loop_queue[lane][0].ready <= cycle) begin
+      end else if (loop_queue[lane].size() > 0 && loop_queue[lane][0].ready <= cycle &&
+                   (loop_ready[lane] > 0 || ready_percent == 100)) begin
         rx_busy[lane] = 1'b1;
         rx_from_cfg[lane] = 1'b0;
-        loop_ready[lane]--;
         frame = loop_frames[lane].pop_front();
         if (!frame.bad_fcs) begin
           commit_frame(lane, frame, tod_at(cycle + 1 - TOD_DELAY));
@@ -732,9 +735,16 @@ module cheviot_fht_tb;
       valid = 1'b1;
       if (rx_from_cfg[lane]) begin
         beat = cfg_queue[lane].pop_front();
+      end else if (loop_queue[lane].size() == 0) begin
+        fail($sformatf("rx%0d loopback ran dry inside a frame", lane));
+        rx_busy[lane] = 1'b0;
+        beat.last = 1'b1;
       end else begin
         entry = loop_queue[lane].pop_front();
         beat = entry.beat;
+        if (beat.last) begin
+          loop_ready[lane]--;
+        end
       end
       if (beat.last) begin
         rx_busy[lane] = 1'b0;
@@ -1032,9 +1042,6 @@ module cheviot_fht_tb;
     queue_write(lane, flow_addr(0, 6), PROFILE_BASE | (4 << 8));
     queue_write(lane, flow_addr(0, FLOW_ID), flow_id_value(lane, 0));
     queue_write(lane, flow_addr(0, FLOW_TABLE), flow_table_value(0));
-    for (int slot = 1; slot < SLOTS; slot++) begin
-      seq_next[lane][slot] = 0;
-    end
     seq_next[lane][0] = seq_base;
   endfunction
 
@@ -1054,6 +1061,7 @@ module cheviot_fht_tb;
         miss_expected[lane][slot] = 0;
         frames_sent[lane][slot] = 0;
         flow_allowed[lane][slot] = 1'b0;
+        seq_next[lane][slot] = 0;
       end
       bad_expected[lane] = 0;
       rx_frames[lane] = 0;
@@ -1174,6 +1182,45 @@ module cheviot_fht_tb;
     end
   endtask
 
+  // Every configuration bit of a lane is set and read back; FLOW_CTRL keeps
+  // enable low, and the flow SEQ_ID stays at 0xFFFF
+  task automatic walk_registers(int lane);
+    logic [31:0] values [8];
+    int          registers [8];
+    registers = '{FLOW_CTRL, FLOW_PAT, FLOW_PERIOD, FLOW_NOM_SEC, FLOW_NOM_NS, FLOW_SEQ, 6, FLOW_TABLE};
+    records_clear();
+    add_write(lane, LAT_OFFSET, 32'hFFFF_FFFF);
+    add_write(lane, LAT_SHIFT, 32'h1F);
+    add_write(lane, 16'h0006, 32'h0FFF_FFFF);
+    add_write(lane, PAT_DATA0 + 2, 32'hFFFF_FFFF);
+    add_read(lane, LAT_OFFSET, 32'hFFFF_FFFF);
+    add_read(lane, LAT_SHIFT, 32'h1F);
+    add_read(lane, 16'h0006, 32'h0FFF_FFFF);
+    add_read(lane, PAT_DATA0 + 2, 32'hFFFF_FFFF);
+    exec_packet();
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      values = '{32'h6, 32'hF1FF_01FF, 32'd999999999, 32'hFFFF_FFFF, 32'd999999999, 32'hFFFF,
+                 (flow % 2 == 0) ? 32'h4000 : 32'h013F, 32'h08FF};
+      records_clear();
+      for (int index = 0; index < 8; index++) begin
+        add_write(lane, 16'h0100 + 16'(16 * flow + registers[index]), values[index]);
+      end
+      exec_packet();
+      records_clear();
+      for (int index = 0; index < 8; index++) begin
+        add_read(lane, 16'h0100 + 16'(16 * flow + registers[index]), values[index]);
+      end
+      exec_packet();
+      records_clear();
+      add_write(lane, 16'h0100 + 16'(16 * flow + FLOW_ID), 32'hFFFF);
+      add_read(lane, 16'h0100 + 16'(16 * flow + FLOW_ID), 32'hFFFF);
+      exec_packet();
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      seq_next[lane][slot] = 16'hFFFF;
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Reset
   // --------------------------------------------------------------------------
@@ -1221,6 +1268,13 @@ module cheviot_fht_tb;
     longint rx_total;
     longint counted;
     longint looped;
+
+    // Flows 0..7 share one table entry and flows 8..15 another, so each frame
+    // but the last of a group finds its entry overwritten by the next flow
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_table[slot] = (slot < 8) ? 0 : 128;
+      slot_log2[slot] = 0;
+    end
     start_after_reset();
     configure_all(0, 0);
     enable_all();
@@ -1390,6 +1444,10 @@ module cheviot_fht_tb;
           exec_packet();
         end
       end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      walk_registers(lane);
     end
 
     // Everything counts from zero again. The patterns written before the

@@ -43,6 +43,10 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x28 fakeregfile_128x64 
 set bist_select [get_pins -of_objects [get_cells {u_mbist.bist_sel*}] -filter "direction == output"]
 
 switch $fht_mode {
+  flow {
+    # The physical flow holds no test pin, so that repair buffers the scan
+    # enable tree and sees the paths of every mode at the core clock.
+  }
   func {
     # Test logic is held off in functional operation.
     set_case_analysis 0 [get_ports dft_test_mode]
@@ -93,6 +97,11 @@ set mac_output [port_budget 330]
 set time_input [port_budget 470]
 set reset      [port_budget 380]
 set test       [port_budget 2500]
+
+# The flow gives the test pins the half period that shift leaves them.
+if {$fht_mode eq "flow"} {
+  set test [expr {0.5 * $clock_period}]
+}
 
 # MAC transmit
 set tx_data [get_ports {tx?_tdata[*] tx?_tkeep[*] tx?_tlast tx?_tvalid}]

@@ -39,6 +39,10 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x28} {
 # ------------------------------------------------------------------------------
 
 switch $fht_mode {
+  flow {
+    # The physical flow holds no test pin, so that repair buffers the scan
+    # enable tree and sees the paths of every mode at the core clock.
+  }
   func {
     # Test logic is held off in functional operation.
     set_case_analysis 0 [get_ports dft_test_mode]
@@ -88,6 +92,11 @@ set mac_input  [port_budget 410]
 set mac_output [port_budget 360]
 set partition  [port_budget [expr {0.65 * $clock_period}]]
 set test       [port_budget 2500]
+
+# The flow gives the test pins the half period that shift leaves them.
+if {$fht_mode eq "flow"} {
+  set test [expr {0.5 * $clock_period}]
+}
 
 # MAC transmit
 set tx_data [get_ports {tx_tdata[*] tx_tkeep[*] tx_tlast tx_tvalid}]

@@ -39,6 +39,10 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
 # ------------------------------------------------------------------------------
 
 switch $fht_mode {
+  flow {
+    # The physical flow holds no test pin, so that repair buffers the scan
+    # enable tree and sees the paths of every mode at the core clock.
+  }
   func {
     # Test logic is held off in functional operation.
     set_case_analysis 0 [get_ports dft_test_mode]
@@ -86,6 +90,11 @@ proc port_budget {budget} {
 
 set partition [port_budget [expr {0.65 * $clock_period}]]
 set test      [port_budget 2500]
+
+# The flow gives the test pins the half period that shift leaves them.
+if {$fht_mode eq "flow"} {
+  set test [expr {0.5 * $clock_period}]
+}
 
 # Lane events
 set events [get_ports {lat_valid[*] lat_bin[*] err_valid[*] err_flow[*] err_count[*]}]

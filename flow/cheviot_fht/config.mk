@@ -15,7 +15,7 @@ FHT_TOP_DIR = $(FHT_FLOW_DIR)/cheviot_fht
 # ------------------------------------------------------------------------------
 
 # The partitions enter as views of their placed databases, one Liberty file
-# per corner, written by partition_views.tcl.
+# per corner, written by partition_views.py.
 FHT_VIEWS ?= $(FHT_ROOT)/build/top_flow/views
 
 export SYNTH_BLACKBOXES = fht_lane fht_stats
@@ -35,9 +35,9 @@ export SYNTH_CANONICALIZE_TCL = $(FHT_TOP_DIR)/synth_canonicalize.tcl
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Four lanes and three 12 um channels across, lane, band and statistics row up,
-# with a 4 um margin on every side. floorplan.tcl checks the sum again against
-# the partition views.
+# Four lanes and three channels of at most 12 um across, lane, band and
+# statistics row up, with a 4 um margin on every side. floorplan.tcl checks
+# the sum again against the partition views.
 export DIE_AREA  = 0 0 700 233.2
 export CORE_AREA = 1.08 1.08 698.92 232.12
 
@@ -57,4 +57,4 @@ export MAX_ROUTING_LAYER = M7
 export DONT_BUFFER_PORTS = 1
 
 export POST_GLOBAL_PLACE_TCL = $(FHT_TOP_DIR)/place_tod_register.tcl
-export PRE_RESIZE_TCL        = $(FHT_TOP_DIR)/test_nets.tcl
+export PRE_RESIZE_TCL        = $(FHT_TOP_DIR)/scan_enable_tree.tcl

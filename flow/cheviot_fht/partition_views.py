@@ -13,15 +13,28 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
 
+# Liberty files of each corner, as ORFS lists them for the partition. The
+# fakeram views are typical only, so the typical corner adds them itself.
+CORNER_VARIABLES = {
+    "slow": ["SLOW_LIB_FILES"],
+    "fast": ["FAST_LIB_FILES"],
+    "typical": ["TC_NLDM_LIB_FILES", "ADDITIONAL_LIBS"],
+}
+
+
 def corner_libraries(partition, corner):
-    variable = f"{corner.upper()}_LIB_FILES"
+    variables = CORNER_VARIABLES[corner]
     result = subprocess.run(
         ["make", "-s", "-f", f"{FLOW_HOME}/Makefile",
          f"DESIGN_CONFIG={ROOT}/flow/{partition}/config.mk",
-         f"WORK_HOME={ROOT}/build/{partition}", f"print-{variable}"],
+         f"WORK_HOME={ROOT}/build/{partition}"] + [f"print-{variable}" for variable in variables],
         cwd=ROOT, check=True, capture_output=True, text=True)
-    line = [text for text in result.stdout.splitlines() if text.startswith(f"{variable}:")][-1]
-    return line.split(":", 1)[1].strip()
+    libraries = []
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition(":")
+        if name in variables:
+            libraries += value.split()
+    return " ".join(libraries)
 
 
 def main():
@@ -33,7 +46,7 @@ def main():
     args = parser.parse_args()
 
     # One OpenROAD session per corner
-    for corner in ("slow", "fast"):
+    for corner in CORNER_VARIABLES:
         environment = dict(os.environ,
                            FLOW_HOME=FLOW_HOME,
                            FHT_PARTITION=args.partition,

@@ -11,7 +11,7 @@ read_db $::env(FHT_PARTITION_ODB)
 # Libraries of one corner
 # ------------------------------------------------------------------------------
 
-# A session holds one corner. With both loaded, write_timing_model gives the
+# A session holds one corner. With several loaded, write_timing_model gives the
 # fast view the slow clock-to-output.
 foreach library $::env(FHT_LIB_FILES) {
   read_liberty $library
@@ -21,8 +21,9 @@ foreach library $::env(FHT_LIB_FILES) {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The partition's input drivers stay out of the view, because the top times
-# its own drivers. Otherwise BUFx4 would be counted into every input arc.
+# write_timing_model adds the clock port's driving cell to every arc, so
+# set_driving_cell is ignored while the partition constraints are read. The
+# top supplies the real drivers.
 rename set_driving_cell partition_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(FHT_PARTITION_SDC)
