@@ -87,10 +87,12 @@ module fht_lane
 
   logic             rst_q;
   logic [TOD_W-1:0] tod_q;
+  logic             divert_q;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst_n;
-    tod_q <= tod_time;
+    rst_q    <= rst_n;
+    tod_q    <= tod_time;
+    divert_q <= divert_en;
   end
 
   logic       bist_sel_q;
@@ -434,7 +436,7 @@ module fht_lane
     .rx_tuser       (rx_tuser),
     .tod_q          (tod_q),
     .lane_en        (lane_en),
-    .divert_en      (divert_en),
+    .divert_en      (divert_q),
     .flow_en        (flow_en),
     .flow_format    (flow_format),
     .flow_tagged    (flow_tagged),

@@ -42,3 +42,10 @@ model                     = ["sim/macros/fakeregfile_128x64.v"]
 [[macro]]
 name                      = "fakeregfile_64x64"
 model                     = ["sim/macros/fakeregfile_64x64.v"]
+
+# Hardened partitions, black boxes until their views are written
+[[macro]]
+name                      = "fht_lane"
+
+[[macro]]
+name                      = "fht_stats"

@@ -133,10 +133,6 @@ set_input_delay  {*}$outside -min 0          $top_inputs
 set_output_delay {*}$outside -max $partition $top_outputs
 set_output_delay {*}$outside -min 0          $top_outputs
 
-# divert_en is tied to a constant at the top and never switches in operation, so its paths get two cycles.
-set_multicycle_path -setup 2 -from [get_ports divert_en]
-# The hold check stays on the launching edge of the two-cycle setup above.
-set_multicycle_path -hold 1 -from [get_ports divert_en]
 
 # Test pins
 set test_inputs [get_ports {dft_scan_en dft_test_mode dft_scan_in[*]}]
