@@ -67,7 +67,9 @@
     "fakeram_256x64",
     "fakeram7_64x28",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fht_lane",
+    "fht_stats"
   ],
   "platform": "asap7",
   "flow": null,
