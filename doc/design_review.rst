@@ -158,7 +158,7 @@ that covers it.
      - A lane counts as idle only once drained. BIST and a statistics clear
        start only with every lane idle. While BIST or a sweep runs, lane
        enables and memory writes are answered BUSY.
-     - ``cheviot_fht:mbist``, ``fht_stats:readclear``, ``fht_lane:regs``
+     - ``cheviot_fht:mbist``, ``fht_stats:access``, ``fht_lane:regs``
    * - DR-16
      - medium
      - An untagged 60-byte stored frame returned with a VLAN tag as 64 bytes.

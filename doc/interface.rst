@@ -240,9 +240,10 @@ register, and every input is registered at the boundary, except ``tx_tready``
 
 A request is a one-cycle ``cfg_req`` strobe with ``cfg_write``, ``cfg_addr``
 and ``cfg_wdata``. The requester waits for ``cfg_ack`` before the next
-request. The lane answers every request within 4 cycles with one of the
-statuses in the next table, and ``cfg_rdata`` carries the read data of a read
-(zero for a write).
+request. The lane answers every request exactly 4 cycles after it, with one
+of the statuses in the next table, and ``cfg_rdata`` carries the read data of
+a read (zero for a write). A write takes effect after the request and no later
+than its acknowledge. The statistics partition answers within 270 cycles.
 
 .. list-table::
    :header-rows: 1

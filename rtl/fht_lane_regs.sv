@@ -615,22 +615,60 @@ module fht_lane_regs
     end
   end
 
+  // Unit read data
+  // The per-flow muxes inside the scheduler, sequence checker and latency
+  // unit take most of a cycle, so their outputs are registered before the
+  // register select. The response then comes 4 cycles after the request.
+  logic [31:0] sched_rdata_q;
+  logic [16:0] seq_exp_q;
+  logic [15:0] seq_loss_q;
+  logic [15:0] seq_dup_q;
+  logic [15:0] seq_reorder_q;
+  logic [15:0] lat_miss_q;
+  logic        read_valid;
+  logic        read_write;
+  logic [1:0]  read_status;
+  logic        read_local;
+
+  always_ff @(posedge clk) begin
+    sched_rdata_q <= sched_rdata;
+    seq_exp_q     <= seq_exp;
+    seq_loss_q    <= seq_loss;
+    seq_dup_q     <= seq_dup;
+    seq_reorder_q <= seq_reorder;
+    lat_miss_q    <= lat_miss;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid  <= 1'b0;
+      read_write  <= 1'b0;
+      read_status <= ST_OK;
+      read_local  <= 1'b0;
+    end else begin
+      read_valid  <= dec_valid;
+      read_write  <= dec_write;
+      read_status <= dec_status;
+      read_local  <= dec_local;
+    end
+  end
+
   always_comb begin
     case (dec_reg)
       R_CTRL:     flow_rdata = {29'd0, sel_tagged, sel_format, sel_en};
       R_PAT:      flow_rdata = {sel_lastb, 3'd0, sel_len, 7'd0, sel_start};
       R_PERIOD:   flow_rdata = {2'd0, sel_period};
-      R_NOM_SEC:  flow_rdata = sched_rdata;
-      R_NOM_NS:   flow_rdata = sched_rdata;
-      R_SEQ:      flow_rdata = sched_rdata;
+      R_NOM_SEC:  flow_rdata = sched_rdata_q;
+      R_NOM_NS:   flow_rdata = sched_rdata_q;
+      R_SEQ:      flow_rdata = sched_rdata_q;
       R_PROFILE:  flow_rdata = {17'd0, sel_prof_len, 2'd0, sel_prof_base};
       R_ID:       flow_rdata = {16'd0, sel_id};
       R_TABLE:    flow_rdata = {20'd0, sel_tbl_log2, sel_tbl_base};
-      R_EXP_SEQ:  flow_rdata = {15'd0, seq_exp};
-      R_LOSS:     flow_rdata = {16'd0, seq_loss};
-      R_DUP:      flow_rdata = {16'd0, seq_dup};
-      R_REORDER:  flow_rdata = {16'd0, seq_reorder};
-      R_LAT_MISS: flow_rdata = {16'd0, lat_miss};
+      R_EXP_SEQ:  flow_rdata = {15'd0, seq_exp_q};
+      R_LOSS:     flow_rdata = {16'd0, seq_loss_q};
+      R_DUP:      flow_rdata = {16'd0, seq_dup_q};
+      R_REORDER:  flow_rdata = {16'd0, seq_reorder_q};
+      R_LAT_MISS: flow_rdata = {16'd0, lat_miss_q};
       default:    flow_rdata = '0;
     endcase
   end
@@ -645,10 +683,10 @@ module fht_lane_regs
       cfg_status <= ST_OK;
       cfg_rdata  <= '0;
     end else begin
-      cfg_ack    <= dec_valid;
-      cfg_status <= dec_valid ? dec_status : ST_OK;
-      if (dec_valid && !dec_write && dec_status == ST_OK) begin
-        cfg_rdata <= dec_local ? local_rdata : flow_rdata;
+      cfg_ack    <= read_valid;
+      cfg_status <= read_valid ? read_status : ST_OK;
+      if (read_valid && !read_write && read_status == ST_OK) begin
+        cfg_rdata <= read_local ? local_rdata : flow_rdata;
       end else begin
         cfg_rdata <= '0;
       end

@@ -76,15 +76,45 @@ module fht_tx_skid
       count_q  <= '0;
     end else begin
       wr_ptr_q <= wr_ptr_q + {1'b0, push};
-      rd_ptr_q <= rd_ptr_q + {1'b0, pop};
-      count_q  <= count_q + {2'b00, push} - {2'b00, pop};
+      rd_ptr_q <= rd_ptr_next;
+      count_q  <= count_next;
     end
+  end
+
+  // Read select copies
+  // The head select fans out to every data and keep bit. One registered copy
+  // of the read pointer and the held flag per 16-bit slice keeps that tree
+  // off the path into the port register; keep stops synthesis merging them.
+  localparam int COPIES = DATA_W / 16;
+
+  logic [1:0]         rd_ptr_next;
+  logic [2:0]         count_next;
+  logic [1:0]         rd_ptr_copy [COPIES];
+  logic [COPIES-1:0]  held_copy;
+
+  assign rd_ptr_next = rd_ptr_q + {1'b0, pop};
+  assign count_next  = count_q + {2'b00, push} - {2'b00, pop};
+
+  for (genvar slice = 0; slice < COPIES; slice++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rd_ptr_copy[slice] <= '0;
+        held_copy[slice]   <= 1'b0;
+      end else begin
+        rd_ptr_copy[slice] <= rd_ptr_next;
+        held_copy[slice]   <= count_next != 3'd0;
+      end
+    end
+
+    assign out_data[16*slice +: 16] = held_copy[slice] ? data_q[rd_ptr_copy[slice]][16*slice +: 16]
+                                                       : push_data[16*slice +: 16];
+    assign out_keep[2*slice +: 2]   = held_copy[slice] ? keep_q[rd_ptr_copy[slice]][2*slice +: 2]
+                                                       : push_keep[2*slice +: 2];
   end
 
   // Head or bypass
   assign out_valid  = held | push;
-  assign out_data   = held ? data_q[rd_ptr_q]   : push_data;
-  assign out_keep   = held ? keep_q[rd_ptr_q]   : push_keep;
   assign out_last   = held ? last_q[rd_ptr_q]   : push_last;
   assign out_second = held ? second_q[rd_ptr_q] : push_second;
   assign out_rsp    = held ? rsp_q[rd_ptr_q]    : push_rsp;

@@ -514,6 +514,7 @@ module fht_lane_tb;
 
   bit          req_open;
   longint      req_cycle;
+  longint      last_ack_cycle;
   bit          ack_seen;
   logic [1:0]  ack_status;
   logic [31:0] ack_rdata;
@@ -525,6 +526,7 @@ module fht_lane_tb;
       else begin
         if (cycle - req_cycle > ack_delay_max) ack_delay_max = int'(cycle - req_cycle);
         req_open   = 1'b0;
+        last_ack_cycle = cycle;
         ack_seen   = 1'b1;
         ack_status = cfg_status;
         ack_rdata  = cfg_rdata;
@@ -1236,12 +1238,14 @@ module fht_lane_tb;
       drive_response();
       if (!lane_en_m && cycle > quiet_from + 24 && !lane_idle)
         fail("lane_idle low in a disabled and drained lane");
-      if (lane_en_m && cycle > enable_cycle + 2 && lane_idle)
+      // A write takes effect between its request and its acknowledge, and the
+      // mirror follows a cycle after the acknowledge.
+      if (lane_en_m && !req_open && cycle > last_ack_cycle + 2 && cycle > enable_cycle + 2 && lane_idle)
         fail("lane_idle high while the lane is enabled");
       if (pattern_on_port && lane_idle)
         fail("lane_idle high while a pattern frame is on the port");
       pattern_on_port = tx_tvalid && !tx_is_rsp;
-      if (tx_tvalid || rx_active || rq_count != 0 || lane_en_m) quiet_from = cycle;
+      if (tx_tvalid || rx_active || rq_count != 0 || lane_en_m || req_open) quiet_from = cycle;
     end else begin
       rsp_pending <= 1'b0;
       rsp_data    <= '0;
