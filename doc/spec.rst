@@ -306,9 +306,12 @@ in modes func and mbist. BIST leaves every macro at zero.
 Scan uses ASAP7's ``SDFHx1``, which has no asynchronous reset, so every flop
 has a synchronous reset. Chains stay inside one level and hold at most 720
 flops, which leaves room for ECO flops under the limit of 800. A level's
-chain count is its flop count over 720, rounded up. The first estimates are 15
-chains per lane, 6 in the statistics partition and 5 at the top, 71 in all.
-Scan ports are declared in each level's RTL with their outputs tied low, and
+chain count is its flop count over 720, rounded up. The plan's first estimates were 15
+chains per lane, 6 in the statistics partition and 5 at the top.
+The first synthesis at ``FLOWS`` = 16 counted 11,770 flops in a lane, 3,902 in
+the statistics partition and 2,118 at the top, so the chain counts are 17, 6
+and 3, 77 chains in all. Scan ports are declared in each level's RTL with
+their outputs tied low, and
 the scan outputs are constant in func and mbist. The memory scan bypass feeds
 each read register from the wrapper's own write-data register while
 ``dft_test_mode`` is high.
@@ -359,8 +362,10 @@ the south edge against the MAC cluster, in its pin order, which interleaves
 each lane's transmit and receive bytes. The four lanes sit in a row along the
 south edge in one orientation, with the statistics partition north of them.
 Test pins are on the west edge, and ``clk`` and ``rst_n`` at the centre of the
-north edge. The first regions are given below, as the plan estimated them
-before synthesis.
+north edge. The regions below are derived from the first synthesis and
+placement of the partitions (run records R01, R03 and R04). The plan's first
+estimate, a 548 x 181 um die with 126 x 111 um lanes, rested on 24,000 lane
+cells and was replaced once the lane measured about 55,000.
 
 .. list-table::
    :header-rows: 1
@@ -370,26 +375,32 @@ before synthesis.
      - Size (um)
      - Lower left (um)
    * - Die
-     - 548 x 181
+     - 700 x 233.2 (3.0:1)
      - 0, 0
    * - Lane n, R0
-     - 126 x 111
-     - 4 + 138n, 4
+     - 164 x 163
+     - 4.32 + 175.824n, 4.05
    * - Channels between lanes
-     - 12 wide
-     - x 130, 268 and 406
+     - 11.824 wide
+     - between the lanes
    * - Band between lanes and statistics
-     - 20 high
-     - y 115 to 135
+     - 20.06 high
+     - y 167.05 to 187.11
    * - Statistics
-     - 168 x 42
-     - 190, 135
+     - 196 x 42
+     - 251.856, 187.11
    * - Top region, north-west
-     - 182 x 42
-     - 4, 135
-   * - Top region, north-east
-     - 182 x 42
-     - 362, 135
+     - 243.5 x 42
+     - 4.32, 187.11
+
+The lane outline follows from its synthesized standard-cell area with scan
+flops (7,466 um2) and its six macros (6,408 um2). A 164 x 163 um die gives a
+core of 26,030 um2, or 19,623 um2 without the macros, so the placed lane sits
+at about 44% and leaves about 9 points for the clock tree, hold buffers and
+timing repair below the 53% target. The statistics partition follows the same
+rule from 4,241 um2 of cells with macros. The die width is four lanes, three
+channels and two margins, and its height is a lane, the band and the 42 um
+north row, which the 34 um register files set.
 
 The lane places its pattern macros in two facing pairs that stand on a 14 um
 south band, the transmit pair in the west half and the receive pair in the
@@ -423,28 +434,37 @@ powers of section 6 are used for the drop analysis.
 11. Sizes
 =========
 
-The following estimates were made before synthesis and are replaced by the
-measured figures of the run table once the first synthesis is recorded.
+The following table compares the plan's estimates with the first synthesis
+of each level in the flow at ``FLOWS`` = 16 (run records R01, R03 and R04).
+``FLOWS`` is set to the lowest accepted value because even there the lane is
+more than twice its estimate. Each flow keeps about 400 flops (launch times,
+static configuration and receive state), where the plan assumed 180.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 22 22 22
 
    * - Item
      - Estimate
-     - Basis
-   * - Lane cells
-     - 24,000
-     - about 350 cells a flow at 32 flows, plus the datapaths
-   * - Lane scan flops
-     - about 10,500
-     - about 330 flops of per-flow state at 32 flows
-   * - Statistics cells
-     - 20,000
-     - eight forwarding pipelines and the read arbitration
-   * - Top cells (own logic)
-     - 9,000
-     - decoder record buffer, BIST controller, band registers
+     - Synthesized
+     - Flops
+   * - Lane
+     - 24,000 cells
+     - 55,673 cells
+     - 11,770
+   * - Statistics
+     - 20,000 cells
+     - 15,618 cells
+     - 3,902
+   * - Top (own logic)
+     - 9,000 cells
+     - 9,359 cells
+     - 2,118
+   * - Block (four lanes)
+     - 125,000 cells
+     - 247,669 cells
+     - 53,100
    * - Lane standard-cell area
      - about 4,000 um2
-     - 10,500 flops at 0.36 um2 and the rest at 0.06 um2
+     - 7,466 um2
+     -

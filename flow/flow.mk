@@ -85,6 +85,8 @@ ci-flow:
 	done
 	openroad -python -exit scripts/check_floorplan.py --level fht_lane --odb $(FHT_LANE_GP)
 	! openroad -python -exit scripts/check_floorplan.py --level fht_lane --odb $(FHT_LANE_GP) --corrupt
+	FHT_LEVEL=fht_lane FHT_MODE=shift FHT_ODB=$(FHT_LANE_GP) openroad -exit -no_init scripts/bypass_timing.tcl
+	! FHT_LEVEL=fht_lane FHT_MODE=func FHT_ODB=$(FHT_LANE_GP) openroad -exit -no_init scripts/bypass_timing.tcl
 	signoff run signoff/fht_lane.toml --early $(FHT_LANE_GP) --out $(FHT_BUILD)/ci/early-fht_lane
 	$(call fht_orfs,fht_stats) $(call FHT_NETLIST,fht_stats)
 	signoff run signoff/fht_stats.toml --early $(call FHT_NETLIST,fht_stats) --out $(FHT_BUILD)/ci/early-fht_stats

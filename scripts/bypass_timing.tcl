@@ -29,7 +29,7 @@ read_sdc constraints/$level/$mode.sdc
 
 # Bypass sources and read registers of every wrapper
 set sources   [get_cells -quiet {*.func_wdata_q*}]
-set registers [get_cells -quiet {*.func_rdata*}]
+set registers [get_pins -quiet {*.func_rdata*/D}]
 if {[llength $sources] == 0 || [llength $registers] == 0} {
   utl::error FLW 11 "bypass_timing: no wrapper registers found in $level"
 }

@@ -1,0 +1,76 @@
+.. ============================================================================
+.. runs.rst
+.. Table of flow runs and their records
+.. ============================================================================
+
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner in mode
+func with ideal clocks and placement parasitics unless the record says
+otherwise, and every figure that involves the SRAM macros rests on their
+abstract views, so it is an estimate. Overflow is the global placer's final
+overflow, and DRC counts are from routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 10 12 10 10 12 22
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R01
+     - ``fht_lane``
+     - synthesis, 32 flows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,085 cells (mapped, no scan)
+   * - R02
+     - ``fht_lane``
+     - synthesis, 16 flows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,318 to 6,816 cells
+   * - R03
+     - ``fht_lane``
+     - detailed placement
+     - -57.3 to -33.8
+     - -4,273
+     - +30.8
+     - 0.193
+     - not routed
+     - 8,670 cells, 6,408 macros
+   * - R03
+     - ``fht_stats``
+     - detailed placement
+     - +18.7
+     - 0
+     - +30.7
+     - not recorded
+     - not routed
+     - 2,567 cells
+   * - R04
+     - ``cheviot_fht``
+     - detailed placement
+     - -6.1
+     - -62.5
+     - +2.05
+     - not recorded
+     - not routed
+     - 1,573 cells
+
+A record of each run lies beside this table under its run number. The
+placement picture of the lane shows the lane of R03 and is written by
+``scripts/layout_png.py``.
