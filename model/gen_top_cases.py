@@ -79,7 +79,9 @@ def flow_slots():
     slots = []
     for flow in range(CHAIN_FLOWS):
         fmt = flow & 1
-        slots.append((flow, fmt, fmt, 2 * flow, 4, 16, 16 * flow, 4))
+        # Last beats of 1 to 16 bytes, so every keep bit ends some frame
+        last_bytes = (16, 1, 15, 3, 13, 5, 11, 7, 9, 2, 14, 4, 12, 6)[flow]
+        slots.append((flow, fmt, fmt, 2 * flow, 4, last_bytes, 16 * flow, 4))
     slots.append((14, 1, 1, 250, 9, 10, 224, 4))
     slots.append((15, 0, 0, LONG_START, LONG_BEATS, 16, 240, 4))
     return slots

@@ -44,6 +44,7 @@ done
 flow_pid=$!
 
 # Model and function checks
+run_step model python3 model/fht_model.py
 run_step cases make check-cases
 for level in fht_stats fht_lane cheviot_fht; do
     run_step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
