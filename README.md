@@ -78,14 +78,16 @@ The test command is:
 
     make ci
 
-It regenerates the reference model's cases and compares them with
-`tests/cases`, runs `signoff run --only lock,design,bench,mutants` on
-`fht_stats`, `fht_lane` and `cheviot_fht`, takes the lane through global
-placement, checks its constraints in every mode, runs `signoff run --early` on
+It runs the reference model's self-test, regenerates the model's cases and
+compares them with `tests/cases`, runs `signoff run --only
+lock,design,bench,mutants` on `fht_stats`, `fht_lane` and `cheviot_fht`, takes
+the lane through global placement, checks its constraints in every mode, holds
+the placed lane to the floorplan targets with `scripts/check_floorplan.py`
+(which must also fail on a corrupted copy), checks with
+`scripts/bypass_timing.tcl` that scan capture through the memory bypass is
+timed in mode shift and cut in mode func, and runs `signoff run --early` on
 every level (the lane on its placed database, the others on their synthesized
-netlists), and holds the placed lane to the floorplan targets with
-`scripts/check_floorplan.py`, which must also fail on a corrupted copy. It
-takes about 15 minutes on 15 cores.
+netlists). It takes about 15 minutes on 15 cores.
 
 Other targets: `make bench-LEVEL` and `make function-LEVEL` for one level,
 `make lane-place`, `make stats-place` and `make cases`.
