@@ -7,7 +7,7 @@ LEVELS     = fht_lane fht_stats cheviot_fht
 SIGNOFF   ?= signoff
 SO_OUT     = build/signoff
 
-.PHONY: all cases check-cases bench function ci signoff clean-ci
+.PHONY: all cases check-cases bench function xcheck ci clean-ci
 
 all: bench
 
@@ -47,6 +47,9 @@ function: $(addprefix function-,$(LEVELS))
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
+
+xcheck:
+	bash scripts/xcheck.sh
 
 ci:
 	bash scripts/ci.sh

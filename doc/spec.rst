@@ -337,11 +337,14 @@ listed below.
      - ``dft_test_mode`` 0, ``dft_scan_en`` 0, collar select 1
    * - shift
      - ``scan_clk``, 5 ns
-     - ``dft_test_mode`` 1, ``rst_n`` 1
+     - ``rst_n`` 1
 
 Mode shift leaves ``dft_scan_en`` free, so both the shift paths and the
 capture paths (the memory scan bypass among them) are timed for setup and hold
-at 5 ns. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode,
+at 5 ns. It also leaves ``dft_test_mode`` free, because the timer passes no
+clock edge through a clock gate whose test enable is held at 1, which would
+leave every gated register untimed. Both legs of every test mux are therefore
+timed at the scan clock, which includes the test-mode leg that scan uses. Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode,
 with 5% on-chip variation on cells and nets and 10% on the macros, whose
 views are typical only. Port delays count from the mean clock arrival at the
 registers.

@@ -49,6 +49,8 @@ module fht_tx_skid
   logic [1:0]         wr_ptr_q;
   logic [1:0]         rd_ptr_q;
   logic [2:0]         count_q;
+  logic [1:0]         rd_ptr_next;
+  logic [2:0]         count_next;
   logic               held;
   logic               pop;
 
@@ -87,8 +89,6 @@ module fht_tx_skid
   // off the path into the port register; keep stops synthesis merging them.
   localparam int COPIES = DATA_W / 16;
 
-  logic [1:0]         rd_ptr_next;
-  logic [2:0]         count_next;
   logic [1:0]         rd_ptr_copy [COPIES];
   logic [COPIES-1:0]  held_copy;
 

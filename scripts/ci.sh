@@ -45,6 +45,7 @@ flow_pid=$!
 
 # Model and function checks
 run_step model python3 model/fht_model.py
+run_step xcheck bash scripts/xcheck.sh
 run_step cases make check-cases
 for level in fht_stats fht_lane cheviot_fht; do
     run_step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \

@@ -64,8 +64,9 @@ switch $fht_mode {
     set_case_analysis 0 $bist_select
   }
   shift {
-    # Scan shift and capture both run with the test mode set.
-    set_case_analysis 1 [get_ports dft_test_mode]
+    # dft_test_mode is left free: OpenSTA passes no clock edge through an ICG
+    # whose SE is held at 1, which would leave every gated register untimed.
+    # Both legs of every test mux are then timed at the scan clock.
     # Reset is held inactive during scan.
     set_case_analysis 1 [get_ports rst_n]
   }

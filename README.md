@@ -78,7 +78,9 @@ The test command is:
 
     make ci
 
-It runs the reference model's self-test, regenerates the model's cases and
+It runs the reference model's self-test, a four-state Icarus simulation of
+every level in which no control output may be unknown after the minimum
+reset (`scripts/xcheck.sh`), regenerates the model's cases and
 compares them with `tests/cases`, runs `signoff run --only
 lock,design,bench,mutants` on `fht_stats`, `fht_lane` and `cheviot_fht`, takes
 the lane through global placement, checks its constraints in every mode, holds
