@@ -102,6 +102,25 @@ register to its read register is timed (setup +4,737 ps, hold +86.9 ps at
 ``u_table.func_rdata[63]``). In mode func the script finds no timed path and
 fails, as it must.
 
+Mode shift after the fix
+------------------------
+
+The constraint check of the clean-checkout CI then failed in mode shift on 64
+endpoints, the new read-back registers of the lane registers.
+
+::
+
+    u_regs.seq_loss_q[13]$_DFF_P_/D
+    u_regs.seq_reorder_q[0]$_DFF_P_/D
+    [ERROR FLW-0003] check_constraints: fht_lane shift has 0 unmatched names, check_setup clean 0
+
+Those registers are fed only from registers behind clock gates, and the timer
+passes no clock edge through a clock gate whose test enable is held at 1, as
+the shift SDC did through ``dft_test_mode``. Mode shift now leaves
+``dft_test_mode`` free. On the placed lane of this record the constraint check
+is then clean in every mode, the early sign-off passes (86,049 timed
+endpoints), and the scan bypass is still timed in shift with the same slacks.
+
 What was not checked
 --------------------
 
