@@ -461,12 +461,12 @@ static configuration and receive state), where the plan assumed 180.
      - 3,902
    * - Top (own logic)
      - 9,000 cells
-     - 9,359 cells
-     - 2,118
+     - 9,059 cells
+     - 2,110
    * - Block (four lanes)
      - 125,000 cells
-     - 247,669 cells
-     - 53,100
+     - 247,369 cells
+     - 53,092
    * - Lane standard-cell area
      - about 4,000 um2
      - 7,466 um2

@@ -55,6 +55,16 @@ The power grid needed M7 straps (0.544 um on a 21.6 um pitch), because M6
 straight to M9 through M8 failed with PDN-0179. That is a change from the
 plan, which reserves M7 for signals.
 
+Second placement
+----------------
+
+The top was placed again with views of the R03 partition placements and the
+band that registers only the used flow-number bits. Synthesis gave 9,059
+cells (300 fewer), placement 19,895 standard cells with taps and 1,822 um2.
+In mode func the worst setup slack is +0.1 ps at ``u_cfg.record_q[4][44]``,
+with no failing endpoint, and the worst hold slack +2.1 ps with ideal clocks.
+Mode shift has +1,578.8 ps.
+
 What was not checked
 --------------------
 

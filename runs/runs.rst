@@ -64,12 +64,12 @@ overflow, and DRC counts are from routing, which no run has reached yet.
    * - R04
      - ``cheviot_fht``
      - detailed placement
-     - -6.1
-     - -62.5
-     - +2.05
+     - -6.1, then +0.1
+     - -62.5, then 0
+     - +2.1
      - not recorded
      - not routed
-     - 1,573 cells
+     - 1,573, then 1,822 cells
 
 A record of each run lies beside this table under its run number. The
 placement picture of the lane shows the lane of R03 and is written by

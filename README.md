@@ -34,8 +34,8 @@ The following table gives each target of the block specification with the
 figure measured so far and the run that gave it. A run number names a record
 in `runs/`, and a name such as `fht_lane:latency` names a testbench run
 (`+test=latency` of the lane testbench). The testbench figures and R03 come
-from the RTL of commit 9104e97. R04 comes from the RTL of commit f87abff, with
-views of earlier partition placements. Figures of placed designs use
+from the RTL of commit 9104e97, and R04 from the same RTL with views of the R03
+partition placements. Figures of placed designs use
 ideal clocks and placement parasitics, and every figure that involves the
 SRAM macros rests on their abstract (typical-only) timing views, so it is an
 estimate.
@@ -44,7 +44,7 @@ estimate.
 |---|---|---|---|
 | Core clock at SS, lane | 941 ps | WNS -33.8 ps, TNS -4.3 ns (placed) | R03 |
 | Core clock at SS, statistics | 941 ps | WNS +18.7 ps (placed) | R03 |
-| Core clock at SS, top's own logic | 941 ps | WNS -6.1 ps (placed, func SDC) | R04 |
+| Core clock at SS, top's own logic | 941 ps | WNS +0.1 ps, hold +2.1 ps (placed, func SDC) | R04 |
 | Scan shift | 200 MHz | WNS +1,878 ps lane, +2,051 ps statistics (placed, shift SDC) | R03 |
 | Transmit throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Receive throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
@@ -56,10 +56,10 @@ estimate.
 | Utilization | 53% lane, 52% statistics | 44.3% lane, 45.6% statistics (placed, before clock tree) | R03 |
 | Plain channels | 12 um at most | 11.8 um between lanes | R04 |
 | Outline | about 3:1 | 700 x 233 um (3.0:1) | R04 |
-| Scan chains | 800 flops at most | 17, 6 and 3 chains planned for 11,770, 3,902 and 2,118 flops; not stitched | R03, R04 |
+| Scan chains | 800 flops at most | 17, 6 and 3 chains planned for 11,770, 3,902 and about 2,110 flops; not stitched | R03, R04 |
 | SLVT share | 35% of cells at most | 0% (flows use RVT and LVT only) | R03 |
 | Static IR drop | 3% per rail | not run | open |
-| Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 55,673, 15,618 and 9,359 synthesized | R03, R04 |
+| Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 55,673, 15,618 and 9,059 synthesized | R03, R04 |
 
 The lane holds about twice the estimated cells at the lowest accepted flow
 count (`FLOWS` = 16). Run record R01 gives the breakdown.
