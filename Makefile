@@ -7,11 +7,12 @@ LEVELS     = fht_lane fht_stats cheviot_fht
 SIGNOFF   ?= signoff
 SO_OUT     = build/signoff
 
-.PHONY: all cases check-cases bench function xcheck ci clean-ci
+.PHONY: all cases check-cases bench function xcheck ci clean-ci signoff
 
 all: bench
 
 include flow/flow.mk
+include flow/checks.mk
 
 # ------------------------------------------------------------------------------
 # Reference model cases
@@ -56,3 +57,12 @@ ci:
 
 clean-ci:
 	rm -rf build/ci
+
+# ------------------------------------------------------------------------------
+# Full build and sign-off
+# ------------------------------------------------------------------------------
+
+# Every level from its RTL to GDS, the sign-off command at every level and the
+# project's own checks. It takes hours and runs outside CI.
+signoff:
+	bash scripts/signoff_all.sh

@@ -311,10 +311,19 @@ chains per lane, 6 in the statistics partition and 5 at the top.
 The first synthesis at ``FLOWS`` = 16 counted 11,770 flops in a lane, 3,902 in
 the statistics partition and 2,118 at the top, so the chain counts are 17, 6
 and 3, 77 chains in all. Scan ports are declared in each level's RTL with
-their outputs tied low, and
-the scan outputs are constant in func and mbist. The memory scan bypass feeds
-each read register from the wrapper's own write-data register while
-``dft_test_mode`` is high.
+their outputs tied low. The memory scan bypass feeds each read register from
+the wrapper's own write-data register while ``dft_test_mode`` is high.
+
+The chains are stitched by location after placement, ahead of the clock tree.
+The flops are taken in stripes 4.32 um tall from north to south, alternately
+west to east and east to west, and cut into chains of equal length, one on
+each scan input that nothing reads yet. At the top that leaves the
+partitions' chains, which the RTL passes through, and stitches the top's own
+three. Every hop runs from ``QN`` to ``SI``, so a chain inverts once per
+flop. A ``BUFx4`` at each scan output keeps the port apart from the chain's
+last flop, which also drives logic. The equivalence check compares each level
+with ``dft_scan_en`` and ``dft_test_mode`` held low and leaves the scan
+outputs out.
 
 8. Clocks and Modes
 ===================
@@ -348,6 +357,23 @@ timed at the scan clock, which includes the test-mode leg that scan uses. Setup 
 with 5% on-chip variation on cells and nets and 10% on the macros, whose
 views are typical only. Port delays count from the mean clock arrival at the
 registers.
+
+In func and mbist the scan ports keep the 2.5 ns budgets of shift, which
+exceed the period. The timer does not apply the ``SE`` condition of the scan
+flops' ``SI`` checks under case analysis, so the SDC cuts the paths from
+``dft_scan_in`` and to ``dft_scan_out`` in these two modes. No register
+captures ``SI`` while ``dft_scan_en`` is low, which the equivalence check with
+the scan enable held low shows, and the scan outputs are sampled only in
+shift.
+
+The clock tree is built from ``BUFx12f`` and ``BUFx16f`` with clusters of at
+most 10 sinks within 20 um, and the clock wires are estimated on M5. The SRAM
+clock pins leave the tree while it is built. Each macro then gets a
+``BUFx12f`` of its own on the net that feeds the nearest register leaf
+buffer, so that it is clocked at the depth of its registers and its 25 fF
+clock pin stays off the register leaves. The SDC is read again once the tree
+exists, so that the port budgets count from the mean clock arrival, and setup
+and hold are repaired after that.
 
 Every partition port is registered at the boundary with at most a buffer
 between pin and flop, static test and tie inputs aside, except ``tx_tready``.

@@ -73,3 +73,29 @@ export POST_PDN_TCL = $(FHT_FLOW_DIR)/check_supply.tcl
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = M2
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# cts_prepare.tcl stitches the scan chains and takes the macro clock pins off
+# the tree; cts_finish.tcl hangs them on the register tree, reads the SDC
+# again against the built tree and repairs timing. The flow unsets SDC_FILE
+# before this stage, so the path goes under a name of its own.
+export PRE_CTS_TCL            = $(FHT_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FHT_FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FHT_SDC               := $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+
+# Clusters of up to 20 sinks on BUFx8 left routed leaf nets at 92 ps of
+# clock-pin slew at the typical corner, against 60.
+export CTS_CLUSTER_SIZE     = 10
+export CTS_CLUSTER_DIAMETER = 20
+
+# ------------------------------------------------------------------------------
+# Repair margins
+# ------------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

@@ -43,6 +43,58 @@ stats-place:
 	$(call fht_orfs,fht_stats) place
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+
+# Each stage restarts from the database of the stage before it.
+FHT_LEVEL_lane  = fht_lane
+FHT_LEVEL_stats = fht_stats
+FHT_LEVEL_top   = cheviot_fht
+
+define fht_back_end
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-finish
+
+$(1)-cts:
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-cts
+
+$(1)-grt:
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-grt
+
+$(1)-route:
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(1)-final:
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-finish do-gds
+
+# Every stage whose inputs are newer than its database, up to the GDS
+$(1)-finish:
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) finish
+endef
+
+$(foreach level,lane stats top,$(eval $(call fht_back_end,$(level))))
+
+# ------------------------------------------------------------------------------
+# Partition views
+# ------------------------------------------------------------------------------
+
+# LEF, GDS and one Liberty file per corner of each routed partition, for the
+# top. Each corner is written in a session of its own.
+FHT_VIEWS = $(FHT_BUILD)/views
+FHT_FINAL = $(FHT_BUILD)/$(1)/$(call FHT_RESULTS,$(1))/6_final
+
+.PHONY: lane-views stats-views
+
+lane-views:
+	python3 flow/cheviot_fht/partition_views.py --partition fht_lane --out $(FHT_VIEWS) \
+	  --odb $(call FHT_FINAL,fht_lane).odb --spef $(call FHT_FINAL,fht_lane).spef
+	cp $(call FHT_FINAL,fht_lane).gds $(FHT_VIEWS)/fht_lane.gds
+
+stats-views:
+	python3 flow/cheviot_fht/partition_views.py --partition fht_stats --out $(FHT_VIEWS) \
+	  --odb $(call FHT_FINAL,fht_stats).odb --spef $(call FHT_FINAL,fht_stats).spef
+	cp $(call FHT_FINAL,fht_stats).gds $(FHT_VIEWS)/fht_stats.gds
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 

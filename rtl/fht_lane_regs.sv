@@ -514,10 +514,13 @@ module fht_lane_regs
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic        counter_clk;
     logic [31:0] count_q;
+    logic        full_q;
 
+    // The clock gate is clocked ahead of the registers it gates, so its
+    // enable reads a registered saturation flag rather than a 32-bit compare.
     fht_clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n | (counter_inc[index] & (count_q != '1))),
+      .enable      (!rst_n | (counter_inc[index] & !full_q)),
       .test_enable (test_mode),
       .gated_clk   (counter_clk)
     );
@@ -525,8 +528,10 @@ module fht_lane_regs
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         count_q <= '0;
+        full_q  <= 1'b0;
       end else begin
         count_q <= count_q + 32'd1;
+        full_q  <= count_q == 32'hFFFF_FFFE;
       end
     end
 

@@ -261,26 +261,33 @@ module fht_latency
   // Tag misses per flow
   // ==========================================================================
 
-  logic [15:0] miss [FLOWS];
-  logic [15:0] frame_miss;
-  logic        miss_count;
-  logic [15:0] miss_next;
+  logic [15:0]      miss [FLOWS];
+  logic [FLOWS-1:0] miss_full;
+  logic [15:0]      frame_miss;
+  logic             frame_full;
+  logic             miss_count;
+  logic [15:0]      miss_next;
 
   // All flows share one incrementer on the flow of the ending frame.
   always_comb begin
     frame_miss = '0;
+    frame_full = 1'b0;
     for (int f = 0; f < FLOWS; f++) begin
       frame_miss = frame_miss | ({16{32'(frame_flow) == f}} & miss[f]);
+      frame_full = frame_full | ((32'(frame_flow) == f) & miss_full[f]);
     end
   end
 
-  assign miss_count = frame_count & !l2_hit & (frame_miss != COUNT_MAX);
+  // The clock gates are clocked ahead of the registers they gate, so their
+  // enables read a registered saturation flag per flow, not a 16-bit compare.
+  assign miss_count = frame_count & !l2_hit & !frame_full;
   assign miss_next  = frame_miss + 16'd1;
 
   for (genvar f = 0; f < FLOWS; f++) begin : g_flow
     logic        flow_clk;
     logic        flow_load;
     logic [15:0] miss_q;
+    logic        full_q;
 
     assign flow_load = !rst_n | clear[f] | (miss_count & (32'(frame_flow) == f));
 
@@ -294,12 +301,15 @@ module fht_latency
     always_ff @(posedge flow_clk) begin
       if (!rst_n || clear[f]) begin
         miss_q <= '0;
+        full_q <= 1'b0;
       end else begin
         miss_q <= miss_next;
+        full_q <= miss_next == COUNT_MAX;
       end
     end
 
-    assign miss[f] = miss_q;
+    assign miss[f]      = miss_q;
+    assign miss_full[f] = full_q;
   end
 
   always_comb begin

@@ -92,9 +92,11 @@ proc port_budget {budget} {
 set partition [port_budget [expr {0.65 * $clock_period}]]
 set test      [port_budget 2500]
 
-# The flow gives the test pins the half period that shift leaves them.
+# The flow times the test pins at the core clock, arriving with the mean
+# clock edge, so that repair buffers the scan enable tree without chasing a
+# budget that only shift, at 5 ns, has to meet.
 if {$fht_mode eq "flow"} {
-  set test [expr {0.5 * $clock_period}]
+  set test 0
 }
 
 # Lane events
@@ -120,3 +122,18 @@ set_input_delay  {*}$outside -max $test $test_inputs
 set_input_delay  {*}$outside -min 0     $test_inputs
 set_output_delay {*}$outside -max $test [get_ports {dft_scan_out[*]}]
 set_output_delay {*}$outside -min 0     [get_ports {dft_scan_out[*]}]
+
+# ------------------------------------------------------------------------------
+# Scan ports outside shift
+# ------------------------------------------------------------------------------
+
+# The scan ports keep their shift budgets, which exceed the core period. The
+# timer ignores the scan flops' SE condition on the SI checks, so the port
+# paths are cut in the modes that hold dft_scan_en low.
+if {$fht_mode in {func mbist}} {
+  # No register captures SI while dft_scan_en is low, which the equivalence
+  # check shows with the scan enable held low.
+  set_false_path -from [get_ports {dft_scan_in[*]}]
+  # The scan outputs are sampled only in shift.
+  set_false_path -to [get_ports {dft_scan_out[*]}]
+}

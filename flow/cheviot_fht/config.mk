@@ -14,14 +14,15 @@ FHT_TOP_DIR = $(FHT_FLOW_DIR)/cheviot_fht
 # Partitions
 # ------------------------------------------------------------------------------
 
-# The partitions enter as views of their placed databases, one Liberty file
-# per corner, written by partition_views.py.
-FHT_VIEWS ?= $(FHT_ROOT)/build/top_flow/views
+# The partitions enter as views of their routed databases, one Liberty file
+# per corner, written by partition_views.py, and as their GDS.
+FHT_VIEWS ?= $(FHT_ROOT)/build/views
 
 export SYNTH_BLACKBOXES = fht_lane fht_stats
 export ADDITIONAL_LEFS += $(FHT_VIEWS)/fht_lane.lef $(FHT_VIEWS)/fht_stats.lef
 export SLOW_LIB_FILES  += $(FHT_VIEWS)/fht_lane_slow.lib $(FHT_VIEWS)/fht_stats_slow.lib
 export FAST_LIB_FILES  += $(FHT_VIEWS)/fht_lane_fast.lib $(FHT_VIEWS)/fht_stats_fast.lib
+export ADDITIONAL_GDS   = $(FHT_VIEWS)/fht_lane.gds $(FHT_VIEWS)/fht_stats.gds
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -58,3 +59,9 @@ export DONT_BUFFER_PORTS = 1
 
 export POST_GLOBAL_PLACE_TCL = $(FHT_TOP_DIR)/place_tod_register.tcl
 export PRE_RESIZE_TCL        = $(FHT_TOP_DIR)/scan_enable_tree.tcl
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FHT_TOP_DIR)/final_rc.tcl

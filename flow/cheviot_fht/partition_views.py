@@ -42,8 +42,11 @@ def main():
     parser.add_argument("--partition", required=True, choices=["fht_lane", "fht_stats"])
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spef", default="", help="extracted parasitics of a routed database")
     parser.add_argument("--mode", default="func")
     args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
 
     # One OpenROAD session per corner
     for corner in CORNER_VARIABLES:
@@ -53,6 +56,7 @@ def main():
                            FHT_CORNER=corner,
                            FHT_VIEWS_DIR=args.out,
                            FHT_PARTITION_ODB=args.odb,
+                           FHT_PARTITION_SPEF=args.spef,
                            FHT_PARTITION_SDC=f"constraints/{args.partition}/{args.mode}.sdc",
                            FHT_LIB_FILES=corner_libraries(args.partition, corner))
         log = f"{args.out}/{args.partition}_{corner}.log"

@@ -21,6 +21,11 @@ foreach library $::env(FHT_LIB_FILES) {
 # Constraints
 # ------------------------------------------------------------------------------
 
+# A routed partition has its tree, so the port budgets count from the mean
+# clock arrival at its registers.
+set routed [expr {$::env(FHT_PARTITION_SPEF) ne ""}]
+set ::clock_tree_built $routed
+
 # write_timing_model adds the clock port's driving cell to every arc, so
 # set_driving_cell is ignored while the partition constraints are read. The
 # top supplies the real drivers.
@@ -33,19 +38,19 @@ rename partition_set_driving_cell set_driving_cell
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # ------------------------------------------------------------------------------
-# Views
+# Parasitics
 # ------------------------------------------------------------------------------
 
-set placed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isPlaced] && ![$inst isBlock]} {
-    set placed 1
-    break
-  }
-}
-if {$placed} {
+if {$routed} {
+  read_spef $::env(FHT_PARTITION_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
   estimate_parasitics -placement
 }
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
 
 # Names are taken again here, since the partition SDC sets global variables
 # of its own (partition, clock_name).
@@ -53,8 +58,8 @@ set partition $::env(FHT_PARTITION)
 set corner    $::env(FHT_CORNER)
 set views     $::env(FHT_VIEWS_DIR)
 
-# The clock is ideal until the partition has its tree, so the arcs carry no
-# insertion delay yet.
+# The arcs carry the partition's own insertion delay, and the top adds the
+# source latency of its own tree.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${partition}_$corner -cell_name $partition $views/${partition}_$corner.lib
 
@@ -62,4 +67,4 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$partition.lef
 }
 
-puts "partition_views: $partition $corner from $::env(FHT_PARTITION_ODB) (placed $placed)"
+puts "partition_views: $partition $corner from $::env(FHT_PARTITION_ODB) (routed $routed)"

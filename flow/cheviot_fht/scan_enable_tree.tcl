@@ -89,7 +89,7 @@ set x [expr {[$pin_box xMax] + $spine_step / 4}]
 set index 0
 while {1} {
   set buffer [odb::dbInst_create $block $spine_master scan_enable_spine_$index]
-  set output_net [odb::dbNet_create $block scan_enable_spine_$index]
+  set output_net [odb::dbNet_create $block scan_enable_spine_net_$index]
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $output_net
   $buffer setLocation $x $band_y
@@ -138,7 +138,7 @@ foreach group $groups {
   set y [expr {$sum_y / [llength $group]}]
 
   set leaf [odb::dbInst_create $block $leaf_master scan_enable_leaf_$index]
-  set leaf_net [odb::dbNet_create $block scan_enable_leaf_$index]
+  set leaf_net [odb::dbNet_create $block scan_enable_leaf_net_$index]
   [$leaf findITerm A] connect [lindex $spine_nets [nearest_spine $x $spine_x]]
   [$leaf findITerm Y] connect $leaf_net
   $leaf setLocation $x $y

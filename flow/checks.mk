@@ -1,0 +1,97 @@
+# ==============================================================================
+# checks.mk
+# Target checks on the routed databases
+# ==============================================================================
+
+FHT_BUILD ?= $(CURDIR)/build
+
+# ------------------------------------------------------------------------------
+# Final databases and sign-off reports
+# ------------------------------------------------------------------------------
+
+FHT_LANE_ODB     ?= $(FHT_BUILD)/fht_lane/results/asap7/fht_lane/base/6_final.odb
+FHT_STATS_ODB    ?= $(FHT_BUILD)/fht_stats/results/asap7/fht_stats/base/6_final.odb
+FHT_TOP_ODB      ?= $(FHT_BUILD)/cheviot_fht/results/asap7/cheviot_fht/base/6_final.odb
+
+FHT_LANE_REPORT  ?= $(FHT_BUILD)/signoff/fht_lane/report.json
+FHT_STATS_REPORT ?= $(FHT_BUILD)/signoff/fht_stats/report.json
+FHT_TOP_REPORT   ?= $(FHT_BUILD)/signoff/cheviot_fht/report.json
+
+FHT_CHECK_TARGETS = scripts/check_targets.py
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+.PHONY: check-slvt check-utilization check-channels check-ir check-targets
+
+check-slvt:
+	openroad -python -exit $(FHT_CHECK_TARGETS) slvt --odb $(FHT_TOP_ODB) \
+	  --partition fht_lane=4:$(FHT_LANE_ODB) --partition fht_stats=1:$(FHT_STATS_ODB)
+
+# Both partitions are measured before the target fails.
+check-utilization:
+	status=0; \
+	openroad -python -exit $(FHT_CHECK_TARGETS) utilization --odb $(FHT_LANE_ODB) || status=1; \
+	openroad -python -exit $(FHT_CHECK_TARGETS) utilization --odb $(FHT_STATS_ODB) || status=1; \
+	exit $$status
+
+check-channels:
+	openroad -python -exit $(FHT_CHECK_TARGETS) channels --odb $(FHT_TOP_ODB)
+
+check-ir:
+	python3 $(FHT_CHECK_TARGETS) ir --top $(FHT_TOP_REPORT) \
+	  --partition $(FHT_LANE_REPORT) --partition $(FHT_STATS_REPORT)
+
+check-targets: check-slvt check-utilization check-channels check-ir
+
+# ------------------------------------------------------------------------------
+# Scan shift and test results
+# ------------------------------------------------------------------------------
+
+FHT_LANE_NETLIST  ?= $(FHT_BUILD)/fht_lane/results/asap7/fht_lane/base/6_final.v
+FHT_STATS_NETLIST ?= $(FHT_BUILD)/fht_stats/results/asap7/fht_stats/base/6_final.v
+FHT_TOP_NETLIST   ?= $(FHT_BUILD)/cheviot_fht/results/asap7/cheviot_fht/base/6_final.v
+FHT_SCAN           = $(FHT_BUILD)/scan
+
+.PHONY: scan-lane scan-stats scan-top scan-shift test-table
+
+scan-lane:
+	python3 scripts/scan_shift.py $(FHT_LANE_NETLIST) --out $(FHT_SCAN)/fht_lane
+
+scan-stats:
+	python3 scripts/scan_shift.py $(FHT_STATS_NETLIST) --out $(FHT_SCAN)/fht_stats
+
+# The top links the routed partitions, so its chains are traced end to end.
+scan-top:
+	python3 scripts/scan_shift.py $(FHT_TOP_NETLIST) $(FHT_LANE_NETLIST) $(FHT_STATS_NETLIST) \
+	  --out $(FHT_SCAN)/cheviot_fht
+
+scan-shift: scan-lane scan-stats scan-top
+
+# Reads the top's bench runs from its sign-off and the top's scan report.
+test-table:
+	python3 scripts/test_table.py --bench $(FHT_BUILD)/signoff/cheviot_fht/bench \
+	  --scan $(FHT_SCAN)/cheviot_fht/scan_shift.rpt --output runs/test_results.rst
+
+# ------------------------------------------------------------------------------
+# Flat timing and clock trees
+# ------------------------------------------------------------------------------
+
+FHT_CLOCK_REPORT = $(FHT_BUILD)/clock_report
+
+.PHONY: flat-timing clock-report
+
+flat-timing:
+	FHT_INPUT=$(FHT_BUILD)/signoff FHT_OUT=$(FHT_BUILD)/flat_timing bash scripts/flat_timing.sh
+
+# Insertion delay and port-register skew of every level at both corners
+clock-report:
+	mkdir -p $(FHT_CLOCK_REPORT)
+	for level in fht_lane fht_stats cheviot_fht; do for corner in slow fast; do \
+	  case $$corner in slow) kit=SS ;; fast) kit=FF ;; esac; \
+	  FHT_LEVEL=$$level FHT_MODE=func FHT_CORNER=$$corner FHT_VIEWS=$(FHT_BUILD)/views \
+	    FHT_ODB=$(FHT_BUILD)/$$level/results/asap7/$$level/base/6_final.odb \
+	    FHT_SPEF=$(FHT_BUILD)/signoff/$$level/parasitics/$$kit.spef \
+	    openroad -exit -no_init scripts/clock_report.tcl > $(FHT_CLOCK_REPORT)/$$level-$$corner.txt || exit 1; \
+	done; done

@@ -1,0 +1,282 @@
+# ==============================================================================
+# flat_timing.tcl
+# Flat timing of the top with partition netlists
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Session
+# ------------------------------------------------------------------------------
+
+# One mode at one corner, from the project root. FHT_INPUT holds a sign-off
+# output folder for every level, and FHT_OUT takes the results. FHT_CLOCKS =
+# ideal times databases from before clock tree synthesis.
+set mode      $::env(FHT_MODE)
+set corner    $::env(FHT_CORNER)
+set input_dir [expr {[info exists ::env(FHT_INPUT)] ? $::env(FHT_INPUT) : "build/signoff"}]
+set out_dir   [expr {[info exists ::env(FHT_OUT)] ? $::env(FHT_OUT) : "build/flat_timing"}]
+set clocks    [expr {[info exists ::env(FHT_CLOCKS)] ? $::env(FHT_CLOCKS) : "propagated"}]
+
+set kit_corner [dict get {slow SS fast FF} $corner]
+set sram_target 40.0
+set top cheviot_fht
+set partitions {fht_lane fht_stats}
+
+file mkdir $out_dir
+set summary_file $out_dir/$mode-$corner.txt
+set paths_file   $out_dir/$mode-$corner.paths.rpt
+set summary {}
+set misses  0
+
+proc record {line} {
+  puts $line
+  lappend ::summary $line
+}
+
+proc miss {text} {
+  incr ::misses
+  record [format "%-6s %-5s MISS  %s" $::mode $::corner $text]
+}
+
+proc finish {} {
+  set file [open $::summary_file w]
+  puts $file [join $::summary \n]
+  close $file
+  if {$::misses > 0} {
+    puts "flat_timing: $::mode $::corner has $::misses misses"
+    exit 1
+  }
+  puts "flat_timing: $::mode $::corner PASS"
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+set netlists {}
+set spefs    {}
+foreach level [concat $partitions $top] {
+  set netlist $input_dir/$level/layout/final.v
+  set spef    $input_dir/$level/parasitics/$kit_corner.spef
+  if {[file exists $netlist]} {
+    dict set netlists $level $netlist
+  } else {
+    miss "netlist $netlist is missing"
+  }
+  if {[file exists $spef]} {
+    dict set spefs $level $spef
+  } else {
+    miss "parasitics $spef are missing"
+  }
+}
+if {[dict size $netlists] < 3} {
+  finish
+}
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# SLVT is read only where a netlist holds it.
+set vts {RVT LVT}
+foreach netlist [dict values $netlists] {
+  set handle [open $netlist]
+  set text [read $handle]
+  close $handle
+  if {[string first "_ASAP7_75t_SL " $text] >= 0} {
+    lappend vts SLVT
+    break
+  }
+}
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt $vts {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+}
+
+# The macro views are typical only, at every corner.
+set macros {}
+foreach level [concat $partitions $top] {
+  set handle [open flow/$level/config.mk]
+  set config [read $handle]
+  close $handle
+  if {[regexp -line {^FHT_MACROS\s*=\s*(.*)$} $config -> names]} {
+    lappend macros {*}$names
+  }
+}
+foreach macro [lsort -unique $macros] {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+
+foreach level [concat $partitions $top] {
+  read_verilog [dict get $netlists $level]
+}
+
+# A port that the top connects and a partition lacks means the levels come
+# from different builds, and OpenSTA only warns about it.
+sta::redirect_string_begin
+set link_failed [catch {link_design -no_black_boxes $top} link_error]
+set link_report [sta::redirect_string_end]
+puts -nonewline $link_report
+set link_warnings [regexp -all -inline -line {^Warning.*$} $link_report]
+if {[llength $link_warnings] > 0} {
+  miss "link gave [llength $link_warnings] warnings, first [lindex $link_warnings 0]"
+}
+if {$link_failed} {
+  miss "link of $top stopped: $link_error"
+  finish
+}
+if {![sta::network_is_linked]} {
+  miss "link of $top failed"
+  finish
+}
+
+set lanes [lsort [lmap cell [get_cells -quiet -filter "ref_name == fht_lane" *] { get_full_name $cell }]]
+set stats [lsort [lmap cell [get_cells -quiet -filter "ref_name == fht_stats" *] { get_full_name $cell }]]
+if {[llength $lanes] != 4 || [llength $stats] != 1} {
+  miss "the top holds [llength $lanes] lanes and [llength $stats] statistics partitions"
+  finish
+}
+foreach instance [concat $lanes $stats] {
+  if {![get_property [get_cells $instance] is_hierarchical]} {
+    miss "$instance is linked as a leaf cell, not as its netlist"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The SDC comes before the parasitics, since OpenSTA times a port load that
+# is set after read_spef wrongly.
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/$top/$mode.sdc
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The top goes first. Its read_spef clears the network of every top net, so
+# it would drop the partition pieces already stitched to the boundary pins.
+if {[dict exists $spefs $top]} {
+  read_spef [dict get $spefs $top]
+}
+foreach instance [concat $lanes $stats] {
+  set level [get_property [get_cells $instance] ref_name]
+  if {[dict exists $spefs $level]} {
+    read_spef -path $instance [dict get $spefs $level]
+  }
+}
+
+# Every driver with a load must reach all of its loads through parasitics.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+
+set counted 0
+set missing {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line]} {
+    incr counted
+    continue
+  }
+  if {$line eq "" || [regexp {^  \S+$} $line]} {
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> driver]} {
+    miss "report_parasitic_annotation gave an unparsed line: $line"
+    continue
+  }
+  # A top port's pin has no net in OpenSTA, so its net is found by name. A
+  # driver that can't be found counts as missing.
+  set pin [get_pins -quiet $driver]
+  if {$pin ne ""} {
+    set net [$pin net]
+  } else {
+    set net [get_nets -quiet $driver]
+  }
+  if {$net ne "" && $net ne "NULL" && [llength [sta::net_load_pins $net]] == 0} {
+    continue
+  }
+  lappend missing $driver
+}
+if {$counted != 2} {
+  miss "report_parasitic_annotation gave no driver counts"
+}
+set by_level {}
+foreach driver $missing {
+  set owner top
+  foreach instance [concat $lanes $stats] {
+    if {[string match $instance/* $driver]} {
+      set owner $instance
+    }
+  }
+  dict incr by_level $owner
+}
+record [format "%-6s %-5s %-22s %d loaded drivers without full parasitics %s" \
+  $mode $corner annotation [llength $missing] $by_level]
+if {[llength $missing] > 0} {
+  miss "parasitics miss [llength $missing] loaded drivers, first [lrange $missing 0 4]"
+}
+
+# ------------------------------------------------------------------------------
+# Paths
+# ------------------------------------------------------------------------------
+
+proc worst_path {delay args} {
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 {*}$args]
+  return [lindex $paths 0]
+}
+
+# One summary line for a path, and a miss under its limit.
+proc report_path {label path limit {note ""}} {
+  if {$path eq ""} {
+    miss "$label: no timed path"
+    return
+  }
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end   [get_full_name [get_property $path endpoint]]
+  record [format "%-6s %-5s %-22s %8.1f ps  %s -> %s%s" $::mode $::corner $label $slack $start $end $note]
+  if {$slack < $limit} {
+    miss [format "%s slack %.1f ps is under %.1f ps" $label $slack $limit]
+  }
+}
+
+report_checks -path_delay max -digits 1 > $paths_file
+report_checks -path_delay min -digits 1 >> $paths_file
+
+# Whole design
+report_path setup [worst_path max] 0.0
+report_path hold  [worst_path min] 0.0
+
+# Hold inside each partition, which the top's own sign-off leaves out
+foreach instance [concat $lanes $stats] {
+  set cells [get_cells $instance/*]
+  report_path "hold $instance" [worst_path min -from $cells -to $cells] 0.0
+}
+
+# Functional SRAM inputs in every lane placement. The macro timing is an
+# abstract view, so the slack is an estimate.
+if {$mode eq "func" && $corner eq "slow"} {
+  foreach lane $lanes {
+    set srams [get_cells -filter "ref_name =~ fake*" $lane/*]
+    set pins  [get_pins -of_objects $srams -filter "direction == input"]
+    report_path "sram $lane" [worst_path max -to $pins] $sram_target " (estimate)"
+  }
+}
+
+finish
