@@ -39,7 +39,7 @@ bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(SO_OUT)/bench-$*
 
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(SO_OUT)/function-$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(SO_OUT)/function-$*
 
 bench: $(addprefix bench-,$(LEVELS))
 

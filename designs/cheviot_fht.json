@@ -57,7 +57,8 @@
       "+test=mbist +fht_fault=u_rxcopy1 +fault_mask=00208208",
       "+test=mbist +fht_fault=u_flowcnt +fault_mask=f0000000",
       "+test=tod",
-      "+test=reset"
+      "+test=reset",
+      "+test=clear"
     ]
   },
   "spec": "doc/spec.rst",

@@ -39,7 +39,8 @@
       "+test=saturation",
       "+test=reset",
       "+test=bist",
-      "+test=bist +fht_fault=u_flowcnt1 +fault_flag=5"
+      "+test=bist +fht_fault=u_flowcnt1 +fault_flag=5",
+      "+test=bypass"
     ]
   },
   "spec": "doc/spec.rst",

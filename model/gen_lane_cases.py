@@ -315,6 +315,25 @@ def badfcs_file():
     write("badfcs.txt", run.lines)
 
 
+def long_file():
+    run = Replay([(0, 0x2000, 0x00, 6, 300, 1000, 64),
+                  (9, 0x3000, 0x40, 6, 300, 1100, 64)])
+    layout = run.lane.layout
+
+    # Frames of more than 511 beats, where the beat index stops at its maximum
+    run.pattern(0, 0)
+    run.pattern(0, 1, extend=8300)
+    run.pattern(0, 2, extend=8300, xor=[(sample_offset(layout[0], 3), 0x01)])
+    run.pattern(0, 3)
+    run.pattern(9, 0, add_tag=1, extend=8250, xor=[(sample_offset(layout[9], 1, 1), 0x20)])
+    run.pattern(9, 1, gap=0)
+    run.synthetic(2, 530)
+    run.pattern(0, 4, gap=0)
+    run.pattern(9, 2)
+    run.counters()
+    write("long.txt", run.lines)
+
+
 # ============================================================================
 # Register run
 # ============================================================================
@@ -485,6 +504,7 @@ def main():
     sequence_file()
     vlan_file()
     badfcs_file()
+    long_file()
     regs_file()
     return 0
 

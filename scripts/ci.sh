@@ -48,7 +48,7 @@ run_step model python3 model/fht_model.py
 run_step xcheck bash scripts/xcheck.sh
 run_step cases make check-cases
 for level in fht_stats fht_lane cheviot_fht; do
-    run_step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+    run_step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
         -j 6 --out "build/signoff/function-$level"
 done
 

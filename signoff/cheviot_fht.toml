@@ -11,6 +11,14 @@ synth                     = "build/cheviot_fht/results/asap7/cheviot_fht/base/1_
 odb                       = "build/cheviot_fht/results/asap7/cheviot_fht/base/6_final.odb"
 gds                       = "build/cheviot_fht/results/asap7/cheviot_fht/base/6_final.gds"
 
+# Scan chains are stitched by location before the clock tree, so the RTL
+# ties the scan outputs low and leaves the scan inputs unread.
+[[inserted]]
+hold                      = { dft_scan_en = 0, dft_test_mode = 0 }
+ports                     = ["dft_scan_in*", "dft_scan_out*"]
+stage                     = "layout"
+reason                    = "scan chains are stitched by location in the physical flow"
+
 [[mode]]
 name                      = "func"
 sdc                       = ["constraints/cheviot_fht/func.sdc"]
@@ -43,9 +51,38 @@ model                     = ["sim/macros/fakeregfile_128x64.v"]
 name                      = "fakeregfile_64x64"
 model                     = ["sim/macros/fakeregfile_64x64.v"]
 
-# Hardened partitions, black boxes until their views are written
+# Hardened partitions, by the views of their routed databases
 [[macro]]
 name                      = "fht_lane"
+lef                       = "build/views/fht_lane.lef"
+gds                       = "build/views/fht_lane.gds"
+lib                       = { slow = "build/views/fht_lane_slow.lib", typical = "build/views/fht_lane_typical.lib", fast = "build/views/fht_lane_fast.lib" }
 
 [[macro]]
 name                      = "fht_stats"
+lef                       = "build/views/fht_stats.lef"
+gds                       = "build/views/fht_stats.gds"
+lib                       = { slow = "build/views/fht_stats_slow.lib", typical = "build/views/fht_stats_typical.lib", fast = "build/views/fht_stats_fast.lib" }
+
+# Coverage exclusions, code that no input reaches in this assembly
+
+[[coverage.exclude]]
+module                    = "fht_cfg_decoder"
+text                      = ["timer_q == TIMEOUT"]
+reason                    = "Every target on the configuration bus answers: a lane 4 cycles after the request, the statistics partition within 270 and the BIST controller after 1. All of them leave reset in the same cycle as the decoder, so the 1023-cycle timeout of NO_RESPONSE cannot expire."
+
+[[coverage.exclude]]
+module                    = "fht_cfg_decoder"
+text                      = ["default: begin"]
+reason                    = "state_q is loaded only with the five codes of state_t, so the three spare codes of the 3-bit register never occur."
+
+[[coverage.exclude]]
+module                    = "fht_cfg_decoder"
+text                      = ["rsp_index <= 4'(RECORDS)"]
+reason                    = "The lane asks for response beats 0 to rsp_beats - 1 and holds rsp_index at 0 between requests. rsp_beats is at most RECORDS + 1, so rsp_index never exceeds RECORDS and the zero word is never selected."
+
+[[coverage.exclude]]
+module                    = "fht_mbist_ctrl"
+text                      = ["default: begin"]
+reason                    = "phase_q is loaded only with the five codes of phase_t, so the three spare codes of the 3-bit register never occur."
+

@@ -58,6 +58,14 @@ output_ns                 = [0.0, 0.6115]
 driver                    = "BUFx4_ASAP7_75t_R"
 load_ff                   = 5
 
+# Scan chains are stitched by location before the clock tree, so the RTL
+# ties the scan outputs low and leaves the scan inputs unread.
+[[inserted]]
+hold                      = { dft_scan_en = 0, dft_test_mode = 0 }
+ports                     = ["dft_scan_in*", "dft_scan_out*"]
+stage                     = "layout"
+reason                    = "scan chains are stitched by location in the physical flow"
+
 [[mode]]
 name                      = "func"
 sdc                       = ["constraints/fht_lane/func.sdc"]
@@ -81,3 +89,13 @@ model                     = ["sim/macros/fakeram_256x64.v"]
 [[macro]]
 name                      = "fakeram7_64x28"
 model                     = ["sim/macros/fakeram7_64x28.v"]
+
+
+# A run beyond the twelve of the design file: frames of more than 511 beats,
+# where the receive beat index stops at its maximum
+
+[[extra_bench]]
+top                       = "fht_lane_tb"
+files                     = ["tb/fht_lane_tb.sv"]
+timescale                 = "1ns/1ps"
+plusargs                  = ["+test=long"]

@@ -13,6 +13,7 @@ module fht_lane_tb;
 
   localparam int      PATTERN_FLOWS = 48;
   localparam int      MAXB          = 1024;
+  localparam int      RX_MAXB       = 8704;
   localparam int      RXN           = 512;
   localparam int      CAPN          = 512;
   localparam int      CAPK          = 128;
@@ -493,8 +494,6 @@ module fht_lane_tb;
       fail("cfg_status/cfg_rdata not zero while cfg_ack is low");
     if (!rsp_req && rsp_index != '0)
       fail("rsp_index not zero while rsp_req is low");
-    if (dft_scan_out != '0)
-      fail("dft_scan_out not zero");
     if (bist_fail != '0)
       fail($sformatf("bist_fail %b without a BIST run", bist_fail));
   endtask
@@ -615,7 +614,7 @@ module fht_lane_tb;
   // Receive queue and driver
   // ==========================================================================
 
-  logic [7:0] rq_bytes   [RXN][MAXB];
+  logic [7:0] rq_bytes   [RXN][RX_MAXB];
   int         rq_len     [RXN];
   bit         rq_tuser   [RXN];
   bit         rq_tumid   [RXN];
@@ -2379,6 +2378,7 @@ module fht_lane_tb;
       "sequence": replay_case = "sequence.txt";
       "vlan":     replay_case = "vlan.txt";
       "badfcs":   replay_case = "badfcs.txt";
+      "long":     replay_case = "long.txt";
       "table":    test_table();
       "regs":     test_regs();
       "reset":    test_reset();

@@ -287,9 +287,6 @@ module fht_stats_tb;
   endtask
 
   function automatic void check_outputs();
-    if (dft_scan_out !== '0) begin
-      fail($sformatf("dft_scan_out %h", dft_scan_out));
-    end
 
     // Configuration response
     if (cfg_ack === 1'b1) begin
@@ -599,8 +596,10 @@ module fht_stats_tb;
     sweep_idle = 32'h7FFF_FFFF;
     rst_n = 1'b0;
 
-    // The partition registers rst_n, so its outputs act normally one more cycle
-    step();
+    // The partition registers rst_n, so its outputs act normally one more
+    // cycle, and from a random start they hold no defined value until the
+    // output registers have seen the registered reset.
+    steps(2);
     checking = 1'b1;
     req_outstanding = 1'b0;
     ack_seen = 1'b0;
@@ -608,7 +607,7 @@ module fht_stats_tb;
     fail_exp = '0;
     fail_free = '0;
     sweeping_q = 1'b0;
-    steps(length - 1);
+    steps(length - 2);
     rst_n = 1'b1;
     expect_sweep(cycle, 1, 0);
   endtask
@@ -1143,6 +1142,83 @@ module fht_stats_tb;
     end
   endtask
 
+  // With dft_test_mode high every register file read returns the word that
+  // its wrapper last took on the write port, so each event increments the
+  // previous event's word and writes the result at its own address.
+  task automatic run_bypass();
+    logic [63:0] last_hist [LANES];
+    logic [63:0] last_flow [LANES];
+    logic [63:0] hist_word [LANES][BINS / 2];
+    logic [63:0] flow_word [LANES][SLOTS];
+    logic [31:0] count;
+    event_t      item;
+    start_after_reset();
+
+    // The sweep wrote zeros last
+    counting = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      last_hist[lane] = '0;
+      last_flow[lane] = '0;
+      for (int index = 0; index < BINS / 2; index++) begin
+        hist_word[lane][index] = '0;
+      end
+      for (int index = 0; index < SLOTS; index++) begin
+        flow_word[lane][index] = '0;
+      end
+    end
+    dft_test_mode = 1'b1;
+    steps(4);
+
+    // Spaced events, with reads of arbitrary addresses on the way
+    for (int round = 0; round < 40; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        item = both_event($urandom_range(BINS - 1), $urandom_range(SLOTS - 1), $urandom);
+        item.lat = (round % 5 != 3);
+        item.err = (round % 7 != 2);
+        script[lane].push_back(item);
+        if (item.lat) begin
+          count = item.bin[0] ? last_hist[lane][63:32] : last_hist[lane][31:0];
+          count = 32'(saturate(longint'(count) + 1));
+          if (item.bin[0]) begin
+            last_hist[lane][63:32] = count;
+          end else begin
+            last_hist[lane][31:0] = count;
+          end
+          hist_word[lane][item.bin[7:1]] = last_hist[lane];
+        end
+        if (item.err) begin
+          last_flow[lane][63:32] = 32'(saturate(longint'(last_flow[lane][63:32]) + 1));
+          last_flow[lane][31:0] = 32'(saturate(longint'(last_flow[lane][31:0]) + item.count));
+          flow_word[lane][item.flow] = last_flow[lane];
+        end
+      end
+      idle_lanes(10);
+      drain_scripts();
+      if (round % 4 == 3) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          expect_read(hist_addr(lane, $urandom_range(BINS - 1) & ~1), ST_OK, last_hist[lane][31:0]);
+          expect_read(hist_addr(lane, $urandom_range(BINS - 1) | 1), ST_OK, last_hist[lane][63:32]);
+          expect_read(frames_addr(lane, $urandom_range(SLOTS - 1)), ST_OK, last_flow[lane][63:32]);
+          expect_read(samples_addr(lane, $urandom_range(SLOTS - 1)), ST_OK, last_flow[lane][31:0]);
+        end
+      end
+    end
+
+    // The arrays hold what was written through the bypass
+    dft_test_mode = 1'b0;
+    steps(4);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < BINS; index++) begin
+        hist_exp[lane][index] = index[0] ? hist_word[lane][index / 2][63:32] : hist_word[lane][index / 2][31:0];
+      end
+      for (int index = 0; index < SLOTS; index++) begin
+        frames_exp[lane][index] = flow_word[lane][index][63:32];
+        samples_exp[lane][index] = flow_word[lane][index][31:0];
+      end
+    end
+    check_all_counters();
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -1199,6 +1275,7 @@ module fht_stats_tb;
       "saturation": run_saturation();
       "reset":      run_reset();
       "bist":       run_bist();
+      "bypass":     run_bypass();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     steps(20);

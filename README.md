@@ -82,7 +82,9 @@ It runs the reference model's self-test, a four-state Icarus simulation of
 every level in which no control output may be unknown after the minimum
 reset (`scripts/xcheck.sh`), regenerates the model's cases and
 compares them with `tests/cases`, runs `signoff run --only
-lock,design,bench,mutants` on `fht_stats`, `fht_lane` and `cheviot_fht`, takes
+lock,design,bench,coverage,mutants` on `fht_stats`, `fht_lane` and
+`cheviot_fht` (coverage must reach 90% of lines and of branches at each level;
+the exclusions in the sign-off configuration give their reasons), takes
 the lane through global placement, checks its constraints in every mode, holds
 the placed lane to the floorplan targets with `scripts/check_floorplan.py`
 (which must also fail on a corrupted copy), checks with
@@ -114,5 +116,4 @@ Other targets: `make bench-LEVEL` and `make function-LEVEL` for one level,
 The open sign-off items are listed in `signoff/pending`. Everything after
 placement is open: scan stitching, clock trees, routing, abstracts from the
 routed partitions, assembly of the top, GDS, DRC, LVS, IR drop, power and the
-full sign-off run of every level. Coverage is measured but not yet enforced in
-CI.
+full sign-off run of every level.
