@@ -460,6 +460,10 @@ and to its own grid in the top regions. The static drop limit of 3% per rail
 is shared as 1% in each partition and 2% at the top. The estimated macro
 powers of section 6 are used for the drop analysis.
 
+The macro grid's halo (1 um) is kept inside the 2 um row cut-out around each
+macro. The core straps then reach the outermost rail beside a macro, which
+would otherwise be fed only from straps two macro widths apart.
+
 11. Sizes
 =========
 

@@ -99,3 +99,7 @@ export CTS_CLUSTER_DIAMETER = 20
 
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Routed slew at the slow corner came out up to 3% over the repaired estimate
+# (0.329 ns against the 0.32 ns limit on three statistics pins).
+export SLEW_MARGIN        = 10

@@ -52,7 +52,7 @@ FHT_LEVEL_stats = fht_stats
 FHT_LEVEL_top   = cheviot_fht
 
 define fht_back_end
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-finish
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-finish
 
 $(1)-cts:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-cts
@@ -62,6 +62,11 @@ $(1)-grt:
 
 $(1)-route:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Scan input buffers and macro clock buffers off the rail ends, on the
+# routed database; the final stage then runs again
+$(1)-eco:
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(1)-final:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-finish do-gds

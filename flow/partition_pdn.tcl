@@ -34,7 +34,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The macros' supply pins are M4 stripes across their full width. M5 straps at
 # half the core pitch cross them, and the core M6 straps join the M5 straps.
-define_pdn_grid -name macro -voltage_domains CORE -macro -default -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+# The halo stays inside the 2 um row cut-out around each macro, so that the
+# core straps still reach the outermost rail. With a 2 um halo that rail was
+# fed only from straps 21.6 um apart, and a clock buffer on it dropped 1.09%.
+define_pdn_grid -name macro -voltage_domains CORE -macro -default -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
 
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 

@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--spef", default="", help="extracted parasitics of a routed database")
+    parser.add_argument("--tree", action="store_true", help="the database has its clock tree but no SPEF")
     parser.add_argument("--mode", default="func")
     args = parser.parse_args()
 
@@ -57,6 +58,7 @@ def main():
                            FHT_VIEWS_DIR=args.out,
                            FHT_PARTITION_ODB=args.odb,
                            FHT_PARTITION_SPEF=args.spef,
+                           FHT_PARTITION_TREE="1" if args.tree else "0",
                            FHT_PARTITION_SDC=f"constraints/{args.partition}/{args.mode}.sdc",
                            FHT_LIB_FILES=corner_libraries(args.partition, corner))
         log = f"{args.out}/{args.partition}_{corner}.log"

@@ -21,10 +21,12 @@ foreach library $::env(FHT_LIB_FILES) {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# A routed partition has its tree, so the port budgets count from the mean
-# clock arrival at its registers.
+# A partition with its tree counts the port budgets from the mean clock
+# arrival at its registers. Views of a database before detailed routing let
+# the top start early, with placement parasitics, and are replaced by those
+# of the routed database before the top's final stage.
 set routed [expr {$::env(FHT_PARTITION_SPEF) ne ""}]
-set ::clock_tree_built $routed
+set ::clock_tree_built [expr {$routed || $::env(FHT_PARTITION_TREE) eq "1"}]
 
 # write_timing_model adds the clock port's driving cell to every arc, so
 # set_driving_cell is ignored while the partition constraints are read. The
@@ -46,6 +48,9 @@ if {$routed} {
   set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # ------------------------------------------------------------------------------
