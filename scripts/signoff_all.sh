@@ -32,6 +32,8 @@ run_step() {
 
 # Partitions to GDS, side by side
 run_step partitions make -j 2 lane-finish stats-finish NUM_CORES=$((cores / 2))
+run_step partition-eco make lane-eco stats-eco NUM_CORES="$cores"
+run_step partition-final make -j 2 lane-final stats-final NUM_CORES=$((cores / 2))
 
 # Partition sign-off
 for level in fht_lane fht_stats; do
