@@ -127,7 +127,11 @@ report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 \
 # The scan nets are new since placement's repair, and a hop across a macro
 # leaves a flop driving a long wire.
 repair_design_helper
-repair_timing_helper
+if {[info exists ::env(FHT_MAX_BUFFER_PERCENT)]} {
+  repair_timing_helper -max_buffer_percent $::env(FHT_MAX_BUFFER_PERCENT)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

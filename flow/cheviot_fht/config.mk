@@ -61,6 +61,18 @@ export POST_GLOBAL_PLACE_TCL = $(FHT_TOP_DIR)/place_tod_register.tcl
 export PRE_RESIZE_TCL        = $(FHT_TOP_DIR)/scan_enable_tree.tcl
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The lane inputs from the MAC ports need about 160 ps of hold at the fast
+# corner, eight buffers on each of some 600 bits. The tree builder drives two
+# lane clock pins 176 um apart from one buffer, and the wire to u_lane3/clk
+# takes 166 ps that its balancing does not see. The resizer's default of 20%
+# more buffers stopped hold repair with RSZ-0060 at 4,104; at 60% it inserted
+# 9,510 and left 65 ps at u_lane3/tx_tready.
+export FHT_MAX_BUFFER_PERCENT = 60
+
+# ------------------------------------------------------------------------------
 # Final report
 # ------------------------------------------------------------------------------
 
