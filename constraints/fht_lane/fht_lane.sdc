@@ -151,7 +151,18 @@ set_output_delay {*}$outside -min 0     [get_ports {dft_scan_out[*]}]
 # The scan ports keep their shift budgets, which exceed the core period. The
 # timer ignores the scan flops' SE condition on the SI checks, so the port
 # paths are cut in the modes that hold dft_scan_en low.
-if {$fht_mode in {func mbist}} {
+
+# The chains are stitched in the physical flow, so before that the scan
+# inputs drive nothing and the cuts would match no path.
+set scan_loads 0
+foreach port [get_ports {dft_scan_in[*]}] {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net ne ""} {
+    incr scan_loads [llength [get_pins -quiet -of_objects $net]]
+  }
+}
+
+if {$fht_mode in {func mbist} && $scan_loads > 0} {
   # No register captures SI while dft_scan_en is low, which the equivalence
   # check shows with the scan enable held low.
   set_false_path -from [get_ports {dft_scan_in[*]}]
