@@ -10,7 +10,9 @@ Each row is a run that decided something. Timing is at the slow corner in mode
 func with ideal clocks and placement parasitics unless the record says
 otherwise, and every figure that involves the SRAM macros rests on their
 abstract views, so it is an estimate. Overflow is the global placer's final
-overflow, and DRC counts are from routing, which no run has reached yet.
+overflow, or the global router's from R05 on, and DRC counts are the detailed
+router's. From R05 on, timing is the sign-off command's, over every mode and
+both corners with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +72,15 @@ overflow, and DRC counts are from routing, which no run has reached yet.
      - not recorded
      - not routed
      - 1,573, then 1,822 cells
+   * - R05
+     - ``fht_stats``
+     - GDS, ECO, full sign-off
+     - +18.8
+     - 0
+     - +1.9
+     - none
+     - 0
+     - 2,840 um2 of cells
 
 A record of each run lies beside this table under its run number. The
 placement picture of the lane shows the lane of R03 and is written by

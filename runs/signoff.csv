@@ -1,4 +1,20 @@
 name,figure,value
+fht_lane,bench_rx_beats_per_cycle,1
+fht_lane,bench_rx_latency_cycles,7
+fht_lane,bench_tx_beats_per_cycle,1
+fht_lane,bench_tx_latency_cycles,6
+fht_lane,cell_area_um2,9556.07
+fht_lane,core_area_um2,25999.3
+fht_lane,die_area_um2,26732
+fht_lane,excepted_endpoints,68
+fht_lane,exceptions,9
+fht_lane,hold_slack_ns,-0.000136
+fht_lane,period_ns,0.941
+fht_lane,power_mw,58.7126
+fht_lane,setup_slack_ns,-0.019266
+fht_lane,synth_cells,55546
+fht_lane,timed_endpoints,86188
+fht_lane,wire_length_um,453607
 fht_stats,bench_hist_updates_per_cycle,1
 fht_stats,cell_area_um2,2840.1
 fht_stats,core_area_um2,7692.16

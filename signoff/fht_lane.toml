@@ -58,6 +58,20 @@ output_ns                 = [0.0, 0.6115]
 driver                    = "BUFx4_ASAP7_75t_R"
 load_ff                   = 5
 
+# The lane reads the time of day up to bit 63: 32 bits of seconds and 32 of
+# nanoseconds. The top 16 bits of the 48-bit seconds field have no reader.
+[[allow]]
+what                      = "unread_input"
+names                     = ["tod_time[64]", "tod_time[65]", "tod_time[66]", "tod_time[67]", "tod_time[68]", "tod_time[69]", "tod_time[70]", "tod_time[71]", "tod_time[72]", "tod_time[73]", "tod_time[74]", "tod_time[75]", "tod_time[76]", "tod_time[77]", "tod_time[78]", "tod_time[79]"]
+reason                    = "the lane uses 32 bits of the 48-bit seconds field of the time of day"
+
+# With FLOWS = 16 the flow number of an error fits in four bits, and the port
+# keeps the six bits of the 48-flow build.
+[[allow]]
+what                      = "constant_output"
+names                     = ["err_flow[4]", "err_flow[5]"]
+reason                    = "FLOWS = 16 leaves the two upper bits of the error's flow number at zero"
+
 # Scan chains are stitched by location before the clock tree, so the RTL
 # ties the scan outputs low and leaves the scan inputs unread.
 [[inserted]]
