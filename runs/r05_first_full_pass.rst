@@ -134,3 +134,6 @@ The following table gives the input and what the check printed.
    * - ``check_targets.py slvt``
      - the statistics database given as a top that holds four lanes
      - ``FAIL fht_lane is placed 0 times in fht_stats, not 4``, exit 1
+   * - ``check_targets.py channels``
+     - the routed top with ``u_lane3`` moved 1 um east
+     - ``FAIL channel u_lane2 to u_lane3 is 12.824 um, over 12.0 um``, exit 1

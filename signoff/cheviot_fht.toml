@@ -6,6 +6,9 @@
 include                   = "signoff/cheviot_fht.limits.toml"
 design                    = "designs/cheviot_fht.json"
 
+# The top's DRC and LVS read the merged GDS of all five partitions.
+patience                  = 3
+
 [files]
 synth                     = "build/cheviot_fht/results/asap7/cheviot_fht/base/1_2_yosys.v"
 odb                       = "build/cheviot_fht/results/asap7/cheviot_fht/base/6_final.odb"

@@ -72,6 +72,12 @@ export PRE_RESIZE_TCL        = $(FHT_TOP_DIR)/scan_enable_tree.tcl
 # 9,510 and left 65 ps at u_lane3/tx_tready.
 export FHT_MAX_BUFFER_PERCENT = 60
 
+# With that tree, repair after global routing chased hold misses of 278 ps at
+# the band registers behind the lanes for over half an hour, so the first
+# pass routes without it and leaves the misses to sign-off. The cure is a
+# clock branch of its own for each partition pin.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ------------------------------------------------------------------------------
 # Final report
 # ------------------------------------------------------------------------------
