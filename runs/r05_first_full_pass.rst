@@ -68,12 +68,6 @@ corner in mode shift by 4.2 ps into the first flop of its chain, and the ECO
 puts one ``BUFx2`` before each scan-input load. The ECO's incremental routing
 ended with no violation.
 
-What failed or went unchecked
------------------------------
-
-The statistics partition's placement ECO moves cells by name pattern
-(``clkbuf_macro_*``) and measures nothing itself. Its effect was judged only by
-the sign-off run that followed it.
 
 Lane partition
 --------------
@@ -96,6 +90,48 @@ point on ``u_regs.g_flow[5].len_q[6]$_DFF_P_/SE``, a pin on a net that the
 ECO had not touched). The final stage was therefore run on the routed
 database without the ECO, and the scan-input buffers and the moved macro
 clock buffers are missing from the lane of record.
+
+The lane's sign-off run gave FAIL on slack and electrical, and 26 checks
+passed, among them drc, lvs, gatesim (24 runs), equiv, mutants and ir (VDD
+0.953%, VSS 0.943%). A second full run with those two misses in the pending
+list gave OPEN. Setup misses by 19.3 ps at SS on 23 endpoints
+(``u_regs.lat_rflow[2]`` to ``u_regs.seq_dup_q[3]``), hold by 0.14 ps at FF into
+``u_rxcopy1``'s macro, and ``dft_scan_in[9]`` has no port buffer, which the
+ECO would have added.
+
+Top level
+---------
+
+The top was synthesized (9,059 cells) and placed on interim views of the
+lane's globally routed database (``partition_views.py --tree``, placement
+parasitics), so that it could start while the lane routed, and its final stage
+ran on the views of the routed partitions. The tree builder took the five
+partition clock pins onto its macro tree and drove ``u_lane2/clk`` and
+``u_lane3/clk``, 176 um apart, from one buffer (``clkbuf_1_1_2_clk`` at 522,
+175 um). The wire to ``u_lane3/clk`` took 166 ps at the fast corner, which
+its balancing did not see:
+
+::
+
+   29.7  145.6 ^ clkbuf_1_1_2_clk/Y (BUFx16f_ASAP7_75t_R)
+  166.1  301.5 ^ u_lane3/clk (fht_lane)
+  242.2  551.8   library hold time
+        -161.3   slack (VIOLATED)     rx3_tdata[14] -> u_lane3/rx_tdata[14]
+
+Hold repair after the tree stopped with RSZ-0060 at 4,104 buffers. With up
+to 60% more buffers it inserted 9,510 and left -65 ps, and those buffers then
+cost the same inputs setup (-383 ps at global route). Repair after global
+route chased hold misses of 278 ps at the band registers behind the lanes, so
+the first pass routes without it (``SKIP_INCREMENTAL_REPAIR``). Detailed
+routing ended with no violation in 19 minutes.
+
+The project's clock report gives the cause in numbers: at the slow corner the
+top's registers are clocked from 621 to 1,062 ps (mean 847 ps) and the
+partition pins from 286 to 401 ps, with 416 ps of slew at ``u_lane0/clk``,
+while the lanes' own registers sit 321 to 404 ps behind their pin. The cure
+is a clock branch of its own for each partition pin, hung on the tree after
+it is built at the latency that the partition's view asks for, as the SRAM
+clock pins already are inside the partitions.
 
 Project checks on bad inputs
 ----------------------------
@@ -137,3 +173,32 @@ The following table gives the input and what the check printed.
    * - ``check_targets.py channels``
      - the routed top with ``u_lane3`` moved 1 um east
      - ``FAIL channel u_lane2 to u_lane3 is 12.824 um, over 12.0 um``, exit 1
+
+Flat timing and the project's checks
+------------------------------------
+
+Flat timing (``scripts/flat_timing.sh``) linked the routed top with the four
+lanes and the statistics partition, each with its own SPEF, in every mode at
+both corners. The functional SRAM setup slack is +40.7 ps in each of
+``u_lane0`` to ``u_lane3`` against the 40 ps target (func, slow, estimate), and
+hold inside the lanes at the fast corner is -9.9, -0.1, -0.1 and -3.9 ps, 0 to
+10 ps worse than each lane alone. All six sessions report misses: the top's
+own paths, and 1,383 clock-tree load cells whose outputs have no parasitics.
+
+The scan shift simulation passed every chain: 17 in the lane (11,792 flops),
+6 in the statistics partition (3,902) and all 77 of the assembled top (53,180
+flops through both partitions' netlists). The test table
+(``runs/test_results.rst``) lists 32 macros and 77 chains. The SLVT share is 0%
+of 294,121 cells, utilization is 49.35% in the lane and 51.38% in the
+statistics partition, and the channels between lanes are 11.824 um.
+
+What failed or went unchecked
+-----------------------------
+
+The ECO stage moves cells by name pattern (``clkbuf_macro_*``) and measures
+nothing itself, and it does not yet retry after DRT-1231. Its effect was
+judged only by the sign-off run that followed it. The top's timing and clock
+checks were not brought near closure in this pass, and its LVS and gate-level
+failures were not diagnosed. The clock report shows the top's
+partition-pin slew (416 ps) but the SDC sets no clock slew limit, so the
+project's check of clock-pin slew against the SDC had nothing to compare.

@@ -81,7 +81,32 @@ both corners with extracted parasitics.
      - none
      - 0
      - 2,840 um2 of cells
+   * - R05
+     - ``fht_lane``
+     - GDS, full sign-off
+     - -19.3
+     - -108.6
+     - -0.14
+     - none
+     - 0
+     - 9,556 um2 of cells
+   * - R05
+     - ``cheviot_fht``
+     - GDS, full sign-off
+     - -321.5
+     - -145,900
+     - -311.7
+     - none
+     - 0
+     - 9,059 cells synthesized
 
 A record of each run lies beside this table under its run number. The
-placement picture of the lane shows the lane of R03 and is written by
-``scripts/layout_png.py``.
+pictures of the routed levels come from R05 and the placement picture of the
+lane from R03, all written by ``scripts/layout_png.py``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5d11c83, the last commit that changed ``rtl/``,
+after the first full pass (R05). From then on an RTL change needs a reason
+from a report, a review finding or a failing test.

@@ -1,0 +1,463 @@
+.. ============================================================================
+.. test_results.rst
+.. Memory BIST result per macro and scan result per chain
+.. ============================================================================
+
+.. Written by scripts/test_table.py. Do not edit.
+
+Test results
+============
+
+The following table gives the March C- result of every macro and the shift
+result of every scan chain, from these runs:
+
+* memory BIST run ``build/signoff/cheviot_fht/bench/run.test=mbist.log``
+* fault run ``build/signoff/cheviot_fht/bench/run.test=mbist,fht_fault=u_flowcnt,fault_mask=f0000000.log``
+* fault run ``build/signoff/cheviot_fht/bench/run.test=mbist,fht_fault=u_lane2.u_table,fault_bit=16.log``
+* fault run ``build/signoff/cheviot_fht/bench/run.test=mbist,fht_fault=u_rxcopy1,fault_mask=00208208.log``
+* scan shift simulation of ``cheviot_fht`` on ``/work/main/build/cheviot_fht/results/asap7/cheviot_fht/base/6_final.v``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - Item
+     - Instance or chain
+     - Size
+     - Result
+   * - MBIST_FAIL[0]
+     - ``u_lane0.u_txbank0``
+     - 256x128
+     - March C- pass
+   * - MBIST_FAIL[1]
+     - ``u_lane0.u_txbank1``
+     - 256x128
+     - March C- pass
+   * - MBIST_FAIL[2]
+     - ``u_lane0.u_rxcopy0``
+     - 256x128
+     - March C- pass
+   * - MBIST_FAIL[3]
+     - ``u_lane0.u_rxcopy1``
+     - 256x128
+     - March C- pass, injected fault caught (test=mbist,fht_fault=u_rxcopy1,fault_mask=00208208)
+   * - MBIST_FAIL[4]
+     - ``u_lane0.u_table``
+     - 256x64
+     - March C- pass
+   * - MBIST_FAIL[5]
+     - ``u_lane0.u_profile``
+     - 64x28
+     - March C- pass
+   * - MBIST_FAIL[6]
+     - ``u_lane1.u_txbank0``
+     - 256x128
+     - March C- pass
+   * - MBIST_FAIL[7]
+     - ``u_lane1.u_txbank1``
+     - 256x128
+     - March C- pass
+   * - MBIST_FAIL[8]
+     - ``u_lane1.u_rxcopy0``
+     - 256x128
+     - March C- pass
+   * - MBIST_FAIL[9]
+     - ``u_lane1.u_rxcopy1``
+     - 256x128
+     - March C- pass, injected fault caught (test=mbist,fht_fault=u_rxcopy1,fault_mask=00208208)
+   * - MBIST_FAIL[10]
+     - ``u_lane1.u_table``
+     - 256x64
+     - March C- pass
+   * - MBIST_FAIL[11]
+     - ``u_lane1.u_profile``
+     - 64x28
+     - March C- pass
+   * - MBIST_FAIL[12]
+     - ``u_lane2.u_txbank0``
+     - 256x128
+     - March C- pass
+   * - MBIST_FAIL[13]
+     - ``u_lane2.u_txbank1``
+     - 256x128
+     - March C- pass
+   * - MBIST_FAIL[14]
+     - ``u_lane2.u_rxcopy0``
+     - 256x128
+     - March C- pass
+   * - MBIST_FAIL[15]
+     - ``u_lane2.u_rxcopy1``
+     - 256x128
+     - March C- pass, injected fault caught (test=mbist,fht_fault=u_rxcopy1,fault_mask=00208208)
+   * - MBIST_FAIL[16]
+     - ``u_lane2.u_table``
+     - 256x64
+     - March C- pass, injected fault caught (test=mbist,fht_fault=u_lane2.u_table,fault_bit=16)
+   * - MBIST_FAIL[17]
+     - ``u_lane2.u_profile``
+     - 64x28
+     - March C- pass
+   * - MBIST_FAIL[18]
+     - ``u_lane3.u_txbank0``
+     - 256x128
+     - March C- pass
+   * - MBIST_FAIL[19]
+     - ``u_lane3.u_txbank1``
+     - 256x128
+     - March C- pass
+   * - MBIST_FAIL[20]
+     - ``u_lane3.u_rxcopy0``
+     - 256x128
+     - March C- pass
+   * - MBIST_FAIL[21]
+     - ``u_lane3.u_rxcopy1``
+     - 256x128
+     - March C- pass, injected fault caught (test=mbist,fht_fault=u_rxcopy1,fault_mask=00208208)
+   * - MBIST_FAIL[22]
+     - ``u_lane3.u_table``
+     - 256x64
+     - March C- pass
+   * - MBIST_FAIL[23]
+     - ``u_lane3.u_profile``
+     - 64x28
+     - March C- pass
+   * - MBIST_FAIL[24]
+     - ``u_stats.u_hist0``
+     - 128x64 1R1W
+     - March C- pass
+   * - MBIST_FAIL[25]
+     - ``u_stats.u_hist1``
+     - 128x64 1R1W
+     - March C- pass
+   * - MBIST_FAIL[26]
+     - ``u_stats.u_hist2``
+     - 128x64 1R1W
+     - March C- pass
+   * - MBIST_FAIL[27]
+     - ``u_stats.u_hist3``
+     - 128x64 1R1W
+     - March C- pass
+   * - MBIST_FAIL[28]
+     - ``u_stats.u_flowcnt0``
+     - 64x64 1R1W
+     - March C- pass, injected fault caught (test=mbist,fht_fault=u_flowcnt,fault_mask=f0000000)
+   * - MBIST_FAIL[29]
+     - ``u_stats.u_flowcnt1``
+     - 64x64 1R1W
+     - March C- pass, injected fault caught (test=mbist,fht_fault=u_flowcnt,fault_mask=f0000000)
+   * - MBIST_FAIL[30]
+     - ``u_stats.u_flowcnt2``
+     - 64x64 1R1W
+     - March C- pass, injected fault caught (test=mbist,fht_fault=u_flowcnt,fault_mask=f0000000)
+   * - MBIST_FAIL[31]
+     - ``u_stats.u_flowcnt3``
+     - 64x64 1R1W
+     - March C- pass, injected fault caught (test=mbist,fht_fault=u_flowcnt,fault_mask=f0000000)
+   * - ``dft_scan_out[0]``
+     - ``u_lane0`` chain 0
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[1]``
+     - ``u_lane0`` chain 1
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[2]``
+     - ``u_lane0`` chain 2
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[3]``
+     - ``u_lane0`` chain 3
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[4]``
+     - ``u_lane0`` chain 4
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[5]``
+     - ``u_lane0`` chain 5
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[6]``
+     - ``u_lane0`` chain 6
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[7]``
+     - ``u_lane0`` chain 7
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[8]``
+     - ``u_lane0`` chain 8
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[9]``
+     - ``u_lane0`` chain 9
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[10]``
+     - ``u_lane0`` chain 10
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[11]``
+     - ``u_lane0`` chain 11
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[12]``
+     - ``u_lane0`` chain 12
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[13]``
+     - ``u_lane0`` chain 13
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[14]``
+     - ``u_lane0`` chain 14
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[15]``
+     - ``u_lane0`` chain 15
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[16]``
+     - ``u_lane0`` chain 16
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[17]``
+     - ``u_lane1`` chain 0
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[18]``
+     - ``u_lane1`` chain 1
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[19]``
+     - ``u_lane1`` chain 2
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[20]``
+     - ``u_lane1`` chain 3
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[21]``
+     - ``u_lane1`` chain 4
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[22]``
+     - ``u_lane1`` chain 5
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[23]``
+     - ``u_lane1`` chain 6
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[24]``
+     - ``u_lane1`` chain 7
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[25]``
+     - ``u_lane1`` chain 8
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[26]``
+     - ``u_lane1`` chain 9
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[27]``
+     - ``u_lane1`` chain 10
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[28]``
+     - ``u_lane1`` chain 11
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[29]``
+     - ``u_lane1`` chain 12
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[30]``
+     - ``u_lane1`` chain 13
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[31]``
+     - ``u_lane1`` chain 14
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[32]``
+     - ``u_lane1`` chain 15
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[33]``
+     - ``u_lane1`` chain 16
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[34]``
+     - ``u_lane2`` chain 0
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[35]``
+     - ``u_lane2`` chain 1
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[36]``
+     - ``u_lane2`` chain 2
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[37]``
+     - ``u_lane2`` chain 3
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[38]``
+     - ``u_lane2`` chain 4
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[39]``
+     - ``u_lane2`` chain 5
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[40]``
+     - ``u_lane2`` chain 6
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[41]``
+     - ``u_lane2`` chain 7
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[42]``
+     - ``u_lane2`` chain 8
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[43]``
+     - ``u_lane2`` chain 9
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[44]``
+     - ``u_lane2`` chain 10
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[45]``
+     - ``u_lane2`` chain 11
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[46]``
+     - ``u_lane2`` chain 12
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[47]``
+     - ``u_lane2`` chain 13
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[48]``
+     - ``u_lane2`` chain 14
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[49]``
+     - ``u_lane2`` chain 15
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[50]``
+     - ``u_lane2`` chain 16
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[51]``
+     - ``u_lane3`` chain 0
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[52]``
+     - ``u_lane3`` chain 1
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[53]``
+     - ``u_lane3`` chain 2
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[54]``
+     - ``u_lane3`` chain 3
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[55]``
+     - ``u_lane3`` chain 4
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[56]``
+     - ``u_lane3`` chain 5
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[57]``
+     - ``u_lane3`` chain 6
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[58]``
+     - ``u_lane3`` chain 7
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[59]``
+     - ``u_lane3`` chain 8
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[60]``
+     - ``u_lane3`` chain 9
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[61]``
+     - ``u_lane3`` chain 10
+     - 694 flops
+     - shift pass, true output
+   * - ``dft_scan_out[62]``
+     - ``u_lane3`` chain 11
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[63]``
+     - ``u_lane3`` chain 12
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[64]``
+     - ``u_lane3`` chain 13
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[65]``
+     - ``u_lane3`` chain 14
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[66]``
+     - ``u_lane3`` chain 15
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[67]``
+     - ``u_lane3`` chain 16
+     - 693 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[68]``
+     - ``u_stats`` chain 0
+     - 651 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[69]``
+     - ``u_stats`` chain 1
+     - 651 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[70]``
+     - ``u_stats`` chain 2
+     - 650 flops
+     - shift pass, true output
+   * - ``dft_scan_out[71]``
+     - ``u_stats`` chain 3
+     - 650 flops
+     - shift pass, true output
+   * - ``dft_scan_out[72]``
+     - ``u_stats`` chain 4
+     - 650 flops
+     - shift pass, true output
+   * - ``dft_scan_out[73]``
+     - ``u_stats`` chain 5
+     - 650 flops
+     - shift pass, true output
+   * - ``dft_scan_out[74]``
+     - top chain 0
+     - 704 flops
+     - shift pass, true output
+   * - ``dft_scan_out[75]``
+     - top chain 1
+     - 703 flops
+     - shift pass, inverted output
+   * - ``dft_scan_out[76]``
+     - top chain 2
+     - 703 flops
+     - shift pass, inverted output

@@ -17,49 +17,57 @@ SystemVerilog and implemented in ASAP7 at 1.0625 GHz (941 ps) with
 OpenROAD-flow-scripts, as three levels: `fht_lane` (placed four times),
 `fht_stats` and the top `cheviot_fht`.
 
-![Placed lane partition](runs/fht_lane_place.png)
+![Routed lane partition](runs/fht_lane_final.png)
 
-The picture shows one placed `fht_lane` (164 x 163 um): the two transmit
-pattern macros in the west, the two receive copies in the east, the table and
-profile macros in the centre column, and standard-cell density in blue.
+The picture shows the routed `fht_lane` of run record R05 (164 x 163 um): the
+two transmit pattern macros in the west, the two receive copies in the east,
+the table and profile macros in the centre column, and standard-cell density
+in blue. `runs/fht_stats_final.png` and `runs/cheviot_fht_final.png` show the
+other two levels.
 
 ## Status
 
-The design is not signed off. Every level is synthesized at full size and
-placed, with its slow-corner timing within 5% of the period, and the
-testbenches of all three levels pass with their mutants. Clock trees, scan
-stitching, routing, GDS and the full sign-off run are open.
+The design is not signed off. Every level has been routed to GDS and run
+through the full sign-off command in modes func, mbist and shift at the slow
+and fast corners with extracted parasitics (run record R05, RTL of commit
+5d11c83). `fht_stats` gives SIGNOFF PASS. `fht_lane` misses setup by 19.3 ps
+on 23 endpoints, hold by 0.14 ps and one scan-input port buffer, and the top
+misses setup by 322 ps and hold by 312 ps and fails its clock, electrical,
+IR, LVS and gate-level checks, most of it traced to its own clock tree (run
+record R05). Each miss stands in `signoff/pending` with its figure and cause.
+
+RTL freeze is declared at commit 5d11c83, the last commit that changed
+`rtl/`. From then on an RTL change needs a reason from a report, a review
+finding or a failing test.
 
 The following table gives each target of the block specification with the
 figure measured so far and the run that gave it. A run number names a record
 in `runs/`, and a name such as `fht_lane:latency` names a testbench run
-(`+test=latency` of the lane testbench). The testbench figures and R03 come
-from the RTL of commit 9104e97, and R04 from the same RTL with views of the R03
-partition placements. Figures of placed designs use
-ideal clocks and placement parasitics, and every figure that involves the
-SRAM macros rests on their abstract (typical-only) timing views, so it is an
-estimate.
+(`+test=latency` of the lane testbench). Timing figures of R05 are the sign-off
+command's over every mode and both corners, and every figure that involves
+the SRAM macros rests on their abstract (typical-only) timing views, so it is
+an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, lane | 941 ps | WNS -33.8 ps, TNS -4.3 ns (placed) | R03 |
-| Core clock at SS, statistics | 941 ps | WNS +18.7 ps (placed) | R03 |
-| Core clock at SS, top's own logic | 941 ps | WNS +0.1 ps, hold +2.1 ps (placed, func SDC) | R04 |
-| Scan shift | 200 MHz | WNS +1,878 ps lane, +2,051 ps statistics (placed, shift SDC) | R03 |
+| Core clock at SS, lane | 941 ps | setup -19.3 ps (23 endpoints), hold -0.14 ps | R05 |
+| Core clock at SS, statistics | 941 ps | setup +18.8 ps, hold +1.9 ps | R05 |
+| Core clock at SS, top's own logic | 941 ps | setup -321.5 ps, hold -311.7 ps | R05 |
+| Scan shift | 200 MHz | setup met in mode shift at every level; hold -0.14 ps in the lane | R05 |
 | Transmit throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Receive throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Transmit latency | 7 cycles or fewer | 6 | `fht_lane:latency` |
 | Receive latency | 8 cycles or fewer | 7 | `fht_lane:latency` |
 | Histogram updates | 1 per lane per cycle | 1.0 | `fht_stats:workload` |
 | Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580 | `cheviot_fht:mbist` |
-| Functional SRAM setup slack | 40 ps at SS | +64.9 ps worst into a macro (the placement before R03's fix, one lane, estimate) | R03 |
-| Utilization | 53% lane, 52% statistics | 44.3% lane, 45.6% statistics (placed, before clock tree) | R03 |
-| Plain channels | 12 um at most | 11.8 um between lanes | R04 |
-| Outline | about 3:1 | 700 x 233 um (3.0:1) | R04 |
-| Scan chains | 800 flops at most | 17, 6 and 3 chains planned for 11,770, 3,902 and about 2,110 flops; not stitched | R03, R04 |
-| SLVT share | 35% of cells at most | 0% (flows use RVT and LVT only) | R03 |
-| Static IR drop | 3% per rail | not run | open |
-| Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 55,673, 15,618 and 9,059 synthesized | R03, R04 |
+| Functional SRAM setup slack | 40 ps at SS | +40.7 ps worst into a macro in each of `u_lane0` to `u_lane3` (flat timing, func, SS, estimate) | R05 |
+| Utilization | 53% lane, 52% statistics | 49.35% lane, 51.38% statistics (routed) | R05 |
+| Plain channels | 12 um at most | 11.824 um between lanes (routed top) | R05 |
+| Outline | about 3:1 | 700 x 233.2 um (3.0:1) | R04 |
+| Scan chains | 800 flops at most | 17 chains of at most 694 flops (lane), 6 of at most 651 (statistics), 3 of at most 704 (top); all 77 chains (53,180 flops) shift through the assembled netlist | R05 |
+| 0% of 294,121 cells share | 35% of cells at most | 0% of 294,121 cells | R05 |
+| Static IR drop | 3% per rail | IRSUM | R05 |
+| Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 55,546, 15,610 and 9,059 synthesized | R05 |
 
 The lane holds about twice the estimated cells at the lowest accepted flow
 count (`FLOWS` = 16). Run record R01 gives the breakdown.
@@ -94,7 +102,15 @@ every level (the lane on its placed database, the others on their synthesized
 netlists). It takes about 15 minutes on 15 cores.
 
 Other targets: `make bench-LEVEL` and `make function-LEVEL` for one level,
-`make lane-place`, `make stats-place` and `make cases`.
+`make cases`, the flow stages `make lane-place`, `lane-cts`, `lane-grt`,
+`lane-route`, `lane-eco`, `lane-final`, `lane-finish` (and the same for
+`stats` and `top`), `make lane-views` and `make stats-views` for the
+partitions' LEF, GDS and Liberty views, and the project's own checks
+`make scan-shift`, `make flat-timing`, `make check-targets`,
+`make clock-report` and `make test-table`. `make signoff` rebuilds every level
+from a clean checkout to GDS, runs the sign-off command on each and then those
+checks. It takes several hours on 15 cores, and one lane detailed route needs
+about 25 GB, so two must not run side by side on a 48 GB machine.
 
 ## Layout
 
@@ -113,7 +129,17 @@ Other targets: `make bench-LEVEL` and `make function-LEVEL` for one level,
 
 ## Open items
 
-The open sign-off items are listed in `signoff/pending`. Everything after
-placement is open: scan stitching, clock trees, routing, abstracts from the
-routed partitions, assembly of the top, GDS, DRC, LVS, IR drop, power and the
-full sign-off run of every level.
+The open sign-off items are listed in `signoff/pending`, each with its figure
+and cause, and run record R05 describes them. The main ones are the top's
+clock tree, which needs a branch of its own for each partition clock pin, the
+top's placement of repair buffers outside its power grid, the lane's setup
+(-19.3 ps) and the ECO stage, which stopped on the lane with DRT-1231 and so
+left out the lane's scan-input buffers. The top's LVS and gate-level runs
+fail for reasons not yet diagnosed.
+
+The project's flat timing (`scripts/flat_timing.sh`) reports loaded drivers
+without parasitics (1,383 clock-tree load cells, `clkload*`) as a miss in every
+session, besides the top's timing misses. Its port budgets are averaged
+differently from the sign-off command's at the top, the scan shift simulation
+uses the project's own models of the scan flop and clock gate without delays,
+and the BIST column of `runs/test_results.rst` comes from the RTL bench.
