@@ -174,6 +174,17 @@ The following table gives the input and what the check printed.
      - the routed top with ``u_lane3`` moved 1 um east
      - ``FAIL channel u_lane2 to u_lane3 is 12.824 um, over 12.0 um``, exit 1
 
+The top's sign-off run gave FAIL: 21 checks passed, among them equiv, rtl,
+crossings, bench, coverage, mutants, routing and power (315.8 mW), and slack,
+clocks, electrical, ir, drc, lvs, gatesim and levels failed. The drop reached
+30.8% on VDD at ``hold14580`` (86.3, 1.35 um), a hold buffer in the 3 um strip
+south of the lanes that the top's grid does not cover. The fht_stats cell of
+the merged GDS is not drawn as in its library, which stops LVS and fails DRC,
+and the deck found ``M6 may not bend`` twice at (530.7, 1.83 um). The gate-level
+runs fail at the collar assertion ``macro access next to a collar select
+change``. These three were not diagnosed. The levels check read the lane's
+first run (FAIL) rather than its second (OPEN).
+
 Flat timing and the project's checks
 ------------------------------------
 

@@ -1,4 +1,19 @@
 name,figure,value
+cheviot_fht,bench_mbist_cycles,2580
+cheviot_fht,bench_rx_beats_per_cycle,1
+cheviot_fht,bench_tx_beats_per_cycle,1
+cheviot_fht,cell_area_um2,2365.26
+cheviot_fht,core_area_um2,161084
+cheviot_fht,die_area_um2,163240
+cheviot_fht,excepted_endpoints,160
+cheviot_fht,exceptions,9
+cheviot_fht,hold_slack_ns,-0.31174
+cheviot_fht,period_ns,0.941
+cheviot_fht,power_mw,315.81
+cheviot_fht,setup_slack_ns,-0.321492
+cheviot_fht,synth_cells,9054
+cheviot_fht,timed_endpoints,20798
+cheviot_fht,wire_length_um,282888
 fht_lane,bench_rx_beats_per_cycle,1
 fht_lane,bench_rx_latency_cycles,7
 fht_lane,bench_tx_beats_per_cycle,1

@@ -33,7 +33,7 @@ and fast corners with extracted parasitics (run record R05, RTL of commit
 5d11c83). `fht_stats` gives SIGNOFF PASS. `fht_lane` misses setup by 19.3 ps
 on 23 endpoints, hold by 0.14 ps and one scan-input port buffer, and the top
 misses setup by 322 ps and hold by 312 ps and fails its clock, electrical,
-IR, LVS and gate-level checks, most of it traced to its own clock tree (run
+IR, DRC, LVS and gate-level checks, most of it traced to its own clock tree (run
 record R05). Each miss stands in `signoff/pending` with its figure and cause.
 
 RTL freeze is declared at commit 5d11c83, the last commit that changed
@@ -66,7 +66,7 @@ an estimate.
 | Outline | about 3:1 | 700 x 233.2 um (3.0:1) | R04 |
 | Scan chains | 800 flops at most | 17 chains of at most 694 flops (lane), 6 of at most 651 (statistics), 3 of at most 704 (top); all 77 chains (53,180 flops) shift through the assembled netlist | R05 |
 | 0% of 294,121 cells share | 35% of cells at most | 0% of 294,121 cells | R05 |
-| Static IR drop | 3% per rail | IRSUM | R05 |
+| Static IR drop | 3% per rail | VDD 31.8%, VSS 6.5% summed (top 30.8% and 5.5%, lane 0.95%, statistics 0.99%) | R05 |
 | Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 55,546, 15,610 and 9,059 synthesized | R05 |
 
 The lane holds about twice the estimated cells at the lowest accepted flow
