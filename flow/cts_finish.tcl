@@ -5,6 +5,11 @@
 
 set block [ord::get_db_block]
 
+# Partition clock branches, at the top only
+if {[info exists ::env(FHT_CLOCK_BRANCHES_TCL)]} {
+  source $::env(FHT_CLOCK_BRANCHES_TCL)
+}
+
 # ------------------------------------------------------------------------------
 # Register leaf nets
 # ------------------------------------------------------------------------------

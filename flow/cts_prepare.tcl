@@ -11,17 +11,31 @@ source $::env(FHT_FLOW_DIR)/scan_stitch.tcl
 
 # The tree builder gives the SRAMs a tree of their own, which clocks them far
 # from the registers that talk to them. Their clock pins leave the tree here
-# and hang on the register tree afterwards. Hardened partitions stay on the
-# tree, which balances them by the insertion delay of their views.
+# and hang on the register tree afterwards. Hardened partitions leave it too:
+# at the top the builder drove two lane clock pins 176 um apart from one
+# buffer, and each partition now gets a branch of its own after the tree.
 set ::fht_macro_clock_pins {}
+set ::fht_partition_clock_pins {}
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 foreach pin [$clock_net getITerms] {
   set inst [$pin getInst]
-  if {![string match fake* [[$inst getMaster] getName]]} { continue }
-  lappend ::fht_macro_clock_pins [list [$inst getName] [[$pin getMTerm] getName]]
+  set master [$inst getMaster]
+  if {[string match fake* [$master getName]]} {
+    lappend ::fht_macro_clock_pins [list [$inst getName] [[$pin getMTerm] getName]]
+  } elseif {[$master isBlock]} {
+    lappend ::fht_partition_clock_pins [list [$inst getName] [[$pin getMTerm] getName]]
+  } else {
+    continue
+  }
   $pin disconnect
 }
-puts "cts_prepare: [llength $::fht_macro_clock_pins] macro clock pins taken off the tree"
+puts "cts_prepare: [llength $::fht_macro_clock_pins] macro and\
+  [llength $::fht_partition_clock_pins] partition clock pins taken off the tree"
+
+# Register groups on tap buffers, at the top only
+if {[info exists ::env(FHT_CLOCK_TAPS_TCL)]} {
+  source $::env(FHT_CLOCK_TAPS_TCL)
+}
 
 # ------------------------------------------------------------------------------
 # Clock wire model

@@ -53,10 +53,6 @@ export PDN_TCL             = $(FHT_TOP_DIR)/pdn.tcl
 export PLACE_DENSITY     = 0.50
 export MAX_ROUTING_LAYER = M7
 
-# The MAC pins feed the lane pins over a 4 um stub, which the partition
-# budgets already count, so no port buffer is put between them.
-export DONT_BUFFER_PORTS = 1
-
 export POST_GLOBAL_PLACE_TCL = $(FHT_TOP_DIR)/place_tod_register.tcl
 export PRE_RESIZE_TCL        = $(FHT_TOP_DIR)/scan_enable_tree.tcl
 
@@ -64,19 +60,18 @@ export PRE_RESIZE_TCL        = $(FHT_TOP_DIR)/scan_enable_tree.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The lane inputs from the MAC ports need about 160 ps of hold at the fast
-# corner, eight buffers on each of some 600 bits. The tree builder drives two
-# lane clock pins 176 um apart from one buffer, and the wire to u_lane3/clk
-# takes 166 ps that its balancing does not see. The resizer's default of 20%
-# more buffers stopped hold repair with RSZ-0060 at 4,104; at 60% it inserted
-# 9,510 and left 65 ps at u_lane3/tx_tready.
-export FHT_MAX_BUFFER_PERCENT = 60
+# The top's registers hang on tap buffers in groups, and the tree builder
+# makes a local tree under each tap. After the tree, every tap and every
+# partition clock pin gets a branch of its own from one trunk buffer,
+# balanced against the partitions' insertion delay at the slow corner.
+export FHT_CLOCK_TAPS_TCL     = $(FHT_TOP_DIR)/clock_taps.tcl
+export FHT_CLOCK_BRANCHES_TCL = $(FHT_TOP_DIR)/clock_branches.tcl
 
-# With that tree, repair after global routing chased hold misses of 278 ps at
-# the band registers behind the lanes for over half an hour, so the first
-# pass routes without it and leaves the misses to sign-off. The cure is a
-# clock branch of its own for each partition pin.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The lane clock pins stand 60 ps later than the balance at the slow corner.
+# The MAC's tx_tready input reaches each lane through its port buffer with
+# 51 ps too little setup at the balance, and the receive inputs keep enough
+# hold at the fast corner for the repair to close with one buffer or so.
+export FHT_LANE_CLOCK_OFFSET = 60
 
 # ------------------------------------------------------------------------------
 # Final report

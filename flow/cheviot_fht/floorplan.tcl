@@ -218,9 +218,12 @@ foreach name $test_pins index [lsearch -all $test_pins *] {
 }
 
 # Clock and reset
-set centre [expr {$die_width / 2}]
-edge_pin clk   $south_layer $pin_length [nearest_track $south_layer [expr {$centre - 0.5}]] $die_height
-edge_pin rst_n $south_layer $pin_length [nearest_track $south_layer [expr {$centre + 0.5}]] $die_height
+# They stand in the gap east of the statistics partition, so that their nets
+# run straight down to the band. Over the partition only M7 is free, and the
+# global router took the clock across on M5 regardless.
+set clock_x [expr {$stats_x + $stats_width + $margin / 2}]
+edge_pin clk   $south_layer $pin_length [nearest_track $south_layer [expr {$clock_x - 0.5}]] $die_height
+edge_pin rst_n $south_layer $pin_length [nearest_track $south_layer [expr {$clock_x + 0.5}]] $die_height
 
 set placed_pins 0
 set signal_pins 0

@@ -48,7 +48,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Each partition brings VDD and VSS out as horizontal M6 straps, which the
 # top's M7 straps cross.
+#
+# The south halo is 1 um, so that the top's VDD M6 strap at y 1.98 um runs
+# unbroken below the lanes. With 2 um it was cut at every lane, the rails of
+# the south margin were fed only from the channels, and a buffer there
+# dropped 31% of VDD.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {fht_lane fht_stats} \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {2.0 1.0 2.0 2.0}
 
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
