@@ -186,6 +186,26 @@ module cheviot_fht_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Assertion enable
+  // --------------------------------------------------------------------------
+
+  // Assertions stay off until the first reset has reached the SRAM wrappers,
+  // which see the pin RESET_DELAY + 1 cycles late through flops without a
+  // reset. Until then their rst_n and collar registers hold the simulator's
+  // start values, so a check there would judge power-up state.
+  int reset_low_edges;
+
+  initial begin
+    $assertoff;
+    reset_low_edges = 0;
+    while (reset_low_edges < RESET_DELAY + 2) begin
+      @(posedge clk);
+      reset_low_edges = rst_n ? 0 : reset_low_edges + 1;
+    end
+    $asserton;
+  end
+
+  // --------------------------------------------------------------------------
   // Bench state
   // --------------------------------------------------------------------------
 
@@ -257,6 +277,7 @@ module cheviot_fht_tb;
   int           tx_beat [LANES];
   logic [15:0]  tx_seq [LANES];
   logic [47:0]  tx_stamp [LANES];
+  bit           tx_bad_fcs [LANES];
   int           tx_corrupt [LANES][$];
   bit           tx_hold [LANES];
   beat_t        tx_last_beat [LANES];
@@ -628,6 +649,7 @@ module cheviot_fht_tb;
             if (tx_looped[lane]) begin
               loop_frames[lane].push_back(frame);
             end
+            tx_bad_fcs[lane] = frame.bad_fcs;
           end
         end
       end
@@ -654,7 +676,9 @@ module cheviot_fht_tb;
             entry.beat.data[8 * (tx_corrupt[lane][position] % 16)] ^= 1'b1;
           end
         end
-        entry.beat.user = beat.last && loop_frames[lane][$].bad_fcs;
+        // The receive side can take a long frame's record from loop_frames
+        // before its last beat is sent, so the flag comes from tx_bad_fcs.
+        entry.beat.user = beat.last && tx_bad_fcs[lane];
         entry.ready = cycle + LOOP_DELAY;
         loop_queue[lane].push_back(entry);
         if (beat.last) begin
