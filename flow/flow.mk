@@ -70,11 +70,22 @@ $(1)-eco:
 
 $(1)-final:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-finish do-gds
+	$$(call fht_gds_names,$(1))
 
 # Every stage whose inputs are newer than its database, up to the GDS
 $(1)-finish:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) finish
 endef
+
+# A partition's GDS names its via cells after the partition. The stream-out
+# names a via array by its cuts alone, and the top's merge joins cells of one
+# name, so the lane's larger M6 enclosure of VIA_VIA56_2_2_66_58 was drawn
+# into the statistics partition and the top.
+fht_gds_names = $(if $(filter top,$(1)),,python3 flow/cheviot_fht/partition_gds.py \
+  --partition $(FHT_LEVEL_$(1)) --gds $(call FHT_FINAL,$(FHT_LEVEL_$(1))).gds \
+  --out $(FHT_BUILD)/$(FHT_LEVEL_$(1))/$(call FHT_RESULTS,$(FHT_LEVEL_$(1)))/6_final_names.gds && \
+  mv $(FHT_BUILD)/$(FHT_LEVEL_$(1))/$(call FHT_RESULTS,$(FHT_LEVEL_$(1)))/6_final_names.gds \
+  $(call FHT_FINAL,$(FHT_LEVEL_$(1))).gds)
 
 $(foreach level,lane stats top,$(eval $(call fht_back_end,$(level))))
 
