@@ -1,9 +1,78 @@
 # ==============================================================================
 # eco.tcl
-# Placement ECO on the routed partition database
+# Placement and timing ECO on the routed partition database
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+
+set script     [file normalize [info script]]
+set placed     $::env(RESULTS_DIR)/5_4_eco_placed.odb
+set no_access  $::env(RESULTS_DIR)/5_4_eco_no_access.txt
+set route_args {-droute_end_iter 64 -verbose 1}
+
+# ------------------------------------------------------------------------------
+# Detailed route attempt
+# ------------------------------------------------------------------------------
+
+# The session below, started from the end of this script, routes the placed
+# database. Nets listed in the no-access file lose their wires first.
+if { [info exists ::env(FHT_ECO_ATTEMPT)] } {
+  load_design [file tail $placed] 5_4_before_eco.sdc
+  set_thread_count $::env(NUM_CORES)
+  set block [ord::get_db_block]
+  if { ![grt::have_routes] } {
+    error "eco: $placed holds no global route"
+  }
+
+  set cleared {}
+  if { [file exists $no_access] } {
+    set input [open $no_access]
+    set cleared [split [string trim [read $input]] "\n"]
+    close $input
+  }
+  foreach name $cleared {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "eco: no net $name"
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: route attempt $::env(FHT_ECO_ATTEMPT), [llength $cleared] nets cleared"
+
+  # DRT-1231 names its pin only in the log, so the log is kept.
+  if { [catch { tee -variable route_log [list detailed_route {*}$route_args] } message] } {
+    if { ![string match "*DRT-1231*" $message] } {
+      error $message $::errorInfo
+    }
+    set output [open $no_access a]
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      set term [$block findITerm $pin]
+      if { $term eq "NULL" } {
+        error "eco: no pin $pin"
+      }
+      set net [$term getNet]
+      if { [lsearch -exact $cleared [$net getName]] >= 0 } {
+        error "eco: DRT-1231 again on $pin, whose net [$net getName] had no wires left"
+      }
+      puts "eco: no access point on $pin, so net [$net getName] loses its wires"
+      puts $output [$net getName]
+    }
+    close $output
+    exit 3
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Routed database
+# ------------------------------------------------------------------------------
 
 # The ECO always starts from the database that routing wrote. The checksum
 # of its own output tells a rerun from a new routing run, which replaces the
@@ -24,6 +93,51 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set eco_nets {}
 set eco_insts {}
+set repair [env_var_equals FHT_ECO_REPAIR 1]
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# FHT_ECO_SPEF pairs each corner with the sign-off extraction of the saved
+# database. Without it the database is extracted here, as the final report
+# of the flow does it. On the lane both SPEF files matched line for line.
+if { $repair } {
+  set missing {}
+  foreach {corner file} $::env(FHT_ECO_SPEF) {
+    if { ![file exists $file] } {
+      lappend missing $file
+    }
+  }
+  if { [llength $missing] == 0 } {
+    foreach {corner file} $::env(FHT_ECO_SPEF) {
+      read_spef -corner $corner $file
+    }
+  } else {
+    puts "eco: no sign-off parasitics ([join $missing {, }]), so the timing repair uses the flow's own extraction of $saved"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_4_before_eco.spef
+    file delete $::env(DESIGN_NAME).totCap
+    read_spef $::env(RESULTS_DIR)/5_4_before_eco.spef
+  }
+
+  # A sign-off run replaces its parasitics, so a copy taken after the ECO
+  # describes another netlist. Its nets then miss pins of this one.
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  regexp {Found (\d+) unannotated drivers} $annotation - unannotated
+  regexp {Found (\d+) partially unannotated drivers} $annotation - partial
+  if { $partial > 0 || $unannotated > 0.01 * [llength [$block getNets]] } {
+    error "eco: the parasitics do not fit $saved ($unannotated drivers unannotated, $partial in part)"
+  }
+
+  puts "eco: timing before the ECO"
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -digits 2
+}
 
 # ------------------------------------------------------------------------------
 # Edits
@@ -31,17 +145,6 @@ set eco_insts {}
 
 remove_fillers
 global_route -start_incremental
-
-# Every standard cell keeps its place, apart from the cells that the edits add
-# or move.
-set locked {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" } {
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
 
 # Scan input hold
 # The shift SDC holds each scan input 0 ps after the clock at the fast corner,
@@ -122,9 +225,83 @@ foreach inst [$block getInsts] {
 puts "eco: $moved macro clock buffers moved"
 
 # ------------------------------------------------------------------------------
-# Legalization and routing
+# Timing repair
 # ------------------------------------------------------------------------------
 
+if { $repair } {
+  foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      set pins_before([$net getName]) [lsort [lmap term [$net getITerms] { $term getName }]]
+    }
+  }
+
+  # repair_timing times the nets that it changes on pin loads alone (EST-0027)
+  # and every other net on its SPEF. Estimating the changed nets instead, from
+  # global routes or Steiner trees, stopped the incremental global route
+  # (GRT-0116, GRT-0703), so the setup margin covers their wires.
+  repair_timing -setup -setup_margin $::env(FHT_ECO_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -setup_margin $::env(FHT_ECO_SETUP_MARGIN) -hold_margin $::env(FHT_ECO_HOLD_MARGIN) \
+    -max_buffer_percent $::env(FHT_ECO_HOLD_BUFFER_PERCENT)
+
+  # Changed cells and nets
+  # A resized cell has other pin shapes, so its nets are routed again too.
+  set added 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![info exists cell_before($name)] } {
+      incr added
+    } elseif { $cell_before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      incr changed
+    } else {
+      continue
+    }
+    lappend eco_insts $inst
+    foreach term [$inst getITerms] {
+      if { [$term getNet] ne "NULL" && [[$term getNet] getSigType] ni {POWER GROUND} } {
+        lappend eco_nets [$term getNet]
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set name [$net getName]
+    if { ![info exists pins_before($name)] ||
+         $pins_before($name) ne [lsort [lmap term [$net getITerms] { $term getName }]] } {
+      lappend eco_nets $net
+    }
+  }
+  puts "eco: timing repair added $added cells and resized or moved $changed"
+
+  puts "eco: timing after the repair, changed nets without wires"
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -digits 2
+}
+
+# ------------------------------------------------------------------------------
+# Legalization and global routing
+# ------------------------------------------------------------------------------
+
+# Every standard cell keeps its place, apart from the cells that the edits add,
+# move or resize.
+foreach inst $eco_insts {
+  set unlocked([$inst getName]) 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" ||
+       [info exists unlocked([$inst getName])] } {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 foreach inst $eco_insts {
   $inst setPlacementStatus PLACED
 }
@@ -134,19 +311,42 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-foreach net [lsort -unique $eco_nets] {
+set eco_nets [lsort -unique $eco_nets]
+foreach net $eco_nets {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
+puts "eco: [llength $eco_nets] nets to route again"
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1
+write_db $placed
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# detailed_route can stop with DRT-1231 on a pin of a net that the ECO left
+# alone. The retry removes that net's wires as well. A stopped router keeps
+# its half-routed copy of the design for the next call in the same session,
+# so every attempt starts a new session on the saved database.
+set retries 5
+file delete -force $no_access
+for { set attempt 1 } { 1 } { incr attempt } {
+  set ::env(FHT_ECO_ATTEMPT) $attempt
+  flush stdout
+  if { ![catch { exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr } message options] } {
+    break
+  }
+  lassign [dict get $options -errorcode] kind - status
+  if { $kind ne "CHILDSTATUS" || $status != 3 } {
+    error "eco: route attempt $attempt failed: $message"
+  }
+  if { $attempt > $retries } {
+    error "eco: DRT-1231 still after $retries retries, nets cleared in $no_access"
+  }
+}
+unset ::env(FHT_ECO_ATTEMPT)
+
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 set output [open $checksum w]
 puts $output [lindex [exec md5sum $routed] 0]

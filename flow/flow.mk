@@ -63,10 +63,12 @@ $(1)-grt:
 $(1)-route:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Scan input buffers and macro clock buffers off the rail ends, on the
-# routed database; the final stage then runs again
+# Scan input buffers, macro clock buffers off the rail ends and timing repair
+# on the routed database, then a threshold-voltage swap of drivers over the
+# slew limit; the final stage then runs again
 $(1)-eco:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
 
 $(1)-final:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-finish do-gds

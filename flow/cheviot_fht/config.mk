@@ -74,6 +74,17 @@ export FHT_CLOCK_BRANCHES_TCL = $(FHT_TOP_DIR)/clock_branches.tcl
 export FHT_LANE_CLOCK_OFFSET = 60
 
 # ------------------------------------------------------------------------------
+# Repair margins
+# ------------------------------------------------------------------------------
+
+# The first routed run of this tree read hold 25 ps worse at FF after
+# extraction than the repair after global routing had left it (the taps'
+# delay buffers scale less than their wires between corners), and slew up to
+# 11% over its estimate on the long band nets.
+export HOLD_SLACK_MARGIN = 25
+export SLEW_MARGIN       = 25
+
+# ------------------------------------------------------------------------------
 # Final report
 # ------------------------------------------------------------------------------
 

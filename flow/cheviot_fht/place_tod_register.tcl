@@ -46,3 +46,33 @@ foreach entry [lsort -integer -index 0 $flops] {
 }
 utl::info FLW 41 [format "place_tod_register: 80 flops in %.2f um of the centre channel foot" \
   [expr {double($y + $row - $south) / $units}]]
+
+# Port buffers
+# Global placement put the time-of-day port buffers beside the trunk
+# register in the band, 170 um from their pins, before the flops moved here.
+# They go into the rows below the flops, in bit order, so that each pin,
+# buffer and flop stand within a few microns.
+set x $west
+set y [expr {$south - $row}]
+set buffers 0
+foreach entry [lsort -integer -index 0 $flops] {
+  set bit [lindex $entry 0]
+  set port [$block findBTerm "tod_time\[$bit\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    utl::error FLW 42 "place_tod_register: no net on port tod_time\[$bit\]"
+  }
+  foreach load [[$port getNet] getITerms] {
+    set inst [$load getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $east} {
+      set x $west
+      incr y -$row
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr x $width
+    incr buffers
+  }
+}
+utl::info FLW 43 "place_tod_register: $buffers time-of-day port buffers below the flops"

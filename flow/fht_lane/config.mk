@@ -25,3 +25,28 @@ export PDN_TCL = $(FHT_FLOW_DIR)/partition_pdn.tcl
 
 export PLACE_DENSITY     = 0.62
 export MAX_ROUTING_LAYER = M6
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Timing repair on the routed database, timed with copies of the sign-off
+# parasitics of 5_4_before_eco.odb, which each sign-off run replaces.
+export FHT_ECO_REPAIR              = 1
+export FHT_ECO_SPEF                = slow $(RESULTS_DIR)/5_4_before_eco.SS.spef \
+                                     fast $(RESULTS_DIR)/5_4_before_eco.FF.spef
+
+# The global route read the worst path 19 ps better than the sign-off
+# extraction did, and the repair times the nets that it changes without
+# their wires.
+export FHT_ECO_SETUP_MARGIN        = 10
+
+# Flat timing read hold in the lane up to 18 ps below the lane's own figure
+# at FF (u_sched.s1_period_q[0]: 8.3 ps alone, -9.9 ps in lane 0). A 12 ps
+# margin covers 613 endpoints for about 570 buffers. 15 ps would take about
+# 1,700, which the limit below does not allow.
+export FHT_ECO_HOLD_MARGIN         = 12
+
+# 2% of the lane's 67,600 cells stops the hold repair at about 1,350 buffers,
+# so that the ECO routes a small share of the nets again.
+export FHT_ECO_HOLD_BUFFER_PERCENT = 2
