@@ -11,6 +11,19 @@ set no_access  $::env(RESULTS_DIR)/5_4_eco_no_access.txt
 set route_args {-droute_end_iter 64 -verbose 1}
 
 # ------------------------------------------------------------------------------
+# Extraction of the saved database
+# ------------------------------------------------------------------------------
+
+if { [info exists ::env(FHT_ECO_EXTRACT)] } {
+  load_design 5_4_before_eco.odb 5_4_before_eco.sdc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_before_eco.spef
+  file delete $::env(DESIGN_NAME).totCap
+  exit
+}
+
+# ------------------------------------------------------------------------------
 # Detailed route attempt
 # ------------------------------------------------------------------------------
 
@@ -114,11 +127,13 @@ if { $repair } {
       read_spef -corner $corner $file
     }
   } else {
+    # Extraction reorders the wires of the database it runs on, and a
+    # database written after it broke thousands of spacing rules, so it runs
+    # in a session of its own.
     puts "eco: no sign-off parasitics ([join $missing {, }]), so the timing repair uses the flow's own extraction of $saved"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/5_4_before_eco.spef
-    file delete $::env(DESIGN_NAME).totCap
+    set ::env(FHT_ECO_EXTRACT) 1
+    exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr
+    unset ::env(FHT_ECO_EXTRACT)
     read_spef $::env(RESULTS_DIR)/5_4_before_eco.spef
   }
 
@@ -129,7 +144,9 @@ if { $repair } {
   set annotation [sta::redirect_string_end]
   regexp {Found (\d+) unannotated drivers} $annotation - unannotated
   regexp {Found (\d+) partially unannotated drivers} $annotation - partial
-  if { $partial > 0 || $unannotated > 0.01 * [llength [$block getNets]] } {
+  # Drivers without a load count as unannotated too: the tree's dummy loads
+  # and the unused partition outputs make 538 of them at the top.
+  if { $partial > 0 || $unannotated > 0.05 * [llength [$block getNets]] } {
     error "eco: the parasitics do not fit $saved ($unannotated drivers unannotated, $partial in part)"
   }
 
@@ -242,6 +259,12 @@ if { $repair } {
   # and every other net on its SPEF. Estimating the changed nets instead, from
   # global routes or Steiner trees, stopped the incremental global route
   # (GRT-0116, GRT-0703), so the setup margin covers their wires.
+  # The stage's own session sets no don't-use list, and repair_design then
+  # drove long band nets with HB1xp67 delay cells. The list holds for it
+  # alone: the hold repair keeps the delay cells, which the lane's ECO used.
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design_helper
+  unset_dont_use $::env(DONT_USE_CELLS)
   repair_timing -setup -setup_margin $::env(FHT_ECO_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -setup_margin $::env(FHT_ECO_SETUP_MARGIN) -hold_margin $::env(FHT_ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(FHT_ECO_HOLD_BUFFER_PERCENT)

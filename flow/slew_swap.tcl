@@ -49,15 +49,15 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
       continue
     }
-    set term [$block findITerm $pin_name]
-    if {$term eq "NULL"} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
       utl::error FLW 90 "slew_swap: no pin $pin_name"
     }
-    set driver [[$term getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} {
       utl::error FLW 91 "slew_swap: $pin_name has no driver"
     }
-    dict set drivers [[$driver getInst] getName] 1
+    dict set drivers [[sta::sta_to_db_inst [$driver instance]] getName] 1
   }
   if {[dict size $drivers] == 0} {
     break
@@ -66,7 +66,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
     if {![regsub {_R$} $master {_L} faster]} {
-      utl::error FLW 92 "slew_swap: $name ($master) has no faster flavour"
+      puts "slew_swap: $name ($master) has no faster flavour"
+      continue
     }
     set target [[ord::get_db] findMaster $faster]
     if {$target eq "NULL" || [$target getWidth] != [[$inst getMaster] getWidth]} {

@@ -43,6 +43,8 @@ done
 # Top on the partition views
 run_step views make lane-views stats-views
 run_step top make top-finish NUM_CORES="$cores"
+run_step top-eco make top-eco NUM_CORES="$cores"
+run_step top-final make top-final NUM_CORES="$cores"
 run_step signoff-cheviot_fht signoff run signoff/cheviot_fht.toml -j "$cores" --out build/signoff/cheviot_fht
 
 # Checks of the project's own

@@ -85,6 +85,21 @@ export HOLD_SLACK_MARGIN = 25
 export SLEW_MARGIN       = 25
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Repair on the routed top, timed with copies of the sign-off parasitics of
+# 5_4_before_eco.odb, or with the flow's own extraction where there are none.
+# The first sign-off of this flow left setup -28.9 ps on 21 endpoints, hold
+# -5.2 ps at FF on 14 and slew up to 0.385 ns on 8 band pins.
+export FHT_ECO_REPAIR              = 1
+export FHT_ECO_SPEF                = slow $(RESULTS_DIR)/5_4_before_eco.SS.spef \
+                                     fast $(RESULTS_DIR)/5_4_before_eco.FF.spef
+export FHT_ECO_SETUP_MARGIN        = 10
+export FHT_ECO_HOLD_MARGIN         = 10
+export FHT_ECO_HOLD_BUFFER_PERCENT = 2
+
+# ------------------------------------------------------------------------------
 # Final report
 # ------------------------------------------------------------------------------
 
