@@ -100,9 +100,47 @@ both corners with extracted parasitics.
      - 0
      - 9,059 cells synthesized
 
+   * - R06
+     - ``fht_lane``
+     - ECO, slew swap, full sign-off
+     - +8.6
+     - 0
+     - +7.3
+     - none
+     - 0
+     - 9,616 um2 of cells
+   * - R06
+     - ``fht_stats``
+     - full sign-off on the renamed GDS
+     - +18.8
+     - 0
+     - +1.9
+     - none
+     - 0
+     - 2,840 um2 of cells
+   * - R06
+     - ``cheviot_fht``
+     - new clock tree, GDS, full sign-off
+     - -28.9
+     - -375.7
+     - -5.2
+     - 0
+     - 0
+     - 2,053 um2 of cells
+   * - R06
+     - ``cheviot_fht``
+     - ECO, GDS, full sign-off
+     - -104.5
+     - -139.5
+     - -3.5
+     - 0
+     - 0
+     - 2,073 um2 of cells
+
 A record of each run lies beside this table under its run number. The
-pictures of the routed levels come from R05 and the placement picture of the
-lane from R03, all written by ``scripts/layout_png.py``.
+pictures of the routed partitions come from R05, that of the top from R06,
+and the placement picture of the lane from R03, all written by
+``scripts/layout_png.py``.
 
 RTL freeze
 ----------

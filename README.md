@@ -29,12 +29,14 @@ other two levels.
 
 The design is not signed off. Every level has been routed to GDS and run
 through the full sign-off command in modes func, mbist and shift at the slow
-and fast corners with extracted parasitics (run record R05, RTL of commit
-5d11c83). `fht_stats` gives SIGNOFF PASS. `fht_lane` misses setup by 19.3 ps
-on 23 endpoints, hold by 0.14 ps and one scan-input port buffer, and the top
-misses setup by 322 ps and hold by 312 ps and fails its clock, electrical,
-IR, DRC, LVS and gate-level checks, most of it traced to its own clock tree (run
-record R05). Each miss stands in `signoff/pending` with its figure and cause.
+and fast corners with extracted parasitics (run records R05 and R06, RTL of
+commit 5d11c83). `fht_lane` and `fht_stats` give SIGNOFF PASS. The top gives SIGNOFF OPEN
+with 26 checks passed, among them clocks, drc, lvs, gatesim and levels. It
+misses setup by 104.5 ps at SS on 5 endpoints, hold by 3.5 ps at FF in mode
+shift on 12, slew by 12 ps at one pin, and the static drop at the statistics
+partition (VSS 5.53%, VDD 2.44%), which rests on how the command models a
+hardened partition's power (run record R06).
+Each miss stands in `signoff/pending` with its figure and cause.
 
 RTL freeze is declared at commit 5d11c83, the last commit that changed
 `rtl/`. From then on an RTL change needs a reason from a report, a review
@@ -43,30 +45,30 @@ finding or a failing test.
 The following table gives each target of the block specification with the
 figure measured so far and the run that gave it. A run number names a record
 in `runs/`, and a name such as `fht_lane:latency` names a testbench run
-(`+test=latency` of the lane testbench). Timing figures of R05 are the sign-off
+(`+test=latency` of the lane testbench). Timing figures of R05 and R06 are the sign-off
 command's over every mode and both corners, and every figure that involves
 the SRAM macros rests on their abstract (typical-only) timing views, so it is
 an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, lane | 941 ps | setup -19.3 ps (23 endpoints), hold -0.14 ps | R05 |
-| Core clock at SS, statistics | 941 ps | setup +18.8 ps, hold +1.9 ps | R05 |
-| Core clock at SS, top's own logic | 941 ps | setup -321.5 ps, hold -311.7 ps | R05 |
-| Scan shift | 200 MHz | setup met in mode shift at every level; hold -0.14 ps in the lane | R05 |
+| Core clock at SS, lane | 941 ps | setup +8.6 ps, hold +7.3 ps (FF) | R06 |
+| Core clock at SS, statistics | 941 ps | setup +18.8 ps, hold +1.9 ps | R06 |
+| Core clock at SS, top's own logic | 941 ps | setup -104.5 ps (5 endpoints), hold -3.5 ps (FF, mode shift, 12 endpoints) | R06 |
+| Scan shift | 200 MHz | setup met in mode shift at every level; hold met in the lane and statistics partition, hold -3.5 ps at the top | R06 |
 | Transmit throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Receive throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Transmit latency | 7 cycles or fewer | 6 | `fht_lane:latency` |
 | Receive latency | 8 cycles or fewer | 7 | `fht_lane:latency` |
 | Histogram updates | 1 per lane per cycle | 1.0 | `fht_stats:workload` |
 | Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580 | `cheviot_fht:mbist` |
-| Functional SRAM setup slack | 40 ps at SS | +40.7 ps worst into a macro in each of `u_lane0` to `u_lane3` (flat timing, func, SS, estimate) | R05 |
-| Utilization | 53% lane, 52% statistics | 49.35% lane, 51.38% statistics (routed) | R05 |
+| Functional SRAM setup slack | 40 ps at SS | +41.5 ps worst into a macro in each of `u_lane0` to `u_lane3` (flat timing, func, SS, estimate) | R06 |
+| Utilization | 53% lane, 52% statistics | 49.66% lane, 51.38% statistics (routed) | R06 |
 | Plain channels | 12 um at most | 11.824 um between lanes (routed top) | R05 |
 | Outline | about 3:1 | 700 x 233.2 um (3.0:1) | R04 |
 | Scan chains | 800 flops at most | 17 chains of at most 694 flops (lane), 6 of at most 651 (statistics), 3 of at most 704 (top); all 77 chains (53,180 flops) shift through the assembled netlist | R05 |
-| 0% of 294,121 cells share | 35% of cells at most | 0% of 294,121 cells | R05 |
-| Static IR drop | 3% per rail | VDD 31.8%, VSS 6.5% summed (top 30.8% and 5.5%, lane 0.95%, statistics 0.99%) | R05 |
+| SLVT share | 35% of cells at most | 0% of 292,147 cells | R06 |
+| Static IR drop | 3% per rail | not met: the top reads VDD 2.44%, VSS 5.53% at the statistics partition (its check ends open); lane 0.95% / 1.00%, statistics 0.99% / 0.83% | R06 |
 | Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 55,546, 15,610 and 9,059 synthesized | R05 |
 
 The lane holds about twice the estimated cells at the lowest accepted flow
@@ -77,8 +79,8 @@ count (`FLOWS` = 16). Run record R01 gives the breakdown.
 The following tools must be installed: `signoff` (the sign-off command, which
 alone decides whether a level is signed off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its built-in `read_slang`,
-Verilator, Python 3 and GNU Make. `scripts/layout_png.py` also needs
-`openroad -python`.
+Verilator, Python 3 with the KLayout module (`klayout`, for the partitions'
+GDS) and GNU Make. `scripts/layout_png.py` also needs `openroad -python`.
 
 ## Test
 
@@ -130,16 +132,24 @@ about 25 GB, so two must not run side by side on a 48 GB machine.
 ## Open items
 
 The open sign-off items are listed in `signoff/pending`, each with its figure
-and cause, and run record R05 describes them. The main ones are the top's
-clock tree, which needs a branch of its own for each partition clock pin, the
-top's placement of repair buffers outside its power grid, the lane's setup
-(-19.3 ps) and the ECO stage, which stopped on the lane with DRT-1231 and so
-left out the lane's scan-input buffers. The top's LVS and gate-level runs
-fail for reasons not yet diagnosed.
+and cause, and run record R06 describes them. The top's setup misses run
+through band buffers that its ECO added on long nets and timed without their
+wires, the hold misses are on the scan enable in mode shift, and the slew miss
+is one band pin whose driver is already LVT.
+
+The top's drop at the statistics partition rests on how the sign-off command
+models a hardened partition's power: all of it on one node at the centre of
+each supply pin shape. A trial with the partitions' pin shapes cut into
+2.16 um pieces read under 1%, but no check of the project's own measures the
+top that way yet, and the item stays open.
+
+The clock and reset pins stand in the gap east of the statistics partition
+instead of at the centre of the north edge, because the global router took
+the clock across the partition on M5, where it has no track (run record R06).
 
 The project's flat timing (`scripts/flat_timing.sh`) reports loaded drivers
-without parasitics (1,383 clock-tree load cells, `clkload*`) as a miss in every
-session, besides the top's timing misses. Its port budgets are averaged
+without parasitics (clock-tree load cells, `clkload*`) as a miss in every
+session, besides any timing miss. Its port budgets are averaged
 differently from the sign-off command's at the top, the scan shift simulation
 uses the project's own models of the scan flop and clock gate without delays,
 and the BIST column of `runs/test_results.rst` comes from the RTL bench.
