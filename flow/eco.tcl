@@ -6,19 +6,31 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set script     [file normalize [info script]]
-set placed     $::env(RESULTS_DIR)/5_4_eco_placed.odb
-set no_access  $::env(RESULTS_DIR)/5_4_eco_no_access.txt
 set route_args {-droute_end_iter 64 -verbose 1}
+
+# Round 1 starts from the routed database. Round 2 starts from round 1's
+# output after its slew swap, and times it with a fresh extraction: round 1
+# times the nets that it changes without their wires, so some of its hold
+# margin was gone once they were routed (R07: hold -9.2 ps at FF on six scan
+# inputs, and a hold delay cell driving a long wire to 0.423 ns of slew).
+set round [expr { [info exists ::env(FHT_ECO_ROUND)] ? $::env(FHT_ECO_ROUND) : 1 }]
+if { $round ni {1 2} } {
+  error "eco: FHT_ECO_ROUND is $round, not 1 or 2"
+}
+set stem       [expr { $round == 1 ? "5_4_before_eco" : "5_4_before_eco2" }]
+set eco_stem   [expr { $round == 1 ? "5_4_eco" : "5_4_eco2" }]
+set placed     $::env(RESULTS_DIR)/${eco_stem}_placed.odb
+set no_access  $::env(RESULTS_DIR)/${eco_stem}_no_access.txt
 
 # ------------------------------------------------------------------------------
 # Extraction of the saved database
 # ------------------------------------------------------------------------------
 
 if { [info exists ::env(FHT_ECO_EXTRACT)] } {
-  load_design 5_4_before_eco.odb 5_4_before_eco.sdc
+  load_design $stem.odb $stem.sdc
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_before_eco.spef
+  write_spef $::env(RESULTS_DIR)/$stem.spef
   file delete $::env(DESIGN_NAME).totCap
   exit
 }
@@ -37,7 +49,7 @@ if { [info exists ::env(FHT_ECO_EXTRACT)] } {
 # timer (SIGSEGV in enqueueRefPinInputDelays).
 if { [info exists ::env(FHT_ECO_CONSTRAINTS)] } {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(RESULTS_DIR)/5_4_before_eco.odb
+  read_db $::env(RESULTS_DIR)/$stem.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   foreach {corner file} $::env(FHT_ECO_CONSTRAINTS) {
     read_spef -corner $corner $file
@@ -45,7 +57,7 @@ if { [info exists ::env(FHT_ECO_CONSTRAINTS)] } {
   set ::clock_tree_built 1
   uplevel #0 [list source $::env(FHT_SDC)]
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$eco_stem.sdc
   exit
 }
 
@@ -56,7 +68,7 @@ if { [info exists ::env(FHT_ECO_CONSTRAINTS)] } {
 # The session below, started from the end of this script, routes the placed
 # database. Nets listed in the no-access file lose their wires first.
 if { [info exists ::env(FHT_ECO_ATTEMPT)] } {
-  load_design [file tail $placed] 5_4_before_eco.sdc
+  load_design [file tail $placed] $stem.sdc
   set_thread_count $::env(NUM_CORES)
   set block [ord::get_db_block]
   if { ![grt::have_routes] } {
@@ -116,14 +128,26 @@ if { [info exists ::env(FHT_ECO_ATTEMPT)] } {
 # The ECO always starts from the database that routing wrote. The checksum
 # of its own output tells a rerun from a new routing run, which replaces the
 # saved copy.
+# Round 2 takes round 1's output, which the checksum and the round file name;
+# run alone a second time it would stack on its own output, so it refuses.
 set routed    $::env(RESULTS_DIR)/5_route.odb
-set saved     $::env(RESULTS_DIR)/5_4_before_eco.odb
+set saved     $::env(RESULTS_DIR)/$stem.odb
 set checksum  $::env(RESULTS_DIR)/5_4_eco.md5
+set round_file $::env(RESULTS_DIR)/5_4_eco.round
 set routed_sum [lindex [exec md5sum $routed] 0]
-if { ![file exists $saved] || ![file exists $checksum] ||
-     [string trim [read [open $checksum]]] ne $routed_sum } {
+set own_output [expr { [file exists $checksum] && [string trim [read [open $checksum]]] eq $routed_sum }]
+if { $round == 1 } {
+  if { ![file exists $saved] || !$own_output } {
+    file copy -force $routed $saved
+    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/$stem.sdc
+  }
+} else {
+  set last_round [expr { [file exists $round_file] ? [string trim [read [open $round_file]]] : "none" }]
+  if { !$own_output || $last_round ne "1" } {
+    error "eco: round 2 needs round 1's output in $routed (last round $last_round): run the ECO from round 1"
+  }
   file copy -force $routed $saved
-  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_before_eco.sdc
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/$stem.sdc
 }
 set repair [env_var_equals FHT_ECO_REPAIR 1]
 
@@ -134,13 +158,17 @@ set repair [env_var_equals FHT_ECO_REPAIR 1]
 # FHT_ECO_SPEF pairs each corner with the sign-off extraction of the saved
 # database. Without it the database is extracted here, as the final report
 # of the flow does it. On the lane both SPEF files matched line for line.
-set sdc_file 5_4_before_eco.sdc
+# Round 2 always extracts its own input, which no sign-off run has seen.
+set sdc_file $stem.sdc
 if { $repair } {
   set missing {}
   foreach {corner file} $::env(FHT_ECO_SPEF) {
     if { ![file exists $file] } {
       lappend missing $file
     }
+  }
+  if { $round == 2 } {
+    set missing [list "round 2"]
   }
   if { [llength $missing] == 0 } {
     set parasitics $::env(FHT_ECO_SPEF)
@@ -154,17 +182,17 @@ if { $repair } {
     unset ::env(FHT_ECO_EXTRACT)
     set parasitics {}
     foreach {corner file} $::env(FHT_ECO_SPEF) {
-      lappend parasitics $corner $::env(RESULTS_DIR)/5_4_before_eco.spef
+      lappend parasitics $corner $::env(RESULTS_DIR)/$stem.spef
     }
   }
 
   set ::env(FHT_ECO_CONSTRAINTS) $parasitics
   exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr
   unset ::env(FHT_ECO_CONSTRAINTS)
-  set sdc_file 5_4_eco.sdc
+  set sdc_file $eco_stem.sdc
 }
 
-load_design 5_4_before_eco.odb $sdc_file
+load_design $stem.odb $sdc_file
 set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
@@ -218,6 +246,10 @@ foreach port [$block getBTerms] {
       continue
     }
     set inst [$load getInst]
+    # Round 2 finds round 1's buffers on the port nets and adds none.
+    if { [string match "eco_scan_in_buffer_*" [$inst getName]] } {
+      continue
+    }
     set pin [sta::find_pin "[$inst getName]/[[$load getMTerm] getName]"]
     if { $pin eq "NULL" || $pin eq "" } {
       error "eco: no pin [$inst getName]/[[$load getMTerm] getName]"
@@ -427,6 +459,15 @@ if { $repair } {
 # Legalization and global routing
 # ------------------------------------------------------------------------------
 
+# A second round that changed nothing leaves the routed database as it is.
+if { $round == 2 && [llength $eco_insts] == 0 && [llength $eco_nets] == 0 } {
+  puts "eco: round 2 changed nothing, so $routed stays"
+  set output [open $round_file w]
+  puts $output $round
+  close $output
+  exit
+}
+
 # Every standard cell keeps its place, apart from the cells that the edits add,
 # move or resize.
 foreach inst $eco_insts {
@@ -489,4 +530,7 @@ unset ::env(FHT_ECO_ATTEMPT)
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 set output [open $checksum w]
 puts $output [lindex [exec md5sum $routed] 0]
+close $output
+set output [open $round_file w]
+puts $output $round
 close $output

@@ -59,7 +59,7 @@ FHT_LEVEL_stats = fht_stats
 FHT_LEVEL_top   = cheviot_fht
 
 define fht_back_end
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-finish
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-eco2 $(1)-final $(1)-finish
 
 $(1)-cts:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-cts
@@ -72,10 +72,19 @@ $(1)-route:
 
 # Scan input buffers, macro clock buffers off the rail ends and timing repair
 # on the routed database, then a threshold-voltage swap of drivers over the
-# slew limit; the final stage then runs again
+# slew limit. A second round repairs what the first left once its nets were
+# routed and extracted, and its swap must leave no slew miss. The final stage
+# then runs again.
 $(1)-eco:
-	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco FHT_ECO_ROUND=1
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_slew_swap FHT_SLEW_STRICT=0
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco2 FHT_ECO_ROUND=2
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_7_slew_swap2 FHT_SLEW_STRICT=1
+
+# The second round alone, on a database whose first round has run
+$(1)-eco2:
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco2 FHT_ECO_ROUND=2
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_7_slew_swap2 FHT_SLEW_STRICT=1
 
 $(1)-final:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-finish do-gds

@@ -79,9 +79,15 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 tee -variable violators -quiet {report_check_types -max_slew -violators}
+# After the first ECO round a miss is left to the second round's repair, so
+# that swap only reports it (FHT_SLEW_STRICT = 0).
+set strict [expr { ![info exists ::env(FHT_SLEW_STRICT)] || $::env(FHT_SLEW_STRICT) ne "0" }]
 if {[string match "*VIOLATED*" $violators]} {
   puts $violators
-  utl::error FLW 94 "slew_swap: slew limits still missed after $swapped swaps"
+  if {$strict} {
+    utl::error FLW 94 "slew_swap: slew limits still missed after $swapped swaps"
+  }
+  puts "slew_swap: slew limits still missed after $swapped swaps, left to the next ECO round"
 }
 puts "slew_swap: $swapped drivers swapped"
 
