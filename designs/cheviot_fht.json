@@ -59,7 +59,8 @@
       "+test=tod",
       "+test=reset",
       "+test=clear",
-      "+test=bistreset"
+      "+test=bistreset",
+      "+test=bistidle"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,7 +14,7 @@ The architecture was reviewed against the block specification before any RTL
 was written, a second review of the same plan followed, and a third review
 read the revised outline, clocking, power and test logic (DR-18 to DR-20). Each reviewer
 worked concrete cases through the plan and reported only faults that could be
-shown with a failing case. Every finding below but DR-20 was fixed in the plan, and the
+shown with a failing case. Every finding below was fixed in the plan, and the
 fix is part of the Cheviot-FHT Implementation Specification. The last column
 names the testbench run or flow run that covers the finding. A testbench run is
 written as level and run name (for example ``fht_lane:vlan`` is the run
@@ -213,8 +213,14 @@ that covers it.
        cycles after lane 3's last latency event. Its histogram write reached
        the register file two cycles before the select changed at the
        statistics collars, and the wrapper assertion fired.
-     - Open. A start must also wait until the statistics pipeline is empty,
-       for example by asking for every lane idle in the cycle before as
-       well, which passed in a trial on a copy of the RTL.
-     - ``cheviot_fht:bistidle`` through ``tests/guard/collar_guard.sh``
-       (fails on the current RTL, so it stands outside the sign-off bench)
+     - A start is accepted only once every lane has been idle for 8 cycles
+       in a row (a counter in the BIST controller). A lane's last event
+       reaches its statistics register file 6 cycles after it leaves the
+       lane, so the write lands before the select changes.
+     - ``cheviot_fht:bistidle`` (lane 3 disabled last, then a lane status
+       read and start records until one is accepted, in three trials one
+       cycle apart; at least the first start record of each trial must be
+       refused), in the sign-off bench and through
+       ``tests/guard/collar_guard.sh``. With the controller before the fix
+       the first start record is accepted and the register file's own
+       assertion stops the run at the statistics collars.

@@ -391,7 +391,8 @@ running bit clears, and reads MBIST_FAIL (address 0x2), which holds one
 sticky flag per macro. The registers and the bit map are given in the
 Cheviot-FHT Interface Specification, sections 5.4 and 6. A run takes 2,580
 cycles and leaves every macro at zero. A start is refused (BUSY) unless every
-lane is idle and the statistics partition is not sweeping. In simulation
+lane has been idle for 8 cycles in a row and the statistics partition is not
+sweeping. In simulation
 every macro passes, and an injected fault is caught in the three macro types
 that were tried (Test results).
 

@@ -918,8 +918,11 @@ The decoder's own registers (target 6) and the BIST controller's registers
      - RO
      - cycles from the accepted start to the end of the last run
 
-A start is accepted only while every lane is idle, the statistics partition
-is not sweeping and no run is active, and returns BUSY otherwise. While a run
+A start is accepted only once every lane has been idle for 8 cycles in a row,
+while the statistics partition is not sweeping and no run is active, and
+returns BUSY otherwise. The 8 cycles let a lane's last event reach its
+statistics register file (6 cycles from the lane's output) before the collar
+select changes. While a run
 is active every lane sees ``lane_lock`` high, from the cycle after the start
 is accepted. Reading MBIST_CTRL gives ERROR, and writing 0 to it is OK and has
 no effect. The done and fail bits and MBIST_FAIL keep the last run's values

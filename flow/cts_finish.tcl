@@ -100,6 +100,47 @@ dict for {inst_name pin_names} $macros {
   incr index
 }
 
+# Leaf buffers of the tree builder's H-tree stand at the tree's branch
+# points, which can lie far from the registers that the leaf serves. At the
+# top one BUFx16f stood 47 um east of its 16 time-of-day trunk registers and
+# gave them 75.6 ps of clock slew at TT against the 60 ps limit (R07). Where
+# FHT_LEAF_RECENTRE_UM is set, a leaf buffer further than that from the
+# centre of its registers moves to that centre: its input wire from the
+# stronger branch buffer grows by as much as its output wire shrinks.
+if {[info exists ::env(FHT_LEAF_RECENTRE_UM)]} {
+  set units [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(FHT_LEAF_RECENTRE_UM) * $units}]
+  set recentred 0
+  foreach net $leaves {
+    set driver [leaf_driver $net]
+    if {$driver eq "NULL" || ![regexp {^clkbuf_\d+_\d+_} [$driver getName]]} { continue }
+    set sx 0
+    set sy 0
+    set sinks 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { continue }
+      set box [[$pin getInst] getBBox]
+      incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr sinks
+    }
+    if {$sinks == 0} { continue }
+    set cx [expr {$sx / $sinks}]
+    set cy [expr {$sy / $sinks}]
+    set box [$driver getBBox]
+    set dx [expr {($cx - ([$box xMin] + [$box xMax]) / 2)}]
+    set dy [expr {($cy - ([$box yMin] + [$box yMax]) / 2)}]
+    if {abs($dx) + abs($dy) <= $limit} { continue }
+    lassign [$driver getLocation] x y
+    $driver setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $driver setPlacementStatus PLACED
+    puts [format "cts_finish: leaf buffer %s moves %.1f um to the centre of its %d sinks" \
+      [$driver getName] [expr {(abs($dx) + abs($dy)) / double($units)}] $sinks]
+    incr recentred
+  }
+  puts "cts_finish: $recentred leaf buffers moved to their sinks"
+}
+
 # The new buffers are legalized next to their macros.
 detailed_placement
 

@@ -141,7 +141,12 @@ module cheviot_fht
   logic [1:0]          band_cfg_status [PARTS];
   logic [31:0]         band_cfg_rdata [PARTS];
 
-  logic                band_bist_sel;
+  // One collar select and one lock register per partition, each placed
+  // beside its own partition: one register for all four lanes drove a wire
+  // of about 500 um to lane 3 and missed setup there (lane_lock -42.7 ps at
+  // the top, bist_sel -131 ps in flat timing). Synthesis would merge the
+  // equal registers, so the canonicalize step marks them to be kept.
+  logic                band_bist_sel [PARTS];
   logic                band_bist_ce;
   logic                band_bist_we;
   logic [7:0]          band_bist_addr;
@@ -150,7 +155,7 @@ module cheviot_fht
   logic                band_bist_clr;
   logic [31:0]         band_bist_fail;
 
-  logic                band_lane_lock;
+  logic                band_lane_lock [4];
   logic [3:0]          band_lane_idle;
   logic                band_lanes_idle;
   logic                band_stats_sweeping;
@@ -247,7 +252,9 @@ module cheviot_fht
   // BIST bus and fail flags
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      band_bist_sel  <= 1'b0;
+      for (int part = 0; part < PARTS; part++) begin
+        band_bist_sel[part] <= 1'b0;
+      end
       band_bist_ce   <= 1'b0;
       band_bist_we   <= 1'b0;
       band_bist_addr <= '0;
@@ -256,7 +263,9 @@ module cheviot_fht
       band_bist_clr  <= 1'b0;
       band_bist_fail <= '0;
     end else begin
-      band_bist_sel  <= mbist_sel;
+      for (int part = 0; part < PARTS; part++) begin
+        band_bist_sel[part] <= mbist_sel;
+      end
       band_bist_ce   <= mbist_ce;
       band_bist_we   <= mbist_we;
       band_bist_addr <= mbist_addr;
@@ -271,12 +280,16 @@ module cheviot_fht
   // Lock and idle
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      band_lane_lock      <= 1'b0;
+      for (int lane = 0; lane < 4; lane++) begin
+        band_lane_lock[lane] <= 1'b0;
+      end
       band_lane_idle      <= '0;
       band_lanes_idle     <= 1'b0;
       band_stats_sweeping <= 1'b0;
     end else begin
-      band_lane_lock      <= mbist_lane_lock;
+      for (int lane = 0; lane < 4; lane++) begin
+        band_lane_lock[lane] <= mbist_lane_lock;
+      end
       band_lane_idle      <= lane_idle;
       band_lanes_idle     <= &lane_idle;
       band_stats_sweeping <= stats_sweeping;
@@ -446,9 +459,9 @@ module cheviot_fht
     .err_valid     (lane_err_valid[0]),
     .err_flow      (lane_err_flow[0]),
     .err_count     (lane_err_count[0]),
-    .lane_lock     (band_lane_lock),
+    .lane_lock     (band_lane_lock[0]),
     .lane_idle     (lane_idle[0]),
-    .bist_sel      (band_bist_sel),
+    .bist_sel      (band_bist_sel[0]),
     .bist_ce       (band_bist_ce),
     .bist_we       (band_bist_we),
     .bist_bg       (band_bist_bg),
@@ -502,9 +515,9 @@ module cheviot_fht
     .err_valid     (lane_err_valid[1]),
     .err_flow      (lane_err_flow[1]),
     .err_count     (lane_err_count[1]),
-    .lane_lock     (band_lane_lock),
+    .lane_lock     (band_lane_lock[1]),
     .lane_idle     (lane_idle[1]),
-    .bist_sel      (band_bist_sel),
+    .bist_sel      (band_bist_sel[1]),
     .bist_ce       (band_bist_ce),
     .bist_we       (band_bist_we),
     .bist_bg       (band_bist_bg),
@@ -558,9 +571,9 @@ module cheviot_fht
     .err_valid     (lane_err_valid[2]),
     .err_flow      (lane_err_flow[2]),
     .err_count     (lane_err_count[2]),
-    .lane_lock     (band_lane_lock),
+    .lane_lock     (band_lane_lock[2]),
     .lane_idle     (lane_idle[2]),
-    .bist_sel      (band_bist_sel),
+    .bist_sel      (band_bist_sel[2]),
     .bist_ce       (band_bist_ce),
     .bist_we       (band_bist_we),
     .bist_bg       (band_bist_bg),
@@ -614,9 +627,9 @@ module cheviot_fht
     .err_valid     (lane_err_valid[3]),
     .err_flow      (lane_err_flow[3]),
     .err_count     (lane_err_count[3]),
-    .lane_lock     (band_lane_lock),
+    .lane_lock     (band_lane_lock[3]),
     .lane_idle     (lane_idle[3]),
-    .bist_sel      (band_bist_sel),
+    .bist_sel      (band_bist_sel[3]),
     .bist_ce       (band_bist_ce),
     .bist_we       (band_bist_we),
     .bist_bg       (band_bist_bg),
@@ -653,7 +666,7 @@ module cheviot_fht
     .cfg_rdata     (stats_cfg_rdata),
     .lanes_idle    (band_lanes_idle),
     .stats_sweeping(stats_sweeping),
-    .bist_sel      (band_bist_sel),
+    .bist_sel      (band_bist_sel[STATS_PART]),
     .bist_ce       (band_bist_ce),
     .bist_we       (band_bist_we),
     .bist_bg       (band_bist_bg),

@@ -43,6 +43,13 @@ module fht_mbist_ctrl
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
   localparam logic [4:0] GUARD_STEPS  = 5'd2;
   localparam logic [4:0] DRAIN_STEPS  = 5'd16;
+  // A start waits until every lane has been idle for this many cycles in a
+  // row. A lane's last event takes up to 6 cycles from the lane's output to
+  // its statistics register-file write (band register, statistics input
+  // register, then stages s0 to s3 of the histogram or flow counter), and a
+  // start accepted in the first all-idle cycle met such a write in flight at
+  // the statistics collars (review finding DR-20).
+  localparam logic [4:0] IDLE_STEPS   = 5'd8;
 
   localparam logic [15:0] ADDR_CTRL   = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0001;
@@ -73,6 +80,7 @@ module fht_mbist_ctrl
   logic [31:0] fail_q;
   logic [15:0] cycles_q;
   logic        lane_lock_q;
+  logic [4:0]  idle_count_q;
 
   logic        start_request;
   logic        start_accept;
@@ -109,7 +117,17 @@ module fht_mbist_ctrl
   // ==========================================================================
 
   assign start_request = cfg_req & cfg_write & (cfg_addr == ADDR_CTRL) & cfg_wdata[0];
-  assign start_accept  = start_request & (&lane_idle) & !stats_sweeping & !running_q;
+  assign start_accept  = start_request & (&lane_idle) & (idle_count_q == IDLE_STEPS) &
+                         !stats_sweeping & !running_q;
+
+  // Cycles in a row with every lane idle, up to IDLE_STEPS
+  always_ff @(posedge clk) begin
+    if (!rst_q || !(&lane_idle)) begin
+      idle_count_q <= '0;
+    end else if (idle_count_q != IDLE_STEPS) begin
+      idle_count_q <= idle_count_q + 5'd1;
+    end
+  end
 
   always_comb begin
     status_next = ST_ERROR;

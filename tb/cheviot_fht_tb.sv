@@ -2049,6 +2049,9 @@ module cheviot_fht_tb;
   // reset register
   localparam int COLLAR_RESET_DELAY = RESET_DELAY + 1;
 
+  // Lane status reads ahead of the start records in bistidle
+  localparam int BISTIDLE_PAD = 1;
+
   // Returns in the cycle after the last beat of the packet
   task automatic send_start(output int accepted);
     while (cfg_queue[0].size() > 0 || rx_busy[0]) begin
@@ -2131,14 +2134,18 @@ module cheviot_fht_tb;
   endtask
 
   // Lane 3 is disabled last, in a packet that then asks for BIST until a
-  // start is accepted. A trial with n no-operation records in between
-  // samples n cycles later, so three trials take their starts in three
-  // consecutive cycles, and one of them in the first cycle in which every
-  // lane is idle. Its last statistics writes then come as close to the
+  // start is accepted. A start is accepted only once every lane has been
+  // idle for 8 cycles in a row, so a lane status read first lets part of
+  // that time pass, and at least the first start record must still be
+  // refused. A trial with n no-operation records
+  // in between samples n cycles later, so three trials take their starts in
+  // three consecutive cycles, and one of them in the first cycle in which a
+  // start is accepted. Its last statistics writes then come as close to the
   // select change as operation allows.
   task automatic run_bistidle();
     int accepted_record;
     int offsets [3];
+    int first_start;
     for (int trial = 0; trial < 3; trial++) begin
       start_after_reset();
       configure_all(9, 2, 4);
@@ -2152,15 +2159,19 @@ module cheviot_fht_tb;
 
       records_clear();
       add_write(3, LANE_CTRL, 0);
+      for (int index = 0; index < BISTIDLE_PAD; index++) begin
+        add_read_any(0, LANE_STATUS);
+      end
       for (int index = 0; index < trial; index++) begin
         add_record(OP_NOP, TGT_DECODER, 0, 0, ST_OK, 1'b0, 0);
       end
+      first_start = rec_count;
       while (rec_count < 8) begin
         add_record(OP_WRITE, TGT_MBIST, MBIST_CTRL, 1, ANY, 1'b0, 0);
       end
       exec_packet();
       accepted_record = -1;
-      for (int index = 1 + trial; index < 8; index++) begin
+      for (int index = first_start; index < 8; index++) begin
         if (rec_status[index] == ST_OK && accepted_record < 0) begin
           accepted_record = index;
         end else if (rec_status[index] != ST_BUSY) begin
@@ -2170,7 +2181,11 @@ module cheviot_fht_tb;
       if (accepted_record < 0) begin
         fail($sformatf("trial %0d: no start accepted", trial));
       end
-      offsets[trial] = trial + 3 * (accepted_record - 1 - trial);
+      if (accepted_record == first_start) begin
+        fail($sformatf("trial %0d: the first start record was accepted, so the test does not reach the first cycle that takes a start", trial));
+      end
+      $display("bistidle trial %0d: start record %0d of %0d..7 accepted", trial, accepted_record, first_start);
+      offsets[trial] = trial + 3 * (accepted_record - first_start);
       for (int lane = 0; lane < LANES; lane++) begin
         loop_on[lane] = 1'b0;
       end

@@ -171,3 +171,18 @@ if {$fht_mode in {func mbist} && $scan_loads > 0} {
 if {$fht_mode eq "shift" && $scan_loads > 0} {
   set_false_path -from [get_ports dft_test_mode] -to [get_ports {dft_scan_out[*]}]
 }
+
+# The partition views are written with the test pins free, so that their
+# scan outputs keep a clock-to-output arc and their scan inputs and
+# dft_test_mode their checks for the shift mode. Inside each partition the
+# scan outputs pass the same dft_test_mode gate as the top's own chains, so
+# with dft_test_mode held at 0 they hold 0 as well, which the views cannot
+# show; the netlist run of the assembled top (make netlist-idle) checks all
+# of them at 0 under traffic.
+if {$fht_mode in {func mbist}} {
+  set partition_scan_outputs [get_pins -quiet {u_lane*/dft_scan_out[*] u_stats/dft_scan_out[*]}]
+  if {[llength $partition_scan_outputs] == 0} {
+    error "cheviot_fht.sdc: no partition scan output pins found"
+  }
+  set_case_analysis 0 $partition_scan_outputs
+}

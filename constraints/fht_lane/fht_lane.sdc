@@ -66,6 +66,15 @@ switch $fht_mode {
     # BIST holds every CE and WE low around a change of the collar select, so the collars stay on the BIST side.
     set_case_analysis 0 $collar_select
   }
+  view {
+    # The timing views for the top leave the test pins free, so that the
+    # scan inputs and dft_test_mode keep their checks and the gated scan
+    # outputs their clock-to-output arcs; the top's modes hold the pins. With
+    # them held here the views gave those pins no arc at all, and the top
+    # saw every partition scan output as unclocked (R07). The collar select
+    # stays on the functional side as in func.
+    set_case_analysis 1 $collar_select
+  }
   shift {
     # dft_test_mode is left free: OpenSTA passes no clock edge through an ICG
     # whose SE is held at 1, which would leave every gated register untimed.

@@ -69,6 +69,11 @@ export PRE_RESIZE_TCL        = $(FHT_TOP_DIR)/scan_enable_tree.tcl
 export FHT_CLOCK_TAPS_TCL     = $(FHT_TOP_DIR)/clock_taps.tcl
 export FHT_CLOCK_BRANCHES_TCL = $(FHT_TOP_DIR)/clock_branches.tcl
 
+# A leaf buffer more than 15 um from the centre of its registers moves there
+# (cts_finish.tcl): one stood 47 um away and broke the clock slew limit at
+# TT on 14 time-of-day trunk registers (R07).
+export FHT_LEAF_RECENTRE_UM = 15
+
 # The lane clock pins stand 60 ps later than the balance at the slow corner.
 # The MAC's tx_tready input reaches each lane through its port buffer with
 # 51 ps too little setup at the balance, and the receive inputs keep enough

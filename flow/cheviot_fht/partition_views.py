@@ -44,7 +44,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--spef", default="", help="extracted parasitics of a routed database")
     parser.add_argument("--tree", action="store_true", help="the database has its clock tree but no SPEF")
-    parser.add_argument("--mode", default="func")
+    parser.add_argument("--mode", default="view")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)

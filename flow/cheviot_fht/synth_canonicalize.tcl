@@ -26,3 +26,19 @@ yosys setattr -set keep 1 fht_tod*/t:\$dff fht_tod*/n:*tod_branch_q* %i
 # as a parameter, which the netlist reader then rejects. A hardened block
 # takes no parameters, so the stray one is removed.
 yosys setparam -unset bank cheviot_fht/t:fht_lane
+
+# ------------------------------------------------------------------------------
+# Per-partition band registers
+# ------------------------------------------------------------------------------
+
+# Each partition has its own collar select and each lane its own lock
+# register, so that each can stand beside its partition. They are equal, so
+# they are kept in the same way as the branch registers above.
+yosys proc cheviot_fht
+yosys memory_map cheviot_fht
+yosys opt_clean cheviot_fht
+
+yosys select -assert-count 5 cheviot_fht/t:\$dff cheviot_fht/n:*band_bist_sel* %i
+yosys select -assert-count 4 cheviot_fht/t:\$dff cheviot_fht/n:*band_lane_lock* %i
+yosys setattr -set keep 1 cheviot_fht/t:\$dff cheviot_fht/n:*band_bist_sel* %i
+yosys setattr -set keep 1 cheviot_fht/t:\$dff cheviot_fht/n:*band_lane_lock* %i

@@ -7,9 +7,6 @@
 # The sign-off bench may not reach inside the design, so the guard that also
 # checks in reset runs here, on the RTL of designs/cheviot_fht.json. The
 # default runs are bistreset (review finding DR-19) and bistidle (DR-20).
-# bistidle fails on the RTL of this commit, where a BIST start in the first
-# all-idle cycle meets a histogram write still in flight, so it stands
-# outside the sign-off bench as a listed miss.
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
