@@ -33,6 +33,9 @@ export ADDITIONAL_LEFS += $(FHT_MACRO_LEFS)
 export ADDITIONAL_LIBS += $(FHT_MACRO_LIBS)
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(FHT_MACRO_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(FHT_MACRO_LIBS)
+# The ECO also times the typical corner, which sign-off checks too
+# (flow.mk sets its CORNERS).
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(FHT_MACRO_LIBS)
 
 # The fake macros have LEF and Liberty views only.
 export GDS_ALLOW_EMPTY = fake.*

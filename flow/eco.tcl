@@ -13,12 +13,13 @@ set route_args {-droute_end_iter 64 -verbose 1}
 # times the nets that it changes without their wires, so some of its hold
 # margin was gone once they were routed (R07: hold -9.2 ps at FF on six scan
 # inputs, and a hold delay cell driving a long wire to 0.423 ns of slew).
+# A later round N starts in the same way from round N-1's output.
 set round [expr { [info exists ::env(FHT_ECO_ROUND)] ? $::env(FHT_ECO_ROUND) : 1 }]
-if { $round ni {1 2} } {
-  error "eco: FHT_ECO_ROUND is $round, not 1 or 2"
+if { ![string is integer -strict $round] || $round < 1 } {
+  error "eco: FHT_ECO_ROUND is $round, not a round number"
 }
-set stem       [expr { $round == 1 ? "5_4_before_eco" : "5_4_before_eco2" }]
-set eco_stem   [expr { $round == 1 ? "5_4_eco" : "5_4_eco2" }]
+set stem       [expr { $round == 1 ? "5_4_before_eco" : "5_4_before_eco$round" }]
+set eco_stem   [expr { $round == 1 ? "5_4_eco" : "5_4_eco$round" }]
 set placed     $::env(RESULTS_DIR)/${eco_stem}_placed.odb
 set no_access  $::env(RESULTS_DIR)/${eco_stem}_no_access.txt
 
@@ -128,8 +129,9 @@ if { [info exists ::env(FHT_ECO_ATTEMPT)] } {
 # The ECO always starts from the database that routing wrote. The checksum
 # of its own output tells a rerun from a new routing run, which replaces the
 # saved copy.
-# Round 2 takes round 1's output, which the checksum and the round file name;
-# run alone a second time it would stack on its own output, so it refuses.
+# Round N takes round N-1's output, which the checksum and the round file
+# name; run alone a second time it would stack on its own output, so it
+# refuses.
 set routed    $::env(RESULTS_DIR)/5_route.odb
 set saved     $::env(RESULTS_DIR)/$stem.odb
 set checksum  $::env(RESULTS_DIR)/5_4_eco.md5
@@ -143,8 +145,8 @@ if { $round == 1 } {
   }
 } else {
   set last_round [expr { [file exists $round_file] ? [string trim [read [open $round_file]]] : "none" }]
-  if { !$own_output || $last_round ne "1" } {
-    error "eco: round 2 needs round 1's output in $routed (last round $last_round): run the ECO from round 1"
+  if { !$own_output || $last_round ne [expr { $round - 1 }] } {
+    error "eco: round $round needs round [expr { $round - 1 }]'s output in $routed (last round $last_round): run the ECO from round 1"
   }
   file copy -force $routed $saved
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/$stem.sdc
@@ -158,20 +160,26 @@ set repair [env_var_equals FHT_ECO_REPAIR 1]
 # FHT_ECO_SPEF pairs each corner with the sign-off extraction of the saved
 # database. Without it the database is extracted here, as the final report
 # of the flow does it. On the lane both SPEF files matched line for line.
-# Round 2 always extracts its own input, which no sign-off run has seen.
+# A later round always extracts its own input, which no sign-off run has seen.
 set sdc_file $stem.sdc
 if { $repair } {
+  # Every corner of the session needs parasitics, the typical one too.
   set missing {}
-  foreach {corner file} $::env(FHT_ECO_SPEF) {
-    if { ![file exists $file] } {
-      lappend missing $file
+  foreach corner $::env(CORNERS) {
+    if { ![dict exists $::env(FHT_ECO_SPEF) $corner] } {
+      lappend missing "$corner (no file named)"
+    } elseif { ![file exists [dict get $::env(FHT_ECO_SPEF) $corner]] } {
+      lappend missing [dict get $::env(FHT_ECO_SPEF) $corner]
     }
   }
-  if { $round == 2 } {
-    set missing [list "round 2"]
+  if { $round > 1 } {
+    set missing [list "round $round"]
   }
   if { [llength $missing] == 0 } {
-    set parasitics $::env(FHT_ECO_SPEF)
+    set parasitics {}
+    foreach corner $::env(CORNERS) {
+      lappend parasitics $corner [dict get $::env(FHT_ECO_SPEF) $corner]
+    }
   } else {
     # Extraction reorders the wires of the database it runs on, and a
     # database written after it broke thousands of spacing rules, so it runs
@@ -181,7 +189,7 @@ if { $repair } {
     exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr
     unset ::env(FHT_ECO_EXTRACT)
     set parasitics {}
-    foreach {corner file} $::env(FHT_ECO_SPEF) {
+    foreach corner $::env(CORNERS) {
       lappend parasitics $corner $::env(RESULTS_DIR)/$stem.spef
     }
   }
@@ -225,6 +233,67 @@ if { $repair } {
 }
 
 # ------------------------------------------------------------------------------
+# Hold on input port branches
+# ------------------------------------------------------------------------------
+
+# Paths whose hold slack is under the margin (ps) at any loaded corner and
+# whose startpoint is an input port. The branch pin is the first cell input
+# after the first cell that the path passes, which serves the port alone (its
+# input buffer, or a hold cell ahead of it). Each pass adds one delay cell to
+# every such path, for up to four passes.
+proc fht_port_branch_hold {hold_margin setup_margin} {
+  set delay_cell HB1xp67_ASAP7_75t_R
+  set added 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set branch_pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $hold_margin] {
+      set start [get_property $path startpoint]
+      if {![$start is_top_level_port]} {
+        continue
+      }
+      set pins [lmap point [get_property $path points] { get_property $point pin }]
+      set cell_outputs 0
+      set branch ""
+      foreach pin [lrange $pins 1 end] {
+        if {[get_property $pin direction] eq "output"} {
+          incr cell_outputs
+        } elseif {$cell_outputs >= 1} {
+          set branch $pin
+          break
+        }
+      }
+      if {$branch eq ""} {
+        error "eco: no branch pin on the hold path from [get_full_name $start]"
+      }
+      dict set branch_pins [get_full_name $branch] [list [get_full_name $start] [get_property $path slack]]
+    }
+    if {[dict size $branch_pins] == 0} {
+      break
+    }
+    # The timer gives slack in seconds; the constraints are in ps.
+    set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+    dict for {name record} $branch_pins {
+      lassign $record start slack
+      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
+        -buffer_name eco_port_hold -net_name eco_port_hold_net]
+      if {$buffer eq "" || $buffer eq "NULL"} {
+        error "eco: insert_buffer made no delay cell for $name"
+      }
+      puts [format "eco: hold delay cell %s at %s, pass %d (from %s, hold slack %.2f ps)" \
+        [get_full_name $buffer] $name $pass $start $slack]
+      incr added
+    }
+    set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {$setup_after < min($setup_before, $setup_margin)} {
+      puts [format "eco: warning: worst setup slack %.2f ps after pass %d of the port branch hold cells, %.2f ps before" \
+        $setup_after $pass $setup_before]
+    }
+  }
+  puts "eco: $added hold delay cells on input port branches"
+}
+
+# ------------------------------------------------------------------------------
 # Edits
 # ------------------------------------------------------------------------------
 
@@ -246,7 +315,7 @@ foreach port [$block getBTerms] {
       continue
     }
     set inst [$load getInst]
-    # Round 2 finds round 1's buffers on the port nets and adds none.
+    # A later round finds round 1's buffers on the port nets and adds none.
     if { [string match "eco_scan_in_buffer_*" [$inst getName]] } {
       continue
     }
@@ -416,6 +485,17 @@ if { $repair } {
   fht_repair_hold -setup_margin $::env(FHT_ECO_SETUP_MARGIN) -hold_margin $::env(FHT_ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(FHT_ECO_HOLD_BUFFER_PERCENT)
 
+  # Input port branches
+  # Hold repair left paths from input ports below zero where the port's net
+  # also feeds a setup-critical gate (rsp_pending into the synchronous reset
+  # AND of u_player.rsp_pending_q, -7.2 ps at FF), and the typical corner,
+  # which sign-off also checks, stood outside the flow's two corners
+  # (tod_time[17], -4.1 ps at TT; R08). Each such path gets hold delay cells
+  # on the port's own branch, at the first cell input after the port's
+  # input buffer, so that no other path into the gate slows down. A cell
+  # stays only if the worst setup slack holds.
+  fht_port_branch_hold $::env(FHT_ECO_PORT_HOLD_MARGIN) $::env(FHT_ECO_SETUP_MARGIN)
+
   puts "eco: timing after the repair, changed nets without wires"
   report_worst_slack -max -digits 2
   report_worst_slack -min -digits 2
@@ -459,9 +539,9 @@ if { $repair } {
 # Legalization and global routing
 # ------------------------------------------------------------------------------
 
-# A second round that changed nothing leaves the routed database as it is.
-if { $round == 2 && [llength $eco_insts] == 0 && [llength $eco_nets] == 0 } {
-  puts "eco: round 2 changed nothing, so $routed stays"
+# A later round that changed nothing leaves the routed database as it is.
+if { $round > 1 && [llength $eco_insts] == 0 && [llength $eco_nets] == 0 } {
+  puts "eco: round $round changed nothing, so $routed stays"
   set output [open $round_file w]
   puts $output $round
   close $output

@@ -16,6 +16,9 @@ FHT_BUILD ?= $(CURDIR)/build
 # - ICG*: clock gates come only from the RTL's gate instances.
 # - DFFHQx4: has no scan twin, so the scan swap could not replace it.
 FHT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# The ECO times the typical corner as well, which sign-off checks too; the
+# other stages keep the slow and fast corners.
+FHT_ECO_CORNERS = slow typical fast
 FHT_RESULTS  = results/asap7/$(1)/base
 
 # DONT_USE_CELLS goes on the command line because the platform overwrites it.
@@ -59,7 +62,7 @@ FHT_LEVEL_stats = fht_stats
 FHT_LEVEL_top   = cheviot_fht
 
 define fht_back_end
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-eco2 $(1)-final $(1)-finish
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-eco-round $(1)-final $(1)-finish
 
 $(1)-cts:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-cts
@@ -76,15 +79,16 @@ $(1)-route:
 # routed and extracted, and its swap must leave no slew miss. The final stage
 # then runs again.
 $(1)-eco:
-	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco FHT_ECO_ROUND=1
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco FHT_ECO_ROUND=1 CORNERS="$(FHT_ECO_CORNERS)"
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_slew_swap FHT_SLEW_STRICT=0
-	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco2 FHT_ECO_ROUND=2
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco2 FHT_ECO_ROUND=2 CORNERS="$(FHT_ECO_CORNERS)"
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_7_slew_swap2 FHT_SLEW_STRICT=1
 
-# The second round alone, on a database whose first round has run
-$(1)-eco2:
-	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco2 FHT_ECO_ROUND=2
-	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_7_slew_swap2 FHT_SLEW_STRICT=1
+# One further round on a database whose earlier rounds have run:
+# make LEVEL-eco-round FHT_ECO_ROUND=N
+$(1)-eco-round:
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco$$(FHT_ECO_ROUND) FHT_ECO_ROUND=$$(FHT_ECO_ROUND) CORNERS="$(FHT_ECO_CORNERS)"
+	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_7_slew_swap$$(FHT_ECO_ROUND) FHT_SLEW_STRICT=1
 
 $(1)-final:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-finish do-gds

@@ -22,6 +22,7 @@ export SYNTH_BLACKBOXES = fht_lane fht_stats
 export ADDITIONAL_LEFS += $(FHT_VIEWS)/fht_lane.lef $(FHT_VIEWS)/fht_stats.lef
 export SLOW_LIB_FILES  += $(FHT_VIEWS)/fht_lane_slow.lib $(FHT_VIEWS)/fht_stats_slow.lib
 export FAST_LIB_FILES  += $(FHT_VIEWS)/fht_lane_fast.lib $(FHT_VIEWS)/fht_stats_fast.lib
+export TYPICAL_LIB_FILES += $(FHT_VIEWS)/fht_lane_typical.lib $(FHT_VIEWS)/fht_stats_typical.lib
 export ADDITIONAL_GDS   = $(FHT_VIEWS)/fht_lane.gds $(FHT_VIEWS)/fht_stats.gds
 
 # ------------------------------------------------------------------------------
@@ -101,10 +102,14 @@ export SLEW_MARGIN       = 25
 # -5.2 ps at FF on 14 and slew up to 0.385 ns on 8 band pins.
 export FHT_ECO_REPAIR              = 1
 export FHT_ECO_SPEF                = slow $(RESULTS_DIR)/5_4_before_eco.SS.spef \
+                                     typical $(RESULTS_DIR)/5_4_before_eco.TT.spef \
                                      fast $(RESULTS_DIR)/5_4_before_eco.FF.spef
 export FHT_ECO_SETUP_MARGIN        = 10
 export FHT_ECO_HOLD_MARGIN         = 10
 export FHT_ECO_HOLD_BUFFER_PERCENT = 2
+# Input port paths under this hold slack (ps) get delay cells on the port's
+# own branch after the repair (eco.tcl).
+export FHT_ECO_PORT_HOLD_MARGIN    = 3
 
 # ------------------------------------------------------------------------------
 # Final report

@@ -36,6 +36,7 @@ export MAX_ROUTING_LAYER = M6
 # parasitics of 5_4_before_eco.odb, which each sign-off run replaces.
 export FHT_ECO_REPAIR              = 1
 export FHT_ECO_SPEF                = slow $(RESULTS_DIR)/5_4_before_eco.SS.spef \
+                                     typical $(RESULTS_DIR)/5_4_before_eco.TT.spef \
                                      fast $(RESULTS_DIR)/5_4_before_eco.FF.spef
 
 # The global route read the worst path 19 ps better than the sign-off
@@ -52,3 +53,8 @@ export FHT_ECO_HOLD_MARGIN         = 12
 # 2% of the lane's 67,600 cells stops the hold repair at about 1,350 buffers,
 # so that the ECO routes a small share of the nets again.
 export FHT_ECO_HOLD_BUFFER_PERCENT = 2
+
+# Input port paths under this hold slack (ps) get delay cells on the port's
+# own branch after the repair (eco.tcl). Hold repair left rsp_pending at
+# -7.2 ps (FF) and tod_time[17] at -4.1 ps (TT) in R08's second round.
+export FHT_ECO_PORT_HOLD_MARGIN    = 3
