@@ -181,18 +181,23 @@ if {$fht_mode eq "shift" && $scan_loads > 0} {
 # of them at 0 under traffic.
 # In the flow every path is timed at the core clock. The partitions' scan
 # enable and test mode pins now have the views' setup checks, which include
-# each partition's own scan enable tree, and sign-off times them only in
-# shift at the 5 ns scan clock and holds them constant in func and mbist, so
-# at the core clock they missed by 255 ps and no repair could mend them
-# (global route, R08). The flow leaves their setup out; their hold stays in,
-# so that hold repair sees the same check as shift, and repair_design still
-# buffers the top's scan enable tree by slew and capacitance.
+# each partition's own scan enable tree, and their scan outputs a
+# clock-to-output arc through the partition's tree. Sign-off times these
+# only in shift at the 5 ns scan clock and holds them constant in func and
+# mbist, so at the core clock they missed by up to 255 ps (scan enable into
+# u_lane3 at global route) and 70 ps (u_lane scan outputs to the top's scan
+# output ports in the ECO), and no repair could mend them (R08). The flow
+# leaves their setup out; their hold stays in, so that hold repair sees the
+# same check as shift, and repair_design still buffers the top's scan enable
+# tree by slew and capacitance.
 if {$fht_mode eq "flow"} {
   set partition_test_pins [get_pins -quiet {u_lane*/dft_scan_en u_lane*/dft_test_mode u_stats/dft_scan_en u_stats/dft_test_mode}]
-  if {[llength $partition_test_pins] == 0} {
-    error "cheviot_fht.sdc: no partition test pins found"
+  set partition_scan_outs [get_pins -quiet {u_lane*/dft_scan_out[*] u_stats/dft_scan_out[*]}]
+  if {[llength $partition_test_pins] == 0 || [llength $partition_scan_outs] == 0} {
+    error "cheviot_fht.sdc: no partition test pins or scan outputs found"
   }
   set_false_path -setup -to $partition_test_pins
+  set_false_path -setup -from $partition_scan_outs
 }
 
 if {$fht_mode in {func mbist}} {
