@@ -49,15 +49,27 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
       continue
     }
+    # A violator is a cell pin or a top-level port.
     set pin [sta::find_pin $pin_name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      utl::error FLW 90 "slew_swap: no pin $pin_name"
+    if {$pin ne "NULL" && $pin ne ""} {
+      set net [get_nets -of_objects $pin]
+    } elseif {[get_ports -quiet $pin_name] ne ""} {
+      set net [get_nets -of_objects [get_ports $pin_name]]
+    } else {
+      utl::error FLW 90 "slew_swap: no pin or port $pin_name"
     }
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
     if {$driver eq ""} {
       utl::error FLW 91 "slew_swap: $pin_name has no driver"
     }
-    dict set drivers [[sta::sta_to_db_inst [$driver instance]] getName] 1
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    # A partition's pin has no flavour to swap; buffering it is left to the
+    # next ECO round's repair, and the strict swap reports it.
+    if {[[$inst getMaster] isBlock]} {
+      puts "slew_swap: $pin_name is driven by the partition pin [get_full_name $driver], which no swap can mend"
+      continue
+    }
+    dict set drivers [$inst getName] 1
   }
   if {[dict size $drivers] == 0} {
     break
