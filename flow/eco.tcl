@@ -409,6 +409,17 @@ if { $test_mode_port ne "NULL" && [$test_mode_port getNet] ne "NULL" } {
 }
 puts "eco: $moved_gates loads of dft_test_mode moved behind its input buffer"
 
+# Time-of-day port registers
+# Where FHT_ECO_TOD_BYPASS is set (the top), each time-of-day port register
+# is fed straight from its port buffer (tod_bypass.tcl), for databases
+# placed before placement did it.
+if { [info exists ::env(FHT_ECO_TOD_BYPASS)] && $::env(FHT_ECO_TOD_BYPASS) eq "1" } {
+  source $::env(FHT_FLOW_DIR)/cheviot_fht/tod_bypass.tcl
+  foreach net [fht_tod_bypass] {
+    lappend eco_nets $net
+  }
+}
+
 # Macro clock buffers at rail ends
 # A BUFx12f at the end of a row next to a macro sits on rails that are fed
 # from one side only, up to 5 um away, which broke the static drop limit.

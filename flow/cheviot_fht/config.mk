@@ -110,6 +110,9 @@ export FHT_ECO_HOLD_BUFFER_PERCENT = 2
 # Input port paths under this hold slack (ps) get delay cells on the port's
 # own branch after the repair (eco.tcl).
 export FHT_ECO_PORT_HOLD_MARGIN    = 3
+# Time-of-day port registers fed straight from their port buffers
+# (tod_bypass.tcl), for a database placed before placement did it
+export FHT_ECO_TOD_BYPASS          = 1
 
 # ------------------------------------------------------------------------------
 # Final report

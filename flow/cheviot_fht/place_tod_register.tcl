@@ -76,3 +76,8 @@ foreach entry [lsort -integer -index 0 $flops] {
   }
 }
 utl::info FLW 43 "place_tod_register: $buffers time-of-day port buffers below the flops"
+
+# Buffers that global placement put between the port buffers and the
+# registers' first places come out (tod_bypass.tcl).
+source [file join [file dirname [info script]] tod_bypass.tcl]
+fht_tod_bypass
