@@ -375,6 +375,69 @@ foreach port [$block getBTerms] {
 }
 puts "eco: $index scan output buffers"
 
+# Long output port nets
+# A driver that stands far from its output port drives the whole wire: the
+# top's scan output dft_scan_out[63] was driven by a BUFx16f 232 um from
+# its pin on the west edge, over the slew limit once the partition views gave
+# the scan outputs their arcs (R08). Each output port net whose driver stands
+# more than FHT_ECO_PORT_WIRE_UM from the pin gets BUFx4 cells evenly along
+# the straight line between them, no segment longer than that.
+if { [info exists ::env(FHT_ECO_PORT_WIRE_UM)] } {
+  set limit [expr { $::env(FHT_ECO_PORT_WIRE_UM) * $dbu }]
+  set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set core [$block getCoreArea]
+  set repeaters 0
+  foreach port [$block getBTerms] {
+    if { [$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL" } {
+      continue
+    }
+    set net [$port getNet]
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver $term
+      }
+    }
+    if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] } {
+      continue
+    }
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set px [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set py [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    lassign [[$driver getInst] getLocation] dx dy
+    set length [expr { abs($px - $dx) + abs($py - $dy) }]
+    set count [expr { int(ceil(double($length) / $limit)) - 1 }]
+    if { $count < 1 } {
+      continue
+    }
+    # From the driver towards the pin: each new cell drives the next segment.
+    set upstream $driver
+    for { set index 1 } { $index <= $count } { incr index } {
+      set fraction [expr { double($index) / ($count + 1) }]
+      set x [expr { round($dx + $fraction * ($px - $dx)) }]
+      set y [expr { round($dy + $fraction * ($py - $dy)) }]
+      set x [expr { min(max($x, [$core xMin]), [$core xMax] - 2000) }]
+      set y [expr { min(max($y, [$core yMin]), [$core yMax] - 2000) }]
+      set name "eco_port_repeater_${repeaters}"
+      set cell [odb::dbInst_create $block $repeater_master $name]
+      set segment [odb::dbNet_create $block "${name}_in"]
+      $upstream disconnect
+      $upstream connect $segment
+      [$cell findITerm A] connect $segment
+      [$cell findITerm Y] connect $net
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend eco_insts $cell
+      lappend eco_nets $segment
+      set upstream [$cell findITerm Y]
+      incr repeaters
+    }
+    lappend eco_nets $net
+    puts [format "eco: %d repeaters on %s (%.1f um from its driver)" $count [$port getName] [expr { $length / double($dbu) }]]
+  }
+  puts "eco: $repeaters repeaters on long output port nets"
+}
+
 # The scan output gates take dft_test_mode after its input buffer, so that
 # the port meets no logic. Databases stitched before that had them on the
 # port net itself.

@@ -50,13 +50,14 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     # A violator is a cell pin or a top-level port.
-    set pin [sta::find_pin $pin_name]
-    if {$pin ne "NULL" && $pin ne ""} {
-      set net [get_nets -of_objects $pin]
-    } elseif {[get_ports -quiet $pin_name] ne ""} {
+    if {[get_ports -quiet $pin_name] ne ""} {
       set net [get_nets -of_objects [get_ports $pin_name]]
     } else {
-      utl::error FLW 90 "slew_swap: no pin or port $pin_name"
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 90 "slew_swap: no pin or port $pin_name"
+      }
+      set net [get_nets -of_objects $pin]
     }
     set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
     if {$driver eq ""} {

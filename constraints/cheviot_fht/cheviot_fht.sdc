@@ -197,7 +197,9 @@ if {$fht_mode eq "flow"} {
     error "cheviot_fht.sdc: no partition test pins or scan outputs found"
   }
   set_false_path -setup -to $partition_test_pins
-  set_false_path -setup -from $partition_scan_outs
+  # A macro's output pin is no startpoint, so the cut names it as a
+  # through point.
+  set_false_path -setup -through $partition_scan_outs
 }
 
 if {$fht_mode in {func mbist}} {

@@ -113,6 +113,8 @@ export FHT_ECO_PORT_HOLD_MARGIN    = 3
 # Time-of-day port registers fed straight from their port buffers
 # (tod_bypass.tcl), for a database placed before placement did it
 export FHT_ECO_TOD_BYPASS          = 1
+# Output port nets longer than this (um) get repeaters (eco.tcl)
+export FHT_ECO_PORT_WIRE_UM        = 90
 
 # ------------------------------------------------------------------------------
 # Final report
