@@ -196,7 +196,9 @@ if {$fht_mode eq "flow"} {
   if {[llength $partition_test_pins] == 0 || [llength $partition_scan_outs] == 0} {
     error "cheviot_fht.sdc: no partition test pins or scan outputs found"
   }
+  # Flow only: scan enable and test mode are timed at 5 ns in shift alone.
   set_false_path -setup -to $partition_test_pins
+  # Flow only: the partition scan outputs are timed at 5 ns in shift alone.
   # A macro's output pin is no startpoint, so the cut names it as a
   # through point.
   set_false_path -setup -through $partition_scan_outs
@@ -207,5 +209,6 @@ if {$fht_mode in {func mbist}} {
   if {[llength $partition_scan_outputs] == 0} {
     error "cheviot_fht.sdc: no partition scan output pins found"
   }
+  # Partition scan outputs hold 0 while dft_test_mode is 0 (see above).
   set_case_analysis 0 $partition_scan_outputs
 }
