@@ -198,9 +198,8 @@ if {$fht_mode eq "flow"} {
   }
   # Flow only: scan enable and test mode are timed at 5 ns in shift alone.
   set_false_path -setup -to $partition_test_pins
-  # Flow only: the partition scan outputs are timed at 5 ns in shift alone.
-  # A macro's output pin is no startpoint, so the cut names it as a
-  # through point.
+  # A macro's output pin is no startpoint, so the cut names it as a through
+  # point. Flow only: the partition scan outputs are timed in shift alone.
   set_false_path -setup -through $partition_scan_outs
 }
 
