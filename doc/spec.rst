@@ -292,9 +292,13 @@ cycles, against a limit of 30,000. Each wrapper compares its own read register
 and keeps a sticky fail flag, and only the 32 flags return to the controller,
 which reports them by configuration read.
 
-BIST starts only while every lane is drained and the statistics partition is
-not sweeping, and lane enables and memory writes are answered BUSY while it
-runs, so no functional access meets a change of the collar select. The
+BIST starts only once every lane has been drained for 8 cycles in a row, so
+that each lane's last statistics event has reached its register file (6
+cycles from the lane's output), and while the statistics partition is not
+sweeping; lane enables and memory writes are answered BUSY while it runs, so
+no functional access meets a change of the collar select (review finding
+DR-20). The band holds one collar select register for each partition and one
+lock register for each lane, each placed beside its partition. The
 controller also holds CE and WE low on both sides of every collar for two
 cycles around each change of the select, and an assertion in each wrapper
 checks it. That assertion is the written reason for the select's case analysis
