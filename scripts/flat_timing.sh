@@ -22,8 +22,8 @@ rm -f "$FHT_OUT"/*.txt "$FHT_OUT"/*.rpt "$FHT_OUT"/*.log "$FHT_OUT"/*.rc "$FHT_O
 
 # Sessions
 # Each session loads one corner and one mode, single-threaded, and takes
-# about 4 GB. The two corners of a mode run side by side unless
-# FHT_PARALLEL=1.
+# about 4 GB. FHT_PARALLEL sessions run side by side (2 unless set; 1 runs
+# them one after another).
 run_session() {
     local mode=$1
     local corner=$2
@@ -36,14 +36,13 @@ run_session() {
 start=$SECONDS
 for mode in $modes; do
     for corner in $corners; do
-        if [ "$parallel" -gt 1 ]; then
-            run_session "$mode" "$corner" &
-        else
-            run_session "$mode" "$corner"
-        fi
+        while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
+            sleep 5
+        done
+        run_session "$mode" "$corner" &
     done
-    wait
 done
+wait
 
 # Summary
 summary=$FHT_OUT/summary.txt
