@@ -22,6 +22,19 @@ ports                     = ["dft_scan_in*", "dft_scan_out*"]
 stage                     = "layout"
 reason                    = "scan chains are stitched by location in the physical flow"
 
+# In func and mbist each partition holds its scan enable at 0, so no scan
+# flop inside takes SI. The partition views show the scan inputs as timed
+# pins without that mux, and the top cuts its scan-input ports in these
+# modes, so the top's crossing search takes each port-to-partition path as
+# a crossing. The partitions' own sign-off searches their scan inputs under
+# the same case analysis and finds none.
+[[crossing]]
+scheme                    = "static"
+from                      = ["dft_scan_in"]
+to                        = ["u_lane*.dft_scan_in", "u_stats.dft_scan_in"]
+modes                     = ["func", "mbist"]
+reason                    = "scan inputs are read only in shift; in func and mbist every partition holds dft_scan_en at 0, so no flop captures SI"
+
 [[mode]]
 name                      = "func"
 sdc                       = ["constraints/cheviot_fht/func.sdc"]
