@@ -9,7 +9,7 @@
 Test results
 ============
 
-The following table gives the results of run R07 on its assembled final
+The following table gives the results of run R08 on its assembled final
 netlists, in which the top's netlist
 (``build/cheviot_fht/results/asap7/cheviot_fht/base/6_final.v``) is linked with
 those of the routed lane
@@ -18,13 +18,13 @@ those of the routed lane
 SRAM macros are their behavioural models, and the simulations are functional,
 without delays.
 
-* ``make netlist-mbist FHT_NETLIST_RUN=R07`` ran the top bench's March C- run
+* ``make netlist-mbist FHT_NETLIST_RUN=R08`` ran the top bench's March C- run
   once without a fault, which took 2580 cycles, and once with a fault in one
   macro of each type.
-* ``make netlist-idle FHT_NETLIST_RUN=R07`` ran the top bench's workload and
+* ``make netlist-idle FHT_NETLIST_RUN=R08`` ran the top bench's workload and
   mbist runs and checked every scan output against 0 in each cycle after the
   first reset.
-* ``make netlist-scan FHT_NETLIST_RUN=R07`` traced and shifted every scan chain
+* ``make netlist-scan FHT_NETLIST_RUN=R08`` traced and shifted every scan chain
   of the top with its partitions.
 
 .. list-table::
@@ -461,13 +461,13 @@ without delays.
      - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[74]``
      - top chain 0
-     - 704 flops
+     - 708 flops
      - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[75]``
      - top chain 1
-     - 703 flops
+     - 707 flops
      - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[76]``
      - top chain 2
-     - 703 flops
+     - 707 flops
      - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)

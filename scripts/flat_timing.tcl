@@ -220,6 +220,7 @@ set handled {
   {set_case_analysis 1 [get_ports rst_n]}
   {set_false_path -from [get_ports {dft_scan_in[*]}]}
   {set_false_path -to [get_ports {dft_scan_out[*]}]}
+  {set_false_path -from [get_ports dft_test_mode] -to [get_ports {dft_scan_out[*]}]}
 }
 
 set handle [open constraints/$top/$top.sdc]

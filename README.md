@@ -19,7 +19,7 @@ OpenROAD-flow-scripts, as three levels: `fht_lane` (placed four times),
 
 ![Assembled top](runs/cheviot_fht_gds.png)
 
-The picture shows the merged GDS of the top of run R07 (684.13 x 229.33 um),
+The picture shows the merged GDS of the top of run R08 (684.13 x 229.33 um),
 drawn by `scripts/gds_png.py` with M4 and the cell outlines only: the four
 lanes along the south edge with their six SRAM macros each (the narrow
 columns), the statistics partition with its eight register files north of
@@ -28,28 +28,7 @@ region.
 
 ## Status
 
-The design is not signed off. Run R07 rebuilt every level at the outline of
-the locked limits from a clean checkout (commit 1853b90, with the fixes up to
-commit c46b657 pulled in while it ran, as its run record lists) and ran the
-full sign-off command on each. `fht_stats` gives SIGNOFF PASS. `fht_lane`
-gives SIGNOFF OPEN with 26 checks passed: it misses hold by 9.2 ps at FF on
-6 scan-input endpoints and slew on 4 pins behind one hold delay cell. The top misses setup by 42.7 ps on 2 endpoints
-into lane 3, has 74 scan outputs that the partition views leave unclocked
-(crossings and constrained), and 14 clock pins over the 60 ps slew limit at
-TT. Its sign-off gave SIGNOFF FAIL with 23 checks passed (hold +10.4 ps,
-static drop 1.04% on each rail, drc and lvs among them), and `levels` fails
-as well, because the lane under it is not signed off. Every miss stands in
-`signoff/pending` with its figure and cause, and run record R07 describes
-them.
-
-RTL freeze is declared at commit 5d11c83. Three RTL changes followed, each
-with its reason and test: the collar select held two cycles in reset (review
-finding DR-19, `cheviot_fht:bistreset` and `tests/guard/collar_guard.sh`), the
-top's band data registers without reset (R06's worst setup path), and the
-scan outputs gated by `dft_test_mode` in the stitching (DR-18,
-`make netlist-idle`). Review finding DR-20 (a BIST start in the first all-idle
-cycle meets a histogram write in flight) is open: its run `bistidle` fails and
-stands in `tests/guard/collar_guard.sh`, outside the sign-off bench.
+@STATUS@
 
 The following table gives each target of the block specification with the
 figure measured so far, the run that gave it and that run's commit. A run
