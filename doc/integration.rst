@@ -426,20 +426,22 @@ on the macro models.
 10. Open Items
 ==============
 
-The following items are open in R06:
+The following items are open in R08 (the run of record; the coordinates and
+clock figures in the sections above are still R06's):
 
-- The top level is not signed off (SIGNOFF OPEN). Setup misses by 104.5 ps at
-  the slow corner on 5 endpoints, hold by 3.5 ps at the fast corner in mode
-  shift on 12, and slew by 12 ps at one pin. The static drop is open as in
-  section 6.2.
-- Flat timing across both levels misses setup by 131.0 ps from
-  ``band_bist_sel`` to ``u_lane3/bist_sel_q`` and hold by up to 16.7 ps from
-  lane outputs to the top's band registers, which the top's sign-off on the
-  partitions' Liberty views passes.
+- The top level is not signed off (SIGNOFF OPEN): setup misses by 6.7 ps at
+  the slow corner on one endpoint, ``tx3_tready`` into ``u_lane3``. Both
+  partitions are signed off (SIGNOFF PASS).
+- Flat timing across both levels misses setup by 62.4 ps at the slow corner
+  from the band's configuration address register into ``u_lane3`` and hold by
+  6.2 ps at the fast corner from ``tx0_tready`` into ``u_lane0``, which the
+  top's sign-off on the partitions' Liberty views passes
+  (``runs/boundary_timing.rst``).
 - The partitions' Liberty views give scalar setup and hold constraints and no
   ``max_transition`` on their inputs, so a slow edge at a partition pin is
-  neither timed nor flagged at the top. ``u_lane3/bist_sel`` is reached with a
-  1,171 ps edge at the slow corner (R06).
+  neither timed nor flagged at the top; the top's constraints limit the
+  transition on every net to 320 ps instead.
 - Several partition port budgets disagree with the top's measured wires and
   clock offsets (Cheviot-FHT Implementation Specification, section 12).
-- Every coordinate in this document will change with the next full run.
+- The coordinates, pin positions and clock insertion figures above were not
+  measured again on R08's databases.

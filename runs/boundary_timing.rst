@@ -4,9 +4,9 @@
 .. ============================================================================
 
 .. Written by scripts/boundary_table.py from the top's sign-off timing tables and
-.. the flat timing results of run R06. Do not edit.
+.. the flat timing results of run R08. Do not edit.
 
-Boundary timing, views against flat (R06)
+Boundary timing, views against flat (R08)
 =========================================
 
 1. Comparison
@@ -15,7 +15,7 @@ Boundary timing, views against flat (R06)
 The top's sign-off times each partition through its Liberty view, and flat
 timing (``scripts/flat_timing.sh``) times the same netlists with every level's
 extracted parasitics. Both sets of figures are taken on the databases of run
-R06. For each interface class the view-based figure is the worst endpoint
+R08. For each interface class the view-based figure is the worst endpoint
 slack that the sign-off's timing table lists on a partition pin of the class,
 and the flat figure is the worst path through those pins. Lane to band holds
 the lanes' outputs to the band registers, and statistics events the band
@@ -23,7 +23,7 @@ registers' outputs to the statistics partition. The mode is the one in which
 the class carries traffic. A difference over 5 ps carries its cause. Slacks
 are in ps, and the difference is flat minus view.
 
-The following table gives both figures of run R06 for every class and corner.
+The following table gives both figures of run R08 for every class and corner.
 
 .. list-table::
    :header-rows: 1
@@ -42,223 +42,223 @@ The following table gives both figures of run R06 for every class and corner.
    * - MAC receive and tx_tready
      - func
      - SS
-     - -1.1
-     - -19.3
-     - -18.2
-     - +91.3
-     - +61.2
-     - -30.1
-     - setup: port budgets count from 617.4 ps in flat and 631.2 ps in the sign-off (-13.8 ps); scalar margin in the view at an ideal transition and without derate, 36 ps transition at u_lane3/input450/A. hold: port budgets count from 617.4 ps in flat and 631.2 ps in the sign-off (-13.8 ps); scalar margin in the view at an ideal transition and without derate, 12 ps transition at u_lane2/hold17219/A
+     - -6.7
+     - -31.5
+     - -24.8
+     - +60.5
+     - +27.4
+     - -33.1
+     - setup: port budgets count from 607.0 ps in flat and 611.3 ps in the sign-off (-4.3 ps); scalar margin in the view at an ideal transition and without derate, 103 ps transition at u_lane3/input450/A. hold: port budgets count from 607.0 ps in flat and 611.3 ps in the sign-off (-4.3 ps); scalar margin in the view at an ideal transition and without derate, 117 ps transition at u_lane0/input450/A
    * - MAC receive and tx_tready
      - func
      - FF
-     - +234.1
-     - +204.0
-     - -30.1
-     - +22.5
-     - +13.3
-     - -9.2
-     - setup: port budgets count from 360.3 ps in flat and 354.6 ps in the sign-off (+5.7 ps); scalar margin in the view at an ideal transition and without derate, 30 ps transition at u_lane3/input450/A. hold: worst paths cross at u_lane1/rx_tdata[106] (view) and u_lane1/rx_tdata[11] (flat); port budgets count from 360.3 ps in flat and 354.6 ps in the sign-off (+5.7 ps); scalar margin in the view at an ideal transition and without derate, 5 ps transition at u_lane1/hold18916/A
-   * - MAC transmit
-     - func
-     - SS
-     - +155.7
-     - +139.0
-     - -16.7
-     - +125.8
-     - +112.7
-     - -13.1
-     - setup: port budgets count from 617.4 ps in flat and 631.2 ps in the sign-off (-13.8 ps); the view's output arc is the late path without derate, scaled by 1.05. hold: port budgets count from 617.4 ps in flat and 631.2 ps in the sign-off (-13.8 ps); the view's output arc is the late path, scaled by 0.95
-   * - MAC transmit
-     - func
-     - FF
-     - +357.2
-     - +365.9
-     - +8.7
-     - +67.9
-     - +49.3
-     - -18.6
-     - setup: port budgets count from 360.3 ps in flat and 354.6 ps in the sign-off (+5.7 ps); the view's output arc is the late path without derate, scaled by 1.05. hold: port budgets count from 360.3 ps in flat and 354.6 ps in the sign-off (+5.7 ps); the view's output arc is the late path, scaled by 0.95
-   * - Time of day
-     - func
-     - SS
-     - +263.1
-     - +219.6
-     - -43.5
-     - +107.5
-     - +89.6
-     - -17.9
-     - setup: scalar margin in the view at an ideal transition and without derate, 75 ps transition at u_lane3/hold17021/A. hold: scalar margin in the view at an ideal transition and without derate, 24 ps transition at u_lane1/hold17544/A
-   * - Time of day
-     - func
-     - FF
-     - +610.1
-     - +586.7
-     - -23.4
-     - +10.2
-     - +0.6
-     - -9.6
-     - setup: scalar margin in the view at an ideal transition and without derate, 41 ps transition at u_lane3/hold17021/A. hold: worst paths cross at u_lane1/tod_time[10] (view) and u_lane1/tod_time[29] (flat); scalar margin in the view at an ideal transition and without derate, 10 ps transition at u_lane1/hold18703/A
-   * - Lane to band
-     - func
-     - SS
-     - +310.4
-     - +188.7
-     - -121.7
-     - +10.6
-     - -16.7
-     - -27.3
-     - setup: the sign-off keeps a worse path at band_lanes_idle$_SDFF_PN0_/D (+143.8 ps from u_mbist.rst_q$_DFF_P_/QN), so the view figure is from u_lane0/lane_idle; the view's output arc is the late path without derate, scaled by 1.05. hold: the view's output arc is the late path, scaled by 0.95
-   * - Lane to band
-     - func
-     - FF
-     - +531.3
-     - +464.6
-     - -66.7
-     - +10.0
+     - +190.8
+     - +154.9
+     - -35.9
+     - +2.9
+     - -6.2
      - -9.1
-     - -19.1
-     - setup: the sign-off keeps a worse path at band_lanes_idle$_SDFF_PN0_/D (+390.6 ps from u_mbist.rst_q$_DFF_P_/QN), so the view figure is from u_lane0/lane_idle; the view's output arc is the late path without derate, scaled by 1.05. hold: worst paths cross at u_lane0/cfgrx_data[21] (view) and u_lane0/cfgrx_data[115] (flat); the view's output arc is the late path, scaled by 0.95
+     - setup: port budgets count from 355.7 ps in flat and 344.5 ps in the sign-off (+11.2 ps); scalar margin in the view at an ideal transition and without derate, 100 ps transition at u_lane3/input450/A. hold: port budgets count from 355.7 ps in flat and 344.5 ps in the sign-off (+11.2 ps); scalar margin in the view at an ideal transition and without derate, 106 ps transition at u_lane0/input450/A
+   * - MAC transmit
+     - func
+     - SS
+     - +188.5
+     - +176.1
+     - -12.4
+     - +133.9
+     - +111.9
+     - -22.0
+     - setup: port budgets count from 607.0 ps in flat and 611.3 ps in the sign-off (-4.3 ps); the view's output arc is the late path without derate, scaled by 1.05. hold: port budgets count from 607.0 ps in flat and 611.3 ps in the sign-off (-4.3 ps); the view's output arc is the late path, scaled by 0.95
+   * - MAC transmit
+     - func
+     - FF
+     - +349.1
+     - +356.2
+     - +7.1
+     - +67.1
+     - +44.3
+     - -22.8
+     - setup: port budgets count from 355.7 ps in flat and 344.5 ps in the sign-off (+11.2 ps); the view's output arc is the late path without derate, scaled by 1.05. hold: port budgets count from 355.7 ps in flat and 344.5 ps in the sign-off (+11.2 ps); the view's output arc is the late path, scaled by 0.95
+   * - Time of day
+     - func
+     - SS
+     - +397.9
+     - +353.7
+     - -44.2
+     - +119.9
+     - +104.4
+     - -15.5
+     - setup: scalar margin in the view at an ideal transition and without derate, 90 ps transition at u_lane3/input394/A. hold: scalar margin in the view at an ideal transition and without derate, 21 ps transition at u_lane2/hold12468/A
+   * - Time of day
+     - func
+     - FF
+     - +684.1
+     - +663.6
+     - -20.5
+     - +16.3
+     - +8.2
+     - -8.1
+     - setup: scalar margin in the view at an ideal transition and without derate, 39 ps transition at u_lane3/input394/A. hold: worst paths cross at u_lane0/tod_time[14] (view) and u_lane1/tod_time[49] (flat); scalar margin in the view at an ideal transition and without derate, 10 ps transition at u_lane1/hold12545/A
+   * - Lane to band
+     - func
+     - SS
+     - +163.7
+     - +122.6
+     - -41.1
+     - +37.4
+     - +9.4
+     - -28.0
+     - setup: the view's output arc is the late path without derate, scaled by 1.05. hold: the view's output arc is the late path, scaled by 0.95
+   * - Lane to band
+     - func
+     - FF
+     - +480.4
+     - +440.5
+     - -39.9
+     - +33.3
+     - +16.5
+     - -16.8
+     - setup: the view's output arc is the late path without derate, scaled by 1.05. hold: worst paths cross at u_lane3/lat_bin[0] (view) and u_lane3/lat_bin[2] (flat); the view's output arc is the late path, scaled by 0.95
    * - Band to lane
      - func
      - SS
-     - +35.8
-     - -78.9
-     - -114.7
-     - +149.2
-     - +130.6
-     - -18.6
-     - setup: scalar margin in the view at an ideal transition and without derate, 565 ps transition at u_lane3/hold14123/A. hold: scalar margin in the view at an ideal transition and without derate, 23 ps transition at u_lane0/hold16203/A
+     - +356.7
+     - +268.0
+     - -88.7
+     - +128.0
+     - +115.4
+     - -12.6
+     - setup: scalar margin in the view at an ideal transition and without derate, 180 ps transition at u_lane0/hold13219/A. hold: scalar margin in the view at an ideal transition and without derate, 30 ps transition at u_lane0/hold12838/A
    * - Band to lane
      - func
      - FF
-     - +405.5
-     - +331.5
-     - -74.0
-     - +30.6
-     - +21.2
-     - -9.4
-     - setup: scalar margin in the view at an ideal transition and without derate, 501 ps transition at u_lane3/hold14123/A. hold: scalar margin in the view at an ideal transition and without derate, 12 ps transition at u_lane0/hold16203/A
+     - +681.0
+     - +647.4
+     - -33.6
+     - +15.0
+     - +6.0
+     - -9.0
+     - setup: worst paths cross at u_lane3/lane_lock (view) and u_lane0/rsp_keep[12] (flat); scalar margin in the view at an ideal transition and without derate, 81 ps transition at u_lane0/hold13219/A. hold: worst paths cross at u_lane0/rsp_data[21] (view) and u_lane0/rsp_data[66] (flat); scalar margin in the view at an ideal transition and without derate, 16 ps transition at u_lane0/hold12792/A
    * - Statistics events
      - func
      - SS
-     - +194.4
-     - +160.5
-     - -33.9
-     - +170.8
-     - +157.3
-     - -13.5
-     - setup: scalar margin in the view at an ideal transition and without derate, 69 ps transition at u_stats/hold5074/A. hold: worst paths cross at u_stats/err_count[16] (view) and u_stats/err_count[31] (flat); scalar margin in the view at an ideal transition and without derate, 20 ps transition at u_stats/hold5455/A
+     - +207.5
+     - +171.0
+     - -36.5
+     - +171.5
+     - +168.8
+     - -2.7
+     - setup: scalar margin in the view at an ideal transition and without derate, 87 ps transition at u_stats/hold3555/A
    * - Statistics events
      - func
      - FF
-     - +526.0
-     - +508.4
-     - -17.6
-     - +69.1
-     - +61.4
-     - -7.7
-     - setup: scalar margin in the view at an ideal transition and without derate, 38 ps transition at u_stats/hold5074/A. hold: worst paths cross at u_stats/err_count[28] (view) and u_stats/err_count[31] (flat); scalar margin in the view at an ideal transition and without derate, 10 ps transition at u_stats/hold5455/A
+     - +523.9
+     - +501.8
+     - -22.1
+     - +77.6
+     - +70.0
+     - -7.6
+     - setup: scalar margin in the view at an ideal transition and without derate, 48 ps transition at u_stats/hold3555/A. hold: scalar margin in the view at an ideal transition and without derate, 13 ps transition at u_stats/hold3519/A
    * - Configuration
      - func
      - SS
-     - +86.9
-     - -15.3
-     - -102.2
-     - +37.9
-     - +12.5
-     - -25.4
-     - setup: worst paths cross at u_lane3/cfg_addr[15] (view) and u_lane3/cfg_wdata[21] (flat); scalar margin in the view at an ideal transition and without derate, 462 ps transition at u_lane3/hold16519/A. hold: the view's output arc is the late path, scaled by 0.95
+     - +25.8
+     - -62.4
+     - -88.2
+     - +27.8
+     - +2.0
+     - -25.8
+     - setup: worst paths cross at u_lane3/cfg_wdata[26] (view) and u_lane3/cfg_addr[4] (flat); scalar margin in the view at an ideal transition and without derate, 219 ps transition at u_lane3/hold13342/A. hold: the view's output arc is the late path, scaled by 0.95
    * - Configuration
      - func
      - FF
-     - +426.4
-     - +363.1
+     - +412.1
+     - +347.2
+     - -64.9
+     - +35.3
+     - +18.7
+     - -16.6
+     - setup: scalar margin in the view at an ideal transition and without derate, 176 ps transition at u_lane3/hold13342/A. hold: the view's output arc is the late path, scaled by 0.95
+   * - BIST bus and collar select
+     - mbist
+     - SS
+     - +85.2
+     - -17.4
+     - -102.6
+     - +108.2
+     - +84.8
+     - -23.4
+     - setup: scalar margin in the view at an ideal transition and without derate, 232 ps transition at u_lane3/hold15843/A. hold: the view's output arc is the late path, scaled by 0.95
+   * - BIST bus and collar select
+     - mbist
+     - FF
+     - +458.8
+     - +391.6
+     - -67.2
+     - +39.3
+     - +31.4
+     - -7.9
+     - setup: scalar margin in the view at an ideal transition and without derate, 188 ps transition at u_lane3/hold15843/A. hold: scalar margin in the view at an ideal transition and without derate, 14 ps transition at u_lane2/input32/A
+   * - Reset
+     - func
+     - SS
+     - +124.2
+     - +41.1
+     - -83.1
+     - +166.7
+     - +165.0
+     - -1.7
+     - setup: scalar margin in the view at an ideal transition and without derate, 166 ps transition at u_lane0/hold12665/A
+   * - Reset
+     - func
+     - FF
+     - +550.7
+     - +506.9
+     - -43.8
+     - +47.7
+     - +43.5
+     - -4.2
+     - setup: scalar margin in the view at an ideal transition and without derate, 97 ps transition at u_lane0/hold12665/A
+   * - Scan enable
+     - shift
+     - SS
+     - +1289.9
+     - +1225.7
+     - -64.2
+     - +191.7
+     - +165.9
+     - -25.8
+     - setup: port budgets count from 607.0 ps in flat and 611.3 ps in the sign-off (-4.3 ps); scalar margin in the view at an ideal transition and without derate, 66 ps transition at u_lane3/input84/A. hold: port budgets count from 607.0 ps in flat and 611.3 ps in the sign-off (-4.3 ps); scalar margin in the view at an ideal transition and without derate, 8 ps transition at u_lane0/input84/A
+   * - Scan enable
+     - shift
+     - FF
+     - +1700.6
+     - +1637.3
      - -63.3
-     - +10.2
+     - +43.1
+     - +39.9
      - -3.2
-     - -13.4
-     - setup: scalar margin in the view at an ideal transition and without derate, 389 ps transition at u_lane3/hold16519/A. hold: the view's output arc is the late path, scaled by 0.95
-   * - BIST bus and collar select
-     - mbist
-     - SS
-     - +62.0
-     - -131.0
-     - -193.0
-     - +72.3
-     - +47.0
-     - -25.3
-     - setup: no arc on bist_sel in the view, whose partition SDC holds or cuts it; 1171 ps transition at u_lane3/hold18803/A. hold: worst paths cross at u_lane0/bist_fail[2] (view) and u_lane3/bist_fail[0] (flat); the view's output arc is the late path, scaled by 0.95
-   * - BIST bus and collar select
-     - mbist
-     - FF
-     - +428.5
-     - +217.9
-     - -210.6
-     - +27.4
-     - +18.2
-     - -9.2
-     - setup: no arc on bist_sel in the view, whose partition SDC holds or cuts it; 1101 ps transition at u_lane3/hold18803/A. hold: the view's output arc is the late path, scaled by 0.95
-   * - Reset
-     - func
-     - SS
-     - +118.2
-     - +67.0
-     - -51.2
-     - +167.0
-     - +169.1
-     - +2.1
-     - setup: scalar margin in the view at an ideal transition and without derate, 103 ps transition at u_lane0/hold17025/A
-   * - Reset
-     - func
-     - FF
-     - +562.5
-     - +532.2
-     - -30.3
-     - +44.2
-     - +43.7
-     - -0.5
-     - setup: worst paths cross at u_lane0/rst_n (view) and u_lane3/rst_n (flat); scalar margin in the view at an ideal transition and without derate, 365 ps transition at u_lane3/hold17025/A
-   * - Scan enable
-     - shift
-     - SS
-     - --
-     - +965.3
-     - --
-     - --
-     - +135.8
-     - --
-     - setup: no arc on dft_scan_en in the view, whose partition SDC holds or cuts it; 9 ps transition at u_lane3/input84/A. hold: no arc on dft_scan_en in the view, whose partition SDC holds or cuts it; 10 ps transition at u_lane0/input84/A
-   * - Scan enable
-     - shift
-     - FF
-     - --
-     - +1490.7
-     - --
-     - --
-     - +49.0
-     - --
-     - setup: no arc on dft_scan_en in the view, whose partition SDC holds or cuts it; 5 ps transition at u_lane3/input84/A. hold: no arc on dft_scan_en in the view, whose partition SDC holds or cuts it; 5 ps transition at u_lane0/input84/A
+     - setup: port budgets count from 355.7 ps in flat and 344.5 ps in the sign-off (+11.2 ps); scalar margin in the view at an ideal transition and without derate, 62 ps transition at u_lane3/input84/A
    * - Scan chain and test mode
      - shift
      - SS
-     - +1676.8
-     - +543.9
-     - -1132.9
-     - +235.1
-     - +95.5
-     - -139.6
-     - setup: no arc on dft_scan_in in the view, whose partition SDC holds or cuts it; 2119 ps transition at u_lane3/hold19246/A. hold: no arc on dft_scan_in in the view, whose partition SDC holds or cuts it; 42 ps transition at u_lane0/eco_scan_in_buffer_1419151/A
+     - +1263.5
+     - +1193.9
+     - -69.6
+     - +90.4
+     - +78.9
+     - -11.5
+     - setup: port budgets count from 607.0 ps in flat and 611.3 ps in the sign-off (-4.3 ps); scalar margin in the view at an ideal transition and without derate, 121 ps transition at u_lane3/input85/A. hold: port budgets count from 607.0 ps in flat and 611.3 ps in the sign-off (-4.3 ps); scalar margin in the view at an ideal transition and without derate, 90 ps transition at u_lane0/eco_scan_in_buffer_1615835/A
    * - Scan chain and test mode
      - shift
      - FF
-     - +1972.8
-     - +1085.6
-     - -887.2
-     - +136.2
-     - +13.5
-     - -122.7
-     - setup: no arc on dft_scan_in in the view, whose partition SDC holds or cuts it; 2099 ps transition at u_lane3/hold19246/A. hold: no arc on dft_scan_in in the view, whose partition SDC holds or cuts it; 9 ps transition at u_lane0/eco_scan_in_buffer_919146/A
+     - +1733.4
+     - +1668.8
+     - -64.6
+     - +12.4
+     - +11.4
+     - -1.0
+     - setup: port budgets count from 355.7 ps in flat and 344.5 ps in the sign-off (+11.2 ps); scalar margin in the view at an ideal transition and without derate, 112 ps transition at u_lane3/input85/A
 
 2. Causes
 ---------
@@ -278,59 +278,7 @@ The port budgets count from the mean clock arrival at the registers. Flat
 timing averages over every register of the block, and the top's sign-off over
 the top's own registers, since it sees the partitions as macros.
 
-3. Transitions at partition pins
---------------------------------
-
-The worst paths above enter a partition with a transition over the libraries'
-320 ps limit at the pins in the following table. A view's input pin carries no
-transition limit, so the top's sign-off does not check these nets.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 8 40 12
-
-   * - Partition pin
-     - Corner
-     - First cell pin
-     - Transition (ps)
-   * - u_lane3/bist_sel
-     - FF
-     - u_lane3/hold18803/A
-     - 1101
-   * - u_lane3/bist_sel
-     - SS
-     - u_lane3/hold18803/A
-     - 1171
-   * - u_lane3/cfg_wdata[21]
-     - FF
-     - u_lane3/hold16519/A
-     - 389
-   * - u_lane3/cfg_wdata[21]
-     - SS
-     - u_lane3/hold16519/A
-     - 462
-   * - u_lane3/dft_scan_in[4]
-     - FF
-     - u_lane3/hold19246/A
-     - 2099
-   * - u_lane3/dft_scan_in[4]
-     - SS
-     - u_lane3/hold19246/A
-     - 2119
-   * - u_lane3/lane_lock
-     - FF
-     - u_lane3/hold14123/A
-     - 501
-   * - u_lane3/lane_lock
-     - SS
-     - u_lane3/hold14123/A
-     - 565
-   * - u_lane3/rst_n
-     - FF
-     - u_lane3/hold17025/A
-     - 365
-
-4. Not covered
+3. Not covered
 --------------
 
 The sign-off's timing table holds the worst path of each endpoint only, so a

@@ -125,3 +125,95 @@ Top: ECO rounds
   repeaters on 15 ports). Before: setup -27.4 ps (``u_lane3/dft_scan_in[10]``
   at the core clock); after: -1.5 ps at ``u_lane3/tx_tready`` without the new
   wires, hold +7.5 ps; the final slew swap found nothing to swap.
+
+Sign-off
+--------
+
+Each level's full sign-off command, from the checkout named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Verdict
+     - Figures
+   * - ``fht_lane``
+     - cd96d21
+     - SIGNOFF PASS, 29 checks passed
+     - setup +5.5 ps (SS), hold +3.9 ps (FF), slew 0.277 ns worst (limit
+       0.32), static drop 0.95% / 0.94%, DRC 0, cell area 9,507.6 um2
+   * - ``fht_stats``
+     - 39f4431
+     - SIGNOFF PASS, 29 checks passed
+     - the R07 database unchanged: setup +27.7 ps, hold +4.6 ps
+   * - ``cheviot_fht``
+     - 0165924
+     - SIGNOFF OPEN, 28 checks passed, open: slack
+     - setup -6.7 ps (SS, 1 of 5,649 endpoints, pending), hold +2.9 ps (FF), clock slew 21.1 ps worst at TT (limit 60), port skew 43.5 ps (limit 47.05), static drop 1.04% / 1.04% at u_stats, DRC 0, cell area 2,036.0 um2, 9,186 synthesized cells
+
+An earlier lane run on the same database (commit 08035c9,
+with the R07 pending rows) read SIGNOFF FAIL only because its pending rows
+for hold and slew had nothing left under them; the first top run (commit
+cd96d21) stopped at 11 minutes once it had shown the crossing and slack
+misses, which the next run answers with a ``[[crossing]]`` entry (scheme
+static, scan inputs into the partitions in func and mbist, with its reason)
+and a pending row.
+
+Record and release
+------------------
+
+The sign-off command refuses ``--release`` and ``--record`` in one run, so
+each level ran once with ``--record`` (statistics 17 minutes and lane 30, both
+PASS; the top's run of record is the one in the table above), and the
+signed-off partitions then ran with ``--release`` from the checkout of commit
+9e79c8d with that record: ``fht_stats`` SIGNOFF PASS in about 17 minutes, ``fht_lane``
+SIGNOFF PASS in about 31 minutes.
+The top was not released.
+
+Views and crossings at the top
+------------------------------
+
+With the new views the top's ``constrained`` check passed (R07: 74
+unconstrained scan outputs and ``dft_test_mode`` cut in every mode) and its
+``clocks`` check passed (R07: 75.6 ps clock slew at TT on 14 time-of-day
+trunk registers). The views also made the partitions' scan inputs timed
+pins, which the top's crossing search took as 74 crossings from the scan
+input ports, cut in func and mbist; the entry above lists them.
+
+Project checks on R08's databases
+---------------------------------
+
+- ``make test-table FHT_RUN=R08``: TABLE PASS, 32 macros pass March C- and
+  the five injected faults are caught, all 77 scan outputs stay at 0 under
+  traffic, 77 chains (53,273 flops) shift (``runs/test_results.rst``).
+- ``make check-targets``: SLVT 0% of 277,436 cells, PASS; channels PASS;
+  utilization lane 52.43% PASS, statistics 49.88% FAIL (listed);
+  drop sum of the top and the lane 1.99% / 1.98% against 3%, PASS.
+- ``scripts/flat_timing.sh`` (12 minutes, three sessions side by side): five
+  of six sessions miss, shift at SS passes. Func and mbist at SS: setup -62.4 ps,
+  ``band_cfg_addr[4]`` to ``u_lane3/u_regs.addr_a[4]``; every mode at FF:
+  hold -6.2 ps, ``tx0_tready`` to ``u_lane0/u_player.tx_tkeep[0]``. The
+  first run also flagged the partitions' shift cut from ``dft_test_mode`` to
+  the scan outputs as unhandled, a gap of the script (the top carries the
+  same line), fixed in 9e79c8d and run again with the same figures
+  (``runs/boundary_timing.rst`` compares view and flat per interface).
+  Functional SRAM slack in each
+  of ``u_lane0`` to ``u_lane3``: +365.7 ps into a macro, +500.8 ps out of
+  one (estimate).
+- ``tests/guard/collar_guard.sh``: bistreset and bistidle PASS with all 32
+  collars armed and clean; with the BIST controller before the fix, bistidle
+  stops on the register file's own assertion at the statistics collars.
+- ``make handoff`` wrote every view from R08's databases: 60 files, 752 MB, with its manifest, about 22 minutes beside the sign-off runs.
+
+Open
+----
+
+- Top setup -6.7 ps, ``tx3_tready`` into ``u_lane3``: no fourth ECO round
+  was run.
+- Flat timing: the band's one configuration address register drives all
+  five partitions (as ``band_lane_lock`` did in R07); one per partition is
+  the structural fix. The MAC input hold at FF needs the lane's minimum input
+  budget below 0, or hold cells at the top.
+- Statistics utilization 49.88%.
+- ``make signoff`` as one command from a clean checkout, and release 1.0.

@@ -164,12 +164,39 @@ without the macros.
      - none
      - 0
      - 2,002
+   * - R08
+     - ``fht_lane``
+     - ECO rounds 2 and 3 on R07's database, full sign-off
+     - +5.5
+     - 0
+     - +3.9
+     - none
+     - 0
+     - 9,508
+   * - R08
+     - ``fht_stats``
+     - R07's database, full sign-off again
+     - +27.7
+     - 0
+     - +4.6
+     - none
+     - 0
+     - 2,756
+   * - R08
+     - ``cheviot_fht``
+     - rebuild from synthesis, ECO rounds 1 to 3, full sign-off
+     - -6.7
+     - -6.7
+     - +2.9
+     - none
+     - 0
+     - 2,036
 
 A record of each run lies beside this table under its run number. The
 pictures of the routed partitions come from R05, that of the top from R06,
 and the placement picture of the lane from R03, all written by
 ``scripts/layout_png.py``. The README's picture of the merged top GDS comes
-from R07 and is written by ``scripts/gds_png.py``.
+from R08 and is written by ``scripts/gds_png.py``.
 
 RTL freeze
 ----------

@@ -28,40 +28,75 @@ region.
 
 ## Status
 
-@STATUS@
+Run R08 signs off both partitions: `fht_lane` and `fht_stats` give SIGNOFF
+PASS (29 checks passed each). The top `cheviot_fht` is not signed off: its
+sign-off gives SIGNOFF OPEN, with one setup miss of 6.7 ps at the slow corner
+on one of 5,649 endpoints (`tx3_tready` into `u_lane3`), listed in
+`signoff/pending` with its cause; every other check of the top passes (hold,
+clocks, crossings, constrained, electrical, static drop, drc, lvs, gatesim
+and mutants among them). R08 took R07's lane through two more ECO rounds on
+a fresh extraction, kept R07's statistics database, rebuilt the top from
+synthesis on new RTL, and wrote every partition view from a constraint set of
+its own; run record R08 gives each decision with the tool's figures.
+
+Two of the project's own checks miss and stand in `signoff/pending`: flat
+timing across both levels (`scripts/flat_timing.sh`: setup -62.4 ps on the
+band's configuration address into lane 3, hold -6.2 ps at FF on a MAC input
+into lane 0, both paths that the view-based sign-off passes) and the
+statistics partition's utilization (49.88% against its 51% to 53% band).
+`make signoff` has not run as one command from a clean checkout: R08 ran its
+stages by hand in two checkouts of one build folder, as its record lists.
+Release 1.0 is partial: the sign-off command refuses `--release` and
+`--record` in one run, so each level first ran with `--record` (figures in
+`runs/signoff.csv`), then the signed-off partitions ran with `--release` from
+the checkout of commit 9e79c8d with that record: `fht_stats` gives SIGNOFF
+PASS under the release bars (about 17 minutes), and `fht_lane` gives SIGNOFF PASS under them (about 31 minutes). The top is not
+released, since it is not signed off.
+
+RTL freeze is declared at commit 5d11c83. Five RTL changes followed, each
+with its reason and test: the collar select held two cycles in reset (review
+finding DR-19, `cheviot_fht:bistreset` and `tests/guard/collar_guard.sh`), the
+top's band data registers without reset (R06's worst setup path), the scan
+outputs gated by `dft_test_mode` in the stitching (DR-18,
+`make netlist-idle`), a BIST start only after 8 all-idle cycles (DR-20,
+`cheviot_fht:bistidle`, which now runs in the sign-off bench and fails on the
+old controller), and one band collar-select register per partition and one
+lock register per lane (R07's worst top path, -42.7 ps into lane 3; the
+top's sign-off passes it in R08).
 
 The following table gives each target of the block specification with the
 figure measured so far, the run that gave it and that run's commit. A run
 number names a record in `runs/`, and a name such as `fht_lane:latency` names a
-testbench run (`+test=latency` of the lane testbench). Timing figures of R07
+testbench run (`+test=latency` of the lane testbench). Timing figures of R08
 are the sign-off command's over every mode and the slow, typical and fast
 corners, and every figure that involves the SRAM macros rests on their
 abstract (typical-only) timing views, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, lane | 941 ps | setup +3.3 ps; hold -9.2 ps at FF on 6 endpoints | R07 |
-| Core clock at SS, statistics | 941 ps | setup +27.7 ps, hold +4.6 ps (FF) | R07 |
-| Core clock at SS, top's own logic | 941 ps | setup -42.7 ps (2 endpoints into lane 3); hold +10.4 ps at FF | R07 |
-| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock (lane -9.2 ps) | R07 |
+| Core clock at SS, lane | 941 ps | setup +5.5 ps, hold +3.9 ps (FF) | R08 |
+| Core clock at SS, statistics | 941 ps | setup +27.7 ps, hold +4.6 ps (FF) | R07 database, signed off again in R08 |
+| Core clock at SS, top's own logic | 941 ps | setup -6.7 ps (1 endpoint, `tx3_tready` into lane 3); hold +2.9 ps at FF | R08 |
+| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R08 |
 | Transmit throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Receive throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Transmit latency | 7 cycles or fewer | 6 | `fht_lane:latency` |
 | Receive latency | 8 cycles or fewer | 7 | `fht_lane:latency` |
 | Histogram updates | 1 per lane per cycle | 1.0 | `fht_stats:workload` |
-| Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R07's final netlists every macro passes and one fault in a macro of each type is caught (`make netlist-mbist`) | `cheviot_fht:mbist`, R07 |
-| Functional SRAM setup slack | 40 ps at SS | not measured on R07 (flat timing was not run); on R06's databases +380.4 ps into a macro and +482.9 ps from read data (estimate) | R06 |
-| Utilization | 53% lane, 52% statistics, within 1 point | 52.40% lane, 49.88% statistics (miss) | R07 |
-| Outline | lane 25,600, statistics 8,250, top 158,500 um2 | 25,445, 8,232 and 156,891 um2 (684.13 x 229.33 um, 3.0:1) | R07 |
-| Plain channels | 12 um at most | 11.936 um between lanes | R07 |
-| Scan chains | 800 flops at most | 77 chains of at most 695 flops (lane), 654 (statistics) and 704 (top), 53,261 flops in all, shift through R07's assembled netlist | R07 |
-| SLVT share | 35% of cells at most | 0% of 277,281 cells | R07 |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.89% / 0.75%, top 1.04% / 1.04% at the statistics partition | R07 |
-| Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 56,181, 15,546 and 9,107 synthesized | R07 |
+| Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R08's final netlists every macro passes and one fault in a macro of each type is caught (`make netlist-mbist`) | `cheviot_fht:mbist`, R08 |
+| Functional SRAM setup slack | 40 ps at SS | +365.7 ps into a macro and +500.8 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R08 |
+| Utilization | 53% lane, 52% statistics, within 1 point | 52.43% lane, 49.88% statistics (miss) | R08 |
+| Outline | lane 25,600, statistics 8,250, top 158,500 um2 | 25,445, 8,232 and 156,891 um2 (684.13 x 229.33 um, 3.0:1) | R07, kept in R08 |
+| Plain channels | 12 um at most | 11.936 um between lanes | R08 |
+| Scan chains | 800 flops at most | 77 chains of at most 695 flops (lane), 654 (statistics) and 708 (top), 53,273 flops in all, shift through R08's assembled netlist | R08 |
+| SLVT share | 35% of cells at most | 0% of 277,436 cells | R08 |
+| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.89% / 0.75%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.98% against 3% | R08 |
+| Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 56,181, 15,546 and 9,186 synthesized | R08 |
 
-Figures of run R07 come from commit c46b657's checkout, into which the run's
-later fixes were pulled, with the run's own pending list; the README and
-records were written after it.
+Figures of run R08 come from the checkouts of commits 0165924 (top
+sign-off), 39f4431 (statistics sign-off) and cd96d21 (lane sign-off), whose
+flow inputs equal those of the commits that built each database (run record
+R08); the README and records were written after it.
 
 ## Tools
 
@@ -94,7 +129,9 @@ netlists). It takes about 15 minutes on 15 cores.
 
 Other targets: `make bench-LEVEL` and `make function-LEVEL` for one level,
 `make cases`, the flow stages `make lane-place`, `lane-cts`, `lane-grt`,
-`lane-route`, `lane-eco`, `lane-final`, `lane-finish` (and the same for
+`lane-route`, `lane-eco` (two ECO rounds), `lane-eco-round FHT_ECO_ROUND=N`
+(one more round on the last one's output), `lane-final`, `lane-finish` (and
+the same for
 `stats` and `top`), `make lane-views` and `make stats-views` for the
 partitions' LEF, GDS and Liberty views, the project's own checks
 `make scan-shift`, `make flat-timing`, `make check-targets`,
@@ -126,30 +163,24 @@ not run side by side on a 48 GB machine.
 ## Open items
 
 The open sign-off items are listed in `signoff/pending`, each with its figure
-and cause, and run record R07 describes them. In short:
+and cause, and run record R08 describes them. In short:
 
-- The lane's hold misses are scan-input paths that its ECO, timed on the
-  flow's own extraction, left at its margin, and its slew misses lie behind
-  one hold delay cell that drives a long wire; a second ECO round on the
-  sign-off parasitics was not run.
-- The top's setup miss is a band register that feeds all four lanes and
-  reaches lane 3 across about 500 um. The partition views are written from
-  the func constraints, where `dft_test_mode` is held at 0, so since the scan
-  outputs are gated they give the partitions' scan outputs no arc, and the
-  top sees 74 unclocked outputs. Fourteen clock pins of the time-of-day trunk
-  registers are over the clock slew limit at TT.
-- Review finding DR-20 (a BIST start in the first all-idle cycle meets a
-  histogram write in flight) fails in `tests/guard/collar_guard.sh`.
-- The statistics partition's utilization fell to 49.88% once hold repair used
-  the hold delay cells, below its 51% to 53% band.
-- Flat timing (`scripts/flat_timing.sh`) and the hand-off views were not run
-  on R07's databases. On R06's, flat timing showed the views optimistic at
-  the partition boundaries (`runs/boundary_timing.rst`): a view keeps only the
-  late clock-to-output and carries no transition limit on its pins.
-- `make signoff` did not run as one command in R07: the statistics
-  partition's ECO to sign-off ran a second time after the scan-output fixes,
-  and the top was routed on lane views from the lane's routed database before
-  its ECO and finished on the final views.
+- The top misses setup by 6.7 ps at SS on `tx3_tready` into `u_lane3`: the
+  MAC input's 380 ps budget counts from the top's mean register arrival, and
+  lane 3's clock pin stands 413 ps before it, so the lane view's 78 ps setup
+  arc leaves no room for the port buffer; the ECO's third round timed it at
+  -1.5 ps without the new wires, and a fourth round was not run.
+- Flat timing across both levels misses where the views pass: the band's
+  one configuration address register reaches lane 3's address register
+  62.4 ps late at SS, and `tx0_tready` reaches lane 0's register 6.2 ps early
+  at FF (`runs/boundary_timing.rst` compares the two per interface).
+- The statistics partition's utilization is 49.88%, below its 51% to 53%
+  band; a die about 190 um wide needs the statistics partition and the top
+  floorplanned again.
+- `make signoff` has not run from a clean checkout as one command, and
+  release 1.0 has not been made.
+- The integration notes carry R06's coordinates and clock figures, except
+  where they name R08.
 
 The clock and reset pins stand in the gap east of the statistics partition
 instead of at the centre of the north edge, because the global router took
