@@ -12,7 +12,7 @@ every partition timing view from a constraint set of its own. Every figure
 that involves the SRAM macros rests on their abstract, typical-only timing
 views, so it is an estimate. Run in two checkouts of this repository that
 share one build folder: the lane's rounds from commit b0b5373 (round 2) and
-10e9c26 (round 3), the top and every sign-off run from 39f4431 to 08035c9 as
+10e9c26 (round 3), the top and every sign-off run from 39f4431 to 9e79c8d as
 listed below, with the flow inputs of each stage unchanged while it ran.
 
 Lane: second ECO round on a fresh extraction
