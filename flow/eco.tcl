@@ -483,6 +483,25 @@ if { [info exists ::env(FHT_ECO_TOD_BYPASS)] && $::env(FHT_ECO_TOD_BYPASS) eq "1
   }
 }
 
+# Partition clock pins
+# Where FHT_ECO_PARTITION_CLOCKS is set (the top), the copies of one
+# partition get equal clock pin arrivals at the slow corner
+# (partition_clock_balance.tcl). It needs the parasitics of the repair.
+if { [info exists ::env(FHT_ECO_PARTITION_CLOCKS)] && $::env(FHT_ECO_PARTITION_CLOCKS) eq "1" } {
+  if { !$repair } {
+    error "eco: FHT_ECO_PARTITION_CLOCKS needs FHT_ECO_REPAIR, which loads the parasitics"
+  }
+  source $::env(FHT_FLOW_DIR)/cheviot_fht/partition_clock_balance.tcl
+  lassign [fht_balance_partition_clocks] balance_insts balance_nets
+  foreach inst $balance_insts {
+    lappend eco_insts $inst
+  }
+  foreach net $balance_nets {
+    lappend eco_nets $net
+  }
+  puts "eco: [llength $balance_insts] delay buffers on partition clock branches"
+}
+
 # Macro clock buffers at rail ends
 # A BUFx12f at the end of a row next to a macro sits on rails that are fed
 # from one side only, up to 5 um away, which broke the static drop limit.

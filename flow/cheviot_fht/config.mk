@@ -108,8 +108,14 @@ export FHT_ECO_SETUP_MARGIN        = 10
 export FHT_ECO_HOLD_MARGIN         = 10
 export FHT_ECO_HOLD_BUFFER_PERCENT = 2
 # Input port paths under this hold slack (ps) get delay cells on the port's
-# own branch after the repair (eco.tcl).
-export FHT_ECO_PORT_HOLD_MARGIN    = 3
+# own branch after the repair (eco.tcl). Flat timing read the MAC inputs'
+# hold 9.1 ps worse at FF than the sign-off on the lane views (tx0_tready
+# into u_lane0: +2.9 ps in the sign-off, -6.2 ps flat, R08), and the hold
+# repair left that path at +7.5 ps in the ECO's own timing.
+export FHT_ECO_PORT_HOLD_MARGIN    = 12
+# Copies of one partition get equal clock pin arrivals at the slow corner
+# (partition_clock_balance.tcl): the routed lanes of R08 stood 80 ps apart.
+export FHT_ECO_PARTITION_CLOCKS    = 1
 # Time-of-day port registers fed straight from their port buffers
 # (tod_bypass.tcl), for a database placed before placement did it
 export FHT_ECO_TOD_BYPASS          = 1
