@@ -83,10 +83,14 @@ test-table:
 
 FHT_CLOCK_REPORT = $(FHT_BUILD)/clock_report
 
-.PHONY: flat-timing clock-report
+.PHONY: flat-timing flat-excerpts clock-report
 
 flat-timing:
 	FHT_INPUT=$(FHT_BUILD)/signoff FHT_OUT=$(FHT_BUILD)/flat_timing bash scripts/flat_timing.sh
+
+# Excerpts per mode and corner for runs/flat_timing, named after FHT_RUN
+flat-excerpts:
+	python3 scripts/flat_excerpt.py --input $(FHT_BUILD)/flat_timing --run "$(FHT_RUN)" --output runs/flat_timing
 
 # Insertion delay and port-register skew of every level at both corners
 clock-report:
