@@ -242,7 +242,7 @@ if { $repair } {
 # input buffer, or a hold cell ahead of it). Each pass adds one delay cell to
 # every such path, for up to four passes.
 proc fht_port_branch_hold {hold_margin setup_margin} {
-  set delay_cell HB1xp67_ASAP7_75t_R
+  set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
   set added 0
   for {set pass 1} {$pass <= 4} {incr pass} {
     set branch_pins {}
@@ -271,26 +271,69 @@ proc fht_port_branch_hold {hold_margin setup_margin} {
     if {[dict size $branch_pins] == 0} {
       break
     }
-    # The timer gives slack in seconds; the constraints are in ps.
-    set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+    # A delay cell whose branch then misses setup under the margin is taken
+    # out again, and the next cell of the list is tried. An HB1xp67 that
+    # drives a lane pin cost up to 140 ps at SS on receive inputs (R09's
+    # first ECO attempt), so a BUFx2 comes first.
+    set inserted 0
     dict for {name record} $branch_pins {
       lassign $record start slack
-      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
-        -buffer_name eco_port_hold -net_name eco_port_hold_net]
-      if {$buffer eq "" || $buffer eq "NULL"} {
-        error "eco: insert_buffer made no delay cell for $name"
+      set pin [get_pins $name]
+      set setup_before [fht_setup_through $pin]
+      set placed 0
+      foreach delay_cell $delay_cells {
+        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+          -buffer_name eco_port_hold -net_name eco_port_hold_net]
+        if {$buffer eq "" || $buffer eq "NULL"} {
+          error "eco: insert_buffer made no delay cell for $name"
+        }
+        set setup_after [fht_setup_through $pin]
+        if {$setup_after >= min($setup_before, $setup_margin)} {
+          set placed 1
+          break
+        }
+        fht_remove_delay_cell [sta::sta_to_db_inst $buffer] $name
+        puts [format "eco: no %s at %s (from %s): setup through it %.2f ps, %.2f ps without" \
+          $delay_cell $name $start $setup_after $setup_before]
       }
-      puts [format "eco: hold delay cell %s at %s, pass %d (from %s, hold slack %.2f ps)" \
-        [get_full_name $buffer] $name $pass $start $slack]
+      if {!$placed} {
+        continue
+      }
+      puts [format "eco: hold delay cell %s (%s) at %s, pass %d (from %s, hold slack %.2f ps, setup %.2f ps)" \
+        [get_full_name $buffer] $delay_cell $name $pass $start $slack $setup_after]
       incr added
+      incr inserted
     }
-    set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
-    if {$setup_after < min($setup_before, $setup_margin)} {
-      puts [format "eco: warning: worst setup slack %.2f ps after pass %d of the port branch hold cells, %.2f ps before" \
-        $setup_after $pass $setup_before]
+    if {$inserted == 0} {
+      break
     }
   }
   puts "eco: $added hold delay cells on input port branches"
+}
+
+# Worst setup slack (ps) of the paths through a pin
+proc fht_setup_through {pin} {
+  set paths [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# The delay cell's load goes back onto the cell's input net
+proc fht_remove_delay_cell {cell load_name} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  set load [[ord::get_db_block] findITerm $load_name]
+  if {$load eq "NULL" || [$load getNet] ne $output} {
+    error "eco: $load_name is not the load of [$cell getName]"
+  }
+  $load disconnect
+  [$cell findITerm A] disconnect
+  [$cell findITerm Y] disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  $load connect $input
 }
 
 # ------------------------------------------------------------------------------
@@ -484,15 +527,16 @@ if { [info exists ::env(FHT_ECO_TOD_BYPASS)] && $::env(FHT_ECO_TOD_BYPASS) eq "1
 }
 
 # Partition clock pins
-# Where FHT_ECO_PARTITION_CLOCKS is set (the top), the copies of one
-# partition get equal clock pin arrivals at the slow corner
-# (partition_clock_balance.tcl). It needs the parasitics of the repair.
+# Where FHT_ECO_PARTITION_CLOCKS is set (the top), each partition clock pin
+# is centred on its boundary paths (partition_clock_balance.tcl). It needs
+# the parasitics of the repair.
 if { [info exists ::env(FHT_ECO_PARTITION_CLOCKS)] && $::env(FHT_ECO_PARTITION_CLOCKS) eq "1" } {
   if { !$repair } {
     error "eco: FHT_ECO_PARTITION_CLOCKS needs FHT_ECO_REPAIR, which loads the parasitics"
   }
   source $::env(FHT_FLOW_DIR)/cheviot_fht/partition_clock_balance.tcl
-  lassign [fht_balance_partition_clocks] balance_insts balance_nets
+  lassign [fht_balance_partition_clocks $::env(FHT_ECO_CLOCK_SETUP_BIAS) $::env(FHT_ECO_HOLD_MARGIN)] \
+    balance_insts balance_nets
   foreach inst $balance_insts {
     lappend eco_insts $inst
   }

@@ -105,17 +105,21 @@ export FHT_ECO_SPEF                = slow $(RESULTS_DIR)/5_4_before_eco.SS.spef 
                                      typical $(RESULTS_DIR)/5_4_before_eco.TT.spef \
                                      fast $(RESULTS_DIR)/5_4_before_eco.FF.spef
 export FHT_ECO_SETUP_MARGIN        = 10
-export FHT_ECO_HOLD_MARGIN         = 10
+# Flat timing read the MAC inputs' hold 9.1 ps worse at FF than the sign-off
+# on the lane views, and the ECO's own extraction read tx0_tready into
+# u_lane0 4.3 ps better than the sign-off's (+7.2 and +2.9 ps, R08), so the
+# hold margins cover both. Hold repair leaves input port paths alone, so
+# they get delay cells on the port's own branch after it (eco.tcl).
+export FHT_ECO_HOLD_MARGIN         = 15
 export FHT_ECO_HOLD_BUFFER_PERCENT = 2
-# Input port paths under this hold slack (ps) get delay cells on the port's
-# own branch after the repair (eco.tcl). Flat timing read the MAC inputs'
-# hold 9.1 ps worse at FF than the sign-off on the lane views (tx0_tready
-# into u_lane0: +2.9 ps in the sign-off, -6.2 ps flat, R08), and the hold
-# repair left that path at +7.5 ps in the ECO's own timing.
-export FHT_ECO_PORT_HOLD_MARGIN    = 12
-# Copies of one partition get equal clock pin arrivals at the slow corner
-# (partition_clock_balance.tcl): the routed lanes of R08 stood 80 ps apart.
+export FHT_ECO_PORT_HOLD_MARGIN    = 15
+# Each partition clock pin is centred on its boundary paths, with setup
+# slack kept this far (ps) above hold slack (partition_clock_balance.tcl).
+# The routed lane clock pins of R08 stood 80 ps apart, and flat timing read
+# the MAC inputs about 25 ps worse in setup and 9 ps worse in hold than the
+# sign-off on the views.
 export FHT_ECO_PARTITION_CLOCKS    = 1
+export FHT_ECO_CLOCK_SETUP_BIAS    = 16
 # Time-of-day port registers fed straight from their port buffers
 # (tod_bypass.tcl), for a database placed before placement did it
 export FHT_ECO_TOD_BYPASS          = 1
