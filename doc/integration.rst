@@ -20,11 +20,40 @@ fakeregfile types. Port functions are given in the Cheviot-FHT Interface
 Specification, section 2, and the structure in the Cheviot-FHT Implementation
 Specification.
 
-The figures in this document come from run R06, whose block outline is
-700 x 233.2 um with 164 x 163 um lanes. The current flow builds the smaller
-outline of the Cheviot-FHT Implementation Specification, section 9, so every
-coordinate below will change with the next full run, while the sides, layers
-and orders stay.
+The coordinates in this document are measured on the routed databases of
+run R08, in um from the block's lower-left corner. The following table gives
+the outline of the block and the place of each partition. Every partition is
+placed R0, and each core is the row area inside its die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region (R08)
+     - Size (um)
+     - Lower left (um)
+   * - Block die
+     - 684.13 x 229.33
+     - 0, 0
+   * - Block core
+     - 681.966 x 227.07
+     - 1.08, 1.08
+   * - ``u_lane0`` to ``u_lane3``
+     - 160 x 159.03
+     - 4.32, 176.256, 348.192 and 520.128 (x), 4.05 (y)
+   * - Lane core, within the lane
+     - 157.788 x 156.87
+     - 1.08, 1.08
+   * - ``u_stats``
+     - 196 x 42
+     - 243.648, 183.33
+   * - Statistics core, within the partition
+     - 193.806 x 39.69
+     - 1.08, 1.08
+
+The lanes repeat every 171.936 um, so the channels between them are
+11.936 um wide, and the band between the lanes and the statistics partition
+runs from y 163.08 to 183.33.
 
 2. Hand-off Views
 =================
@@ -78,9 +107,10 @@ mode func without port drivers, with the clock source latency at zero.
 3.1 Sides and layers
 --------------------
 
-Every signal pin is 0.032 um wide and 0.3 um deep, on the die edge. The
-following table gives each interface's side, layer and order. Pins run west
-to east on the south and north edges and south to north on the west edge.
+Every signal pin is 0.032 um wide and 0.3 um deep, on the die edge (R08).
+The following table gives each interface's side, layer and order, with pin
+centres measured on R08's database. Pins run west to east on the south and
+north edges and south to north on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -89,33 +119,34 @@ to east on the south and north edges and south to north on the west edge.
    * - Interface
      - Side
      - Layer
-     - Order and position (R06)
+     - Order and position (R08)
    * - MAC streams, lane ``N``
      - south
      - M7
-     - byte-interleaved order of section 3.2, each pin straight below the
-       lane pin that it feeds, at a pitch of 0.512 or 0.576 um. Lane 0 spans
-       x 6.400 to 166.208, lane 1 x 182.272 to 342.016, lane 2 x 358.080 to
-       517.888 and lane 3 x 533.888 to 693.696.
+     - byte-interleaved order of section 3.2, each pin at the x of the lane
+       pin that it feeds (within 0.03 um), at a pitch of 0.512 or 0.576 um.
+       Lane 0 spans x 6.416 to 162.128, lane 1 x 178.384 to 334.096, lane 2
+       x 350.288 to 506.000 and lane 3 x 522.256 to 677.968.
    * - ``tod_time[79:0]``
      - south
      - M7
      - bit 0 first, every other track (0.128 um) across the foot of the
-       channel between lanes 1 and 2, x 344.896 to 355.008
+       channel between lanes 1 and 2, x 337.104 to 347.216
    * - ``clk``, ``rst_n``
      - north
      - M7
-     - ``clk`` at x 449.344, ``rst_n`` at x 450.368, in the gap east of the
-       statistics partition
+     - ``clk`` at x 441.168, ``rst_n`` at x 442.128, in the gap east of the
+       statistics partition (east edge x 439.648)
    * - Test
      - west
      - M6
      - ``dft_scan_en``, ``dft_test_mode``, then ``dft_scan_in[k]`` and
-       ``dft_scan_out[k]`` side by side for k = 0 to 76, y 167.04 to 229.184
+       ``dft_scan_out[k]`` side by side for k = 0 to 76, 0.384 or 0.448 um
+       apart, y 163.088 to 225.296
    * - ``VDD``, ``VSS``
      - top
      - M9
-     - straps across the whole die (section 6)
+     - straps across the core (section 6)
 
 3.2 MAC pin order
 -----------------
@@ -265,10 +296,13 @@ answered. In mode shift the constraints hold ``rst_n`` high.
 6.1 Supply pins
 ---------------
 
-``VDD`` and ``VSS`` are M9 straps that run the full height of the die (y 1.071
-to 231.939 um in R06). Each strap is a pin of the block, and the sign-off drop
-analysis holds every strap at the supply over its whole length. The following
-table gives the straps of R06.
+``VDD`` and ``VSS`` are M9 straps that run the height of the core, y 1.071
+to 228.159 um in R08, which is 1.071 um inside the south edge and 1.171 um
+inside the north edge. Each strap is a pin of the block, and the sign-off
+drop analysis holds every strap at the supply over its whole length. The
+following table gives the M9 and M8 straps of R08, each by its west or south
+edge. The top regions are the channels, the band and the north row beside
+the statistics partition.
 
 .. list-table::
    :header-rows: 1
@@ -279,32 +313,55 @@ table gives the straps of R06.
      - Straps
      - Width (um)
      - Position (um)
-   * - ``VSS``
-     - M9
-     - 65
-     - 1.6
-     - x = 2.28 + 10.8k, k = 0 to 64 (west edge of strap)
    * - ``VDD``
      - M9
-     - 65
+     - 126
      - 1.6
-     - x = 5.48 + 10.8k, k = 0 to 64
+     - x = 4.691 + 5.4k, k = 0 to 125
+   * - ``VSS``
+     - M9
+     - 125
+     - 1.6
+     - x = 7.371 + 5.4k, k = 0 to 124
    * - ``VSS``
      - M8
-     - 22
+     - 21
      - 1.6
-     - y = 2.28 + 10.8k, inside the block
+     - y = 2.28 + 10.8k, k = 0 to 20, in the top regions (k = 0 to 15 as
+       short pieces in the channels)
    * - ``VDD``
      - M8
      - 21
      - 1.6
-     - y = 5.48 + 10.8k, inside the block
+     - y = 5.48 + 10.8k, k = 0 to 20, in the top regions (k = 0 to 14 as
+       short pieces in the channels)
+   * - ``VSS``
+     - M8
+     - 30 per lane
+     - 0.96
+     - y = 4.625 + 5.4k, k = 0 to 29, over each lane
+   * - ``VDD``
+     - M8
+     - 29 per lane
+     - 0.96
+     - y = 6.085 + 5.4k, k = 0 to 28, over each lane
+   * - ``VSS``
+     - M8
+     - 8
+     - 0.96
+     - y = 183.905 + 5.4k, k = 0 to 7, over the statistics partition
+   * - ``VDD``
+     - M8
+     - 8
+     - 0.96
+     - y = 185.365 + 5.4k, k = 0 to 7, over the statistics partition
 
-Below M8, M7 straps (0.544 um on a 21.6 um pitch) join the top's M6 straps and
-the partitions' M6 supply pins (Cheviot-FHT Implementation Specification,
-section 10). The chip's grid must join every M9 strap, either by continuing
-the straps on the same tracks beyond the north and south edges, or from the pad layer above the block. No other chip metal may
-enter the outline.
+Below M8, M7 straps 0.544 um wide join the top's M6 straps on a 21.6 um
+pitch, and the partitions' M6 supply pins in a VDD and VSS pair every 5.4 um
+(Cheviot-FHT Implementation Specification, section 10). The chip's grid must
+join every M9 strap, either by continuing the straps on the same tracks
+beyond the north and south edges, or from the pad layer above the block. No
+other chip metal may enter the outline.
 
 6.2 Static drop
 ---------------
@@ -354,28 +411,32 @@ current spread along the straps read 0.76% and 0.80% (R06).
 Scan shift runs at 5 ns with ``dft_scan_en`` high. ``dft_test_mode`` turns on
 the memory scan bypass and the clock gates' test enable, and the scan outputs
 are zero while it is low. Every chain stays inside one level. The following
-table gives the 77 chains of the R06 netlists, all of which passed the scan
-shift simulation (Test results).
+table gives the 77 chains of the R08 netlists (53,273 flops), all of which
+passed the scan shift simulation (Test results).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Level
      - Chains
      - Flops per chain
+     - Flops per instance
      - Instances
    * - Lane ``n``
      - 17n to 17n+16
-     - 693 or 694
+     - 9 of 695, 8 of 694
+     - 11,807
      - 4
    * - Statistics
      - 68 to 73
-     - 650 or 651
+     - 5 of 654, 1 of 653
+     - 3,923
      - 1
    * - Top level
      - 74 to 76
-     - 703 or 704
+     - 1 of 708, 2 of 707
+     - 2,122
      - 1
 
 Each hop runs from ``QN`` to ``SI``, so a chain with an odd flop count comes
@@ -426,8 +487,8 @@ on the macro models.
 10. Open Items
 ==============
 
-The following items are open in R08 (the run of record; the coordinates and
-clock figures in the sections above are still R06's):
+The following items are open in R08 (the run of record; the figures marked
+R06 in the sections above were not measured again):
 
 - The top level is not signed off (SIGNOFF OPEN): setup misses by 6.7 ps at
   the slow corner on one endpoint, ``tx3_tready`` into ``u_lane3``. Both
@@ -443,5 +504,5 @@ clock figures in the sections above are still R06's):
   transition on every net to 320 ps instead.
 - Several partition port budgets disagree with the top's measured wires and
   clock offsets (Cheviot-FHT Implementation Specification, section 12).
-- The coordinates, pin positions and clock insertion figures above were not
-  measured again on R08's databases.
+- The clock insertion figures of section 4 were not measured again on R08's
+  databases.
