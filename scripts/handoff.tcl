@@ -77,8 +77,39 @@ set corner $::env(FHT_HANDOFF_CORNER)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
+# The abstract's obstructions end at the core's east edge (R08: x 683.046
+# on a 684.13 um die), which leaves a strip of the outline open on every
+# layer, so each obstruction rectangle is widened to the die.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+    [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
+  set channel [open $out/$level.lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set in_obstruction 0
+  set widened 0
+  set text {}
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [string trim $line] eq "END"} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$outline"
+      incr widened
+    }
+    lappend text $line
+  }
+  if {$widened == 0} {
+    error "handoff: $out/$level.lef has no obstruction rectangle"
+  }
+  set channel [open $out/$level.lef w]
+  puts -nonewline $channel [join $text "\n"]
+  close $channel
+  puts "handoff: $widened obstruction rectangles of $level.lef set to the die outline"
 }
 
 # ------------------------------------------------------------------------------
