@@ -60,7 +60,8 @@
       "+test=reset",
       "+test=clear",
       "+test=bistreset",
-      "+test=bistidle"
+      "+test=bistidle",
+      "+test=clearidle"
     ]
   },
   "spec": "doc/spec.rst",

@@ -224,3 +224,24 @@ that covers it.
        ``tests/guard/collar_guard.sh``. With the controller before the fix
        the first start record is accepted and the register file's own
        assertion stops the run at the statistics collars.
+
+3. Related Checks
+=================
+
+A statistics clear has the structure that DR-20 found in the BIST start: it
+is accepted in the first cycle in which ``lanes_idle`` is high at the
+statistics partition, and it waits for no event still in the pipeline. The
+last latency and error events of a lane reach the statistics inputs 2
+cycles before that and its register-file write port up to 2 cycles after it,
+while the sweep writes from the second cycle after acceptance. The sweep
+owns the write port (``func_waddr`` selects the sweep address) and blocks
+new events, so an event in flight is either written before the sweep's first
+write or dropped, which equals counting it and clearing it. The Cheviot-FHT
+Interface Specification, section 4.2, states this outcome.
+
+``cheviot_fht:clearidle`` covers it in the sign-off bench: lane 3 is
+disabled last in a packet that then asks for a clear until one is
+accepted, in three trials one cycle apart, and every histogram bin and flow
+counter of lane 3 must read zero afterwards. A scratch copy of the
+statistics units in which the event write wins over the sweep fails it
+(histogram word 0 of lane 3 reads 0x5e).

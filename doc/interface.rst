@@ -752,6 +752,10 @@ The following rules give the outcome where requests meet.
 - A clear is accepted only while ``lanes_idle`` is high and no sweep runs, and
   returns BUSY otherwise. Events arriving during a sweep are dropped, which
   cannot happen in operation because lanes cannot be enabled during a sweep.
+- A lane's last events can still be inside the statistics pipeline for up to
+  3 cycles after a clear is accepted. The sweep takes the register files'
+  write port, so such an event is dropped, with the same result as counting
+  it and then clearing it.
 - After reset, and after an accepted clear, every word is written to zero in
   128 cycles. ``stats_sweeping`` is high from the first cycle after reset until
   the sweep ends.

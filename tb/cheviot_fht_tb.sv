@@ -2211,6 +2211,80 @@ module cheviot_fht_tb;
     end
   endtask
 
+  // A statistics clear taken in the first cycles with every lane idle meets
+  // lane 3's last events still inside the statistics pipeline. The sweep
+  // owns the register files' write port, so every bin and counter must read
+  // zero afterwards.
+  task automatic run_clearidle();
+    int accepted_record;
+    int offsets [3];
+    int first_clear;
+    for (int trial = 0; trial < 3; trial++) begin
+      start_after_reset();
+      configure_all(9, 2, 4);
+      enable_all(4);
+      steps(300);
+      records_clear();
+      for (int lane = 0; lane < LANES - 1; lane++) begin
+        add_write(lane, LANE_CTRL, 0);
+      end
+      exec_packet();
+
+      records_clear();
+      add_write(3, LANE_CTRL, 0);
+      for (int index = 0; index < trial; index++) begin
+        add_record(OP_NOP, TGT_DECODER, 0, 0, ST_OK, 1'b0, 0);
+      end
+      first_clear = rec_count;
+      while (rec_count < 8) begin
+        add_record(OP_WRITE, TGT_STATS, STATS_CTRL, 1, ANY, 1'b0, 0);
+      end
+      exec_packet();
+      accepted_record = -1;
+      for (int index = first_clear; index < 8; index++) begin
+        if (rec_status[index] == ST_OK && accepted_record < 0) begin
+          accepted_record = index;
+        end else if (rec_status[index] != ST_BUSY) begin
+          fail($sformatf("trial %0d clear record %0d status %0d", trial, index, rec_status[index]));
+        end
+      end
+      if (accepted_record < 0) begin
+        fail($sformatf("trial %0d: no clear accepted", trial));
+      end
+      if (accepted_record == first_clear) begin
+        fail($sformatf("trial %0d: the first clear record was accepted, so the test does not reach the first cycle that takes a clear", trial));
+      end
+      $display("clearidle trial %0d: clear record %0d of %0d..7 accepted", trial, accepted_record, first_clear);
+      offsets[trial] = trial + 3 * (accepted_record - first_clear);
+      for (int lane = 0; lane < LANES; lane++) begin
+        loop_on[lane] = 1'b0;
+      end
+      wait_sweep();
+
+      // Every bin and flow counter of lane 3
+      records_clear();
+      for (int bin = 0; bin < 256; bin++) begin
+        add_read(TGT_STATS, 16'h1000 + 16'(256 * 3 + bin), 0);
+        if (rec_count == 8) begin
+          exec_packet();
+          records_clear();
+        end
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int half = 0; half < 2; half++) begin
+          add_read(TGT_STATS, 16'h2000 + 16'(256 * 3 + 2 * slot_flow[slot] + half), 0);
+        end
+      end
+      exec_packet();
+    end
+
+    // The three accepted clears fall in three consecutive cycles
+    offsets.sort();
+    if (offsets[1] != offsets[0] + 1 || offsets[2] != offsets[0] + 2) begin
+      fail($sformatf("clear cycles %0d %0d %0d are not consecutive", offsets[0], offsets[1], offsets[2]));
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -2284,6 +2358,7 @@ module cheviot_fht_tb;
       "clear":     run_clear();
       "bistreset": run_bistreset();
       "bistidle":  run_bistidle();
+      "clearidle": run_clearidle();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     steps(20);
