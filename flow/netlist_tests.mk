@@ -9,7 +9,9 @@
 FHT_NETLIST_BUILD ?= $(FHT_BUILD)
 FHT_NETLIST_RUN   ?=
 FHT_NETLIST_OUT   ?= $(FHT_BUILD)/netlist_tests/$(FHT_NETLIST_RUN)
+FHT_NETLIST_TABLE ?= runs/test_results.rst
 FHT_NETLIST_JOBS  ?= 2
+FHT_NETLIST_SEEDS ?= 1 2
 
 FHT_NETLIST_BENCH  = python3 tests/netlist/netlist_bench.py
 FHT_NETLIST_ARGS   = --build $(FHT_NETLIST_BUILD) --run "$(FHT_NETLIST_RUN)" \
@@ -19,7 +21,7 @@ FHT_NETLIST_TOP    = $(FHT_NETLIST_BUILD)/cheviot_fht/results/asap7/cheviot_fht/
 FHT_NETLIST_LANE   = $(FHT_NETLIST_BUILD)/fht_lane/results/asap7/fht_lane/base/6_final.v
 FHT_NETLIST_STATS  = $(FHT_NETLIST_BUILD)/fht_stats/results/asap7/fht_stats/base/6_final.v
 
-.PHONY: netlist-run-name netlist-idle netlist-mbist netlist-scan netlist-tests netlist-table
+.PHONY: netlist-run-name netlist-idle netlist-mbist netlist-reset netlist-scan netlist-tests netlist-table
 
 netlist-run-name:
 	@test -n "$(FHT_NETLIST_RUN)" || { echo "FAIL  FHT_NETLIST_RUN names no run"; exit 1; }
@@ -42,6 +44,11 @@ netlist-idle-%: netlist-run-name
 netlist-mbist: netlist-run-name
 	$(FHT_NETLIST_BENCH) mbist $(FHT_NETLIST_ARGS)
 
+# The bench's reset and bistreset tests at each seed, up to
+# FHT_NETLIST_JOBS runs at once
+netlist-reset: netlist-run-name
+	$(FHT_NETLIST_BENCH) reset $(FHT_NETLIST_ARGS) --seeds $(FHT_NETLIST_SEEDS)
+
 # ------------------------------------------------------------------------------
 # Scan shift through every chain of the assembled top
 # ------------------------------------------------------------------------------
@@ -60,6 +67,7 @@ netlist-tests: netlist-run-name
 	status=0; \
 	$(MAKE) --no-print-directory netlist-idle || status=1; \
 	$(MAKE) --no-print-directory netlist-mbist || status=1; \
+	$(MAKE) --no-print-directory netlist-reset || status=1; \
 	$(MAKE) --no-print-directory netlist-scan || status=1; \
 	$(MAKE) --no-print-directory netlist-table || status=1; \
 	exit $$status
@@ -67,4 +75,5 @@ netlist-tests: netlist-run-name
 netlist-table: netlist-run-name
 	python3 scripts/test_table.py --run "$(FHT_NETLIST_RUN)" --build $(FHT_NETLIST_BUILD) \
 	  --mbist $(FHT_NETLIST_OUT)/bench/mbist.rpt --idle $(FHT_NETLIST_OUT)/bench/idle.rpt \
-	  --scan $(FHT_NETLIST_OUT)/scan/scan_shift.rpt --output runs/test_results.rst
+	  --scan $(FHT_NETLIST_OUT)/scan/scan_shift.rpt --reset $(FHT_NETLIST_OUT)/bench/reset.rpt \
+	  --output $(FHT_NETLIST_TABLE)

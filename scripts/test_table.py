@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # test_table.py
-# Per-macro BIST and per-chain scan results table
+# BIST, scan and reset results on the final netlists
 # ==============================================================================
 
 import argparse
@@ -15,12 +15,15 @@ PACKAGE = os.path.join(ROOT, "rtl", "fht_pkg.sv")
 
 MACROS = 32
 LEVELS = ("cheviot_fht", "fht_lane", "fht_stats")
+RESET_TESTS = ("reset", "bistreset")
+RESET_SEEDS = 2
 
 MBIST_ROW = re.compile(r"^(\d+)\s+(\S+)\s+(\d+x\d+(?: 1R1W)?)\s+(pass|fail)\s+(PASS|FAIL)\s+(\S+)$")
 MBIST_CYCLES = re.compile(r"^cycles (\d+)$")
 IDLE_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(PASS|FAIL)((?<=PASS)|(?<=FAIL) .+)$")
 CHAIN_ROW = re.compile(r"^(\d+)\s+(\d+|-)\s+(true|inverted|-)\s+(PASS|FAIL)((?<=PASS) \d+ bits|(?<=FAIL) .+)$")
-BENCH_SUMMARY = re.compile(r"^(MBIST|IDLE) (PASS|FAIL) (\S+) (\S+) (\S+)$")
+RESET_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+|-)\s+(\d+)\s+(PASS|FAIL)((?<=PASS)|(?<=FAIL) .+)$")
+BENCH_SUMMARY = re.compile(r"^(MBIST|IDLE|RESET) (PASS|FAIL) (\S+) (\S+) (\S+)$")
 SCAN_SUMMARY = re.compile(r"^SCAN (PASS|FAIL) (\S+) (\S+)$")
 
 
@@ -107,6 +110,30 @@ def read_idle(path):
     if not results:
         raise TableError(f"{path}: no chain rows")
     return summary, tests, results, reasons
+
+
+def read_reset(path):
+    runs = []
+    summary = None
+    reasons = []
+    for line in report_lines(path, "test"):
+        match = RESET_ROW.match(line)
+        if match:
+            test, seed, cycles, seconds, verdict, detail = match.groups()
+            if any(run[:2] == (test, int(seed)) for run in runs):
+                raise TableError(f"{path}: {test} seed {seed} is reported twice")
+            runs.append((test, int(seed), None if cycles == "-" else int(cycles), int(seconds),
+                         verdict, detail.strip()))
+            continue
+        if line.startswith("FAIL  "):
+            reasons.append(line[6:].strip())
+            continue
+        summary = summary_of(path, line, "RESET")
+    if summary is None:
+        raise TableError(f"{path}: no RESET summary line")
+    if not runs:
+        raise TableError(f"{path}: no run rows")
+    return summary, runs, reasons
 
 
 def read_scan(path):
@@ -202,8 +229,8 @@ def paragraph(text, first="", rest=""):
                          break_long_words=False, break_on_hyphens=False) + [""]
 
 
-def list_table(rows):
-    lines = [".. list-table::", "   :header-rows: 1", "   :widths: 18 26 14 42", ""]
+def list_table(rows, widths="18 26 14 42"):
+    lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {widths}", ""]
     for row in rows:
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {cell}" for cell in row[1:])
@@ -211,12 +238,13 @@ def list_table(rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Per-macro BIST and per-chain scan results table")
+    parser = argparse.ArgumentParser(description="BIST, scan and reset results on the final netlists")
     parser.add_argument("--run", required=True, help="name of the run that made the netlists")
     parser.add_argument("--build", required=True, help="that run's build folder")
     parser.add_argument("--mbist", required=True, help="mbist.rpt of tests/netlist/netlist_bench.py")
     parser.add_argument("--idle", required=True, help="idle.rpt of tests/netlist/netlist_bench.py")
     parser.add_argument("--scan", required=True, help="scan_shift.rpt of the assembled top")
+    parser.add_argument("--reset", required=True, help="reset.rpt of tests/netlist/netlist_bench.py")
     parser.add_argument("--output", required=True, help="table file")
     arguments = parser.parse_args()
     build = os.path.realpath(arguments.build)
@@ -283,6 +311,26 @@ def main():
         if idle_summary[0] != "PASS":
             other = [reason for reason in idle_reasons if "dft_scan_out[" not in reason]
             misses += report_misses("idle", other, [miss for miss in misses if "scan outputs not 0" in miss])
+
+        # Reset runs
+        reset_summary, resets, reset_reasons = read_reset(arguments.reset)
+        check_run(arguments.reset, reset_summary, arguments.run, build)
+        reset_rows = [("Test", "Seed", "Cycles", "Result")]
+        reset_misses = []
+        for test, seed, cycles_out, _, verdict, detail in resets:
+            detail = re.sub(r" \(see [^)]*\)", "", detail)
+            reset_rows.append((f"``{test}``", str(seed), "-" if cycles_out is None else str(cycles_out),
+                               "pass" if verdict == "PASS" else f"FAIL, {detail}"))
+            if verdict != "PASS":
+                reset_misses.append(f"reset test {test}, seed {seed}: {detail}")
+        for test in RESET_TESTS:
+            seeds = sum(1 for run in resets if run[0] == test)
+            if seeds < RESET_SEEDS:
+                reset_misses.append(f"reset test {test}: {seeds} of {RESET_SEEDS} seeds run")
+        if reset_summary[0] != "PASS":
+            reset_misses += report_misses("reset", [reason for reason in reset_reasons if " seed " not in reason],
+                                          reset_misses)
+        misses += reset_misses
     except (TableError, OSError) as error:
         print(f"FAIL  {error}")
         print(f"TABLE FAIL, {arguments.output} not written")
@@ -297,7 +345,7 @@ def main():
     lines = [
         ".. " + "=" * 76,
         f".. {os.path.basename(arguments.output)}",
-        ".. Memory BIST result per macro and scan result per chain",
+        ".. BIST, scan and reset results on the final netlists",
         ".. " + "=" * 76,
         "",
         ".. Written by scripts/test_table.py from the reports of make netlist-tests.",
@@ -316,13 +364,29 @@ def main():
     lines += paragraph(f"``make netlist-idle {make}`` ran the top bench's {' and '.join(tests)} runs and "
                        "checked every scan output against 0 in each cycle after the first reset.", "* ", "  ")[:-1]
     lines += paragraph(f"``make netlist-scan {make}`` traced and shifted every scan chain of the top with its "
-                       "partitions.", "* ", "  ")
+                       "partitions.", "* ", "  ")[:-1]
+    lines += paragraph(f"``make netlist-reset {make}`` ran the top bench's reset tests, each from a random "
+                       "start state at every seed.", "* ", "  ")
     if misses:
         lines += ["The following items fail:", ""]
         for miss in misses:
             lines += paragraph(miss, "* ", "  ")[:-1]
         lines += [""]
+
+    lines += ["1. Macros and scan chains", "-" * 25, ""]
+    lines += paragraph("The following table gives the March C- result of every macro and the shift and idle "
+                       "results of every scan chain.")
     lines += list_table(rows) + [""]
+
+    lines += ["2. Reset runs", "-" * 13, ""]
+    lines += paragraph("The ``reset`` test applies minimum-length resets in mid-traffic and in the middle of a "
+                       "configuration packet's beats, records and response, each followed by an access in "
+                       "the first cycle after the reset. The ``bistreset`` test applies one in each phase of a "
+                       "March C- run. Every run is judged by the testbench's own verdict, and a run that "
+                       "gives none, crashes or times out fails. Cycles are those with ``rst_n`` high after "
+                       "the first reset.")
+    lines += paragraph("The following table gives every reset run.")
+    lines += list_table(reset_rows, "18 10 14 58") + [""]
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines))
 
@@ -330,7 +394,7 @@ def main():
         print(f"FAIL  {miss}")
     verdict = "FAIL" if misses else "PASS"
     print(f"TABLE {verdict} run {arguments.run}, {MACROS} macros, {len(chains)} chains, "
-          f"{len(misses)} failing items, {arguments.output} written")
+          f"{len(resets)} reset runs, {len(misses)} failing items, {arguments.output} written")
     return 1 if misses else 0
 
 

@@ -9,9 +9,11 @@ import hashlib
 import json
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
@@ -32,6 +34,10 @@ IDLE_TESTS = {
     "fht_lane": ("workload",),
     "fht_stats": ("workload", "bist"),
 }
+
+# Reset tests of the top bench, each from a random start state per seed
+RESET_TESTS = ("reset", "bistreset")
+RESET_SEEDS = (1, 2)
 
 MACROS = 32
 MBIST_CYCLE_LIMIT = 30000
@@ -117,19 +123,32 @@ def fingerprint(command, generated):
     return digest.hexdigest()
 
 
-def run_tool(command, log_path, timeout, cwd=None):
+def run_tool(command, log_path, timeout, cwd=None, own_group=False):
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()
         try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=timeout, cwd=cwd)
-        except subprocess.TimeoutExpired:
-            raise BenchError(f"{os.path.basename(command[0])} timed out after {timeout} s (see {log_path})")
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=cwd,
+                                       start_new_session=own_group)
         except FileNotFoundError:
             raise BenchError(f"{command[0]} is not installed")
-    if result.returncode != 0:
-        raise BenchError(f"{os.path.basename(command[0])} exited with {result.returncode} (see {log_path})")
+
+        # verilator is a wrapper script, so the build runs in its own process
+        # group and a time-out kills the whole group. A verilator_bin left
+        # running would go on writing the model.
+        try:
+            returncode = process.wait(timeout=timeout)
+        except BaseException as error:
+            if own_group:
+                os.killpg(process.pid, signal.SIGKILL)
+            else:
+                process.kill()
+            process.wait()
+            if isinstance(error, subprocess.TimeoutExpired):
+                raise BenchError(f"{os.path.basename(command[0])} timed out after {timeout} s (see {log_path})")
+            raise
+    if returncode != 0:
+        raise BenchError(f"{os.path.basename(command[0])} exited with {returncode} (see {log_path})")
 
 
 def build(out, level, netlists, jobs, timeout):
@@ -188,7 +207,7 @@ def build(out, level, netlists, jobs, timeout):
         os.remove(stamp_path)
 
     start = time.time()
-    run_tool(command, os.path.join(out, "build.log"), timeout, cwd=ROOT)
+    run_tool(command, os.path.join(out, "build.log"), timeout, cwd=ROOT, own_group=True)
     if not os.path.isfile(image):
         raise BenchError(f"Verilator gave no {image}")
     with open(stamp_path, "w") as handle:
@@ -205,9 +224,9 @@ def run_name(plusargs):
     return ",".join(argument.lstrip("+") for argument in plusargs)
 
 
-def simulate(image, level, out, plusargs, seed, timeout):
+def simulate(image, level, out, plusargs, seed, timeout, name=None):
     """One bench run; returns its name and log lines"""
-    name = run_name(plusargs)
+    name = name or run_name(plusargs)
     log_path = os.path.join(out, f"run.{name}.log")
     command = [image] + plusargs + [f"+period_ns={design_of(level)[2]}",
                                     f"+verilator+seed+{seed}", "+verilator+rand+reset+2"]
@@ -281,6 +300,20 @@ def read_mbist(name, lines):
     if sorted(macros) != list(range(MACROS)):
         raise BenchError(f"run {name}: results for {len(macros)} of {MACROS} macros")
     return macros, cycles
+
+
+def log_lines(path):
+    if not os.path.isfile(path):
+        return []
+    with open(path, errors="replace") as handle:
+        return [line.rstrip("\n") for line in handle]
+
+
+def first_error(lines):
+    for line in lines:
+        if line.startswith(("%Error", "%Fatal", "ERROR ", "BENCH FAIL")) or "Assertion failed" in line:
+            return line.strip()
+    return None
 
 
 # ==============================================================================
@@ -379,21 +412,64 @@ def check_mbist(arguments, image, chains):
     return header, rows, failures
 
 
+def reset_run(arguments, image, test, seed):
+    """One reset test at one seed; returns test, seed, cycles, seconds, verdict"""
+    plusargs = [f"+test={test}", "+scan_idle"]
+    name = f"{run_name(plusargs)},seed={seed}"
+    start = time.time()
+    try:
+        _, lines = simulate(image, arguments.level, arguments.out, plusargs, seed, arguments.timeout, name)
+        verdict = bench_verdict(name, lines)
+    except BenchError as error:
+        lines = log_lines(os.path.join(arguments.out, f"run.{name}.log"))
+        detail = first_error(lines)
+        verdict = f"FAIL {error}" + (f" ({detail})" if detail else "")
+
+    # The idle monitor counts the cycles out of reset after the first reset
+    cycles = None
+    for line in lines:
+        match = IDLE_LINE.match(line)
+        if match and match.group(1) == "0":
+            cycles = int(match.group(2))
+    return test, seed, cycles, time.time() - start, verdict
+
+
+def check_reset(arguments, image, chains):
+    cases = [(test, seed) for test in arguments.tests or RESET_TESTS for seed in arguments.seeds]
+
+    # Up to --jobs runs at once, one thread each
+    with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        results = list(pool.map(lambda case: reset_run(arguments, image, *case), cases))
+
+    rows = []
+    failures = []
+    for test, seed, cycles, seconds, verdict in results:
+        count = "-" if cycles is None else str(cycles)
+        rows.append(f"{test:<10} {seed:>6} {count:>8} {seconds:>8.0f}  {verdict}")
+        if verdict != "PASS":
+            failures.append(f"{test} seed {seed}: {verdict.removeprefix('FAIL ')}")
+
+    header = f"{'test':<10} {'seed':>6} {'cycles':>8} {'seconds':>8}  result"
+    return header, rows, failures
+
+
 # ==============================================================================
 # Main
 # ==============================================================================
 
 def main():
     parser = argparse.ArgumentParser(description="Top bench on the assembled final netlists")
-    parser.add_argument("check", choices=("idle", "mbist"))
+    parser.add_argument("check", choices=("idle", "mbist", "reset"))
     parser.add_argument("--build", required=True, help="build folder that holds the three levels' results")
     parser.add_argument("--netlist", action="append", default=[],
                         help="netlist to use instead of the build folder's, the level's first")
     parser.add_argument("--run", required=True, help="name of the run that made the netlists")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--level", choices=LEVELS, default="cheviot_fht")
-    parser.add_argument("--tests", nargs="+", help="bench tests of the idle check")
+    parser.add_argument("--tests", nargs="+", help="bench tests of the idle or reset check")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seeds", type=int, nargs="+", default=list(RESET_SEEDS),
+                        help="seeds of the reset check, one run of each test per seed")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=7200)
     arguments = parser.parse_args()
@@ -410,8 +486,8 @@ def main():
     try:
         if not re.fullmatch(r"\S+", arguments.run):
             raise BenchError(f"run name '{arguments.run}' is empty or holds a space")
-        if arguments.check == "mbist" and arguments.level != "cheviot_fht":
-            raise BenchError("March C- runs on the assembled top only")
+        if arguments.check in ("mbist", "reset") and arguments.level != "cheviot_fht":
+            raise BenchError(f"the {arguments.check} check runs on the assembled top only")
         if arguments.netlist:
             netlists = [os.path.realpath(path) for path in arguments.netlist]
             for path in netlists:
@@ -420,17 +496,15 @@ def main():
         else:
             netlists = netlist_paths(build_root, arguments.level)
         image, chains = build(arguments.out, arguments.level, netlists, arguments.jobs, arguments.timeout)
-        if arguments.check == "idle":
-            header, rows, failures = check_idle(arguments, image, chains)
-        else:
-            header, rows, failures = check_mbist(arguments, image, chains)
+        checks = {"idle": check_idle, "mbist": check_mbist, "reset": check_reset}
+        header, rows, failures = checks[arguments.check](arguments, image, chains)
         if not rows:
             failures.append("no result rows")
     except (BenchError, OSError, ValueError, KeyError) as error:
         failures.append(str(error))
 
     verdict = "FAIL" if failures else "PASS"
-    label = "IDLE" if arguments.check == "idle" else "MBIST"
+    label = arguments.check.upper()
     location = os.path.realpath(arguments.netlist[0]) if arguments.netlist else build_root
     summary = f"{label} {verdict} {arguments.level} {arguments.run} {location}"
     lines = ([header] if header else []) + rows + [f"FAIL  {failure}" for failure in failures] + [summary]
