@@ -70,7 +70,8 @@ scan-top:
 scan-shift: scan-lane scan-stats scan-top
 
 # The netlist runs on the assembled top (March C- per macro, scan outputs
-# idle, scan shift per chain) and the results table. FHT_RUN names the run
+# idle, resets in mid-traffic, mid-packet and mid-BIST, scan shift per chain)
+# and the results table. FHT_RUN names the run
 # in the table; by default it is the commit.
 FHT_RUN ?= commit-$(shell git rev-parse --short HEAD)
 
@@ -102,3 +103,32 @@ clock-report:
 	    FHT_SPEF=$(FHT_BUILD)/signoff/$$level/parasitics/$$kit.spef \
 	    openroad -exit -no_init scripts/clock_report.tcl > $(FHT_CLOCK_REPORT)/$$level-$$corner.txt || exit 1; \
 	done; done
+
+# ------------------------------------------------------------------------------
+# Partition port budgets
+# ------------------------------------------------------------------------------
+
+# Delays that the routed top leaves each partition interface, against the
+# partition SDC budgets, with the flat timing slack of the same run. Each
+# openroad session loads one mode at one corner, two at a time.
+FHT_PORT_BUDGETS   ?= $(FHT_BUILD)/port_budgets
+FHT_TOP_PARASITICS ?= $(FHT_BUILD)/signoff/cheviot_fht/parasitics
+FHT_FLAT           ?= $(FHT_BUILD)/flat_timing
+FHT_SESSIONS        = $(FHT_PORT_BUDGETS)/$(FHT_RUN)
+
+.PHONY: port-budgets
+
+port-budgets:
+	rm -rf $(FHT_SESSIONS)
+	mkdir -p $(FHT_SESSIONS)
+	printf '%s\n' func-slow func-fast mbist-slow mbist-fast shift-slow shift-fast | \
+	xargs -P 2 -I @ sh -c ' \
+	  mode=$${0%-*}; corner=$${0#*-}; \
+	  case $$corner in slow) kit=SS ;; fast) kit=FF ;; esac; \
+	  FHT_MODE=$$mode FHT_CORNER=$$corner FHT_ODB=$(FHT_TOP_ODB) FHT_SPEF=$(FHT_TOP_PARASITICS)/$$kit.spef \
+	    FHT_VIEWS=$(FHT_VIEWS) FHT_OUT=$(FHT_SESSIONS)/$$0.tsv \
+	    timeout 1800 openroad -exit -no_init -threads 1 scripts/port_budgets.tcl > $(FHT_SESSIONS)/$$0.log 2>&1 \
+	  || { grep -h "^FAIL" $(FHT_SESSIONS)/$$0.log || echo "FAIL  port_budgets: session $$0 stopped, see $(FHT_SESSIONS)/$$0.log"; exit 1; }' @ \
+	|| exit 1
+	python3 scripts/port_budgets.py --sessions $(FHT_SESSIONS) --clock-report $(FHT_CLOCK_REPORT) \
+	  --flat $(FHT_FLAT) --run "$(FHT_RUN)" --output $(FHT_PORT_BUDGETS)/$(FHT_RUN).txt
