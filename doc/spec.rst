@@ -530,19 +530,39 @@ insertion delay. For an output it is the top's wire and the capture
 register's setup, plus the partition's mean arrival, less the capture clock
 arrival. For the MAC and scan ports the block's own budget, counted from the
 top's reference register, takes the place of the top register. The figures
-below were measured on the routed top of R06 with its sign-off parasitics and
-the partitions' hand-off Liberty views, as late arrivals without derate. The
-partition means are those of R06's clock report (lane 372.9 ps slow and
-213.2 ps fast, statistics 239.6 ps and 133.7 ps), and the lane means
-therefore lie 8 ps before to 55 ps after the top's reference register at the
-slow corner.
+below were measured on the routed top of R09 (``make port-budgets``) with its
+sign-off parasitics and the partitions' hand-off Liberty views, as late and
+early arrivals without derate or clock uncertainty, with the partition's
+clock pin at its late arrival in both cases. Each is read from the
+worst timed path of each edge at the pin, in the mode that carries the
+interface (func, mbist for the BIST bus and shift for the scan ports). The
+partition means are those of the partitions' clock report (lane 370.5 ps
+slow and 210.5 ps fast, statistics 230.3 ps and 127.2 ps). The lane means
+therefore lie 53 ps to 91 ps after the top's reference register
+(``band_cfg_rdata[4][25]``, 627.1 ps) at the slow corner, and the statistics
+mean 16 ps before it.
+
+Pins without a timed path at the top are left out. These are the
+configuration receive and response pins of lanes 1 to 3 and 40 of lane 0's,
+``divert_en``, bits 64 to 79 of the time of day, the upper two ``err_flow``
+bits of each lane and 31 of the 32 ``cfg_wdata`` bits of the statistics
+partition. No path measured here reaches an SRAM macro, so none of the
+figures is an estimate.
+
+The flat slack is the worst that R09's flat timing reports for the
+interface's class, of setup at the slow corner and hold at the fast corner.
+Flat timing reports one worst path per class and check, and a class can span
+several interfaces. Where the worst path crosses another interface's pins,
+the figure bounds this interface's slack from below ("at least"). Where a
+worse path of the class crosses another interface and a better one crosses
+this one, the slack lies between the two.
 
 The following table gives each interface's budget with the worst measured
-delay at the slow corner and the earliest at either corner.
+delay at the slow corner, the earliest at either corner and the flat slack.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 34 8 14 16 16
+   :widths: 11 30 6 9 11 11 14
 
    * - Partition
      - Interface
@@ -550,151 +570,181 @@ delay at the slow corner and the earliest at either corner.
      - SDC (ps)
      - Worst, slow (ps)
      - Earliest (ps)
+     - Flat slack (ps)
    * - Lane
      - MAC receive (``rx_*``)
      - in
      - 410
-     - 534.8
-     - -44.2
+     - 551.1
+     - -72.3
+     - -30.9 to +16.5
    * - Lane
      - ``tx_tready``
      - in
      - 410
-     - 432.0
-     - -36.1
+     - 398.6
+     - -70.8
+     - -30.9
    * - Lane
      - MAC transmit (``tx_*``)
      - out
      - 360
-     - 458.6
-     - +35.4
+     - 494.3
+     - +59.0
+     - +50.6
    * - Lane
      - Time of day
      - in
      - 611.65
-     - 344.6
-     - -36.5
+     - 226.0
+     - -20.4
+     - +8.3
    * - Lane
      - Reset
      - in
      - 611.65
-     - 485.4
-     - -4.3
+     - 500.2
+     - +7.9
+     - +40.1
    * - Lane
      - Configuration and response beats
      - in
      - 611.65
-     - 575.3
-     - -10.1
+     - 527.9
+     - -33.6
+     - -0.0
    * - Lane
      - Configuration, diverted frames, response requests
      - out
      - 611.65
-     - 558.6
-     - -14.6
+     - 515.6
+     - +34.5
+     - -0.0 to +18.8
    * - Lane
      - Collar select and BIST bus
      - in
      - 611.65
-     - 537.6
-     - +12.8
+     - 460.5
+     - +1.5
+     - +31.6
    * - Lane
      - BIST fail flags
      - out
      - 611.65
-     - 291.0
-     - +26.3
+     - 396.7
+     - +39.9
+     - at least +31.6
    * - Lane
      - Events to statistics
      - out
      - 611.65
-     - 289.7
-     - -2.9
+     - 347.0
+     - +37.5
+     - +32.1
    * - Lane
      - Scan (mode shift)
      - in
      - 2,500
-     - 3,262.3
-     - -7.8
+     - 2,972.8
+     - -60.2
+     - +18.5
    * - Lane
      - Scan (mode shift)
      - out
      - 2,500
-     - 3,005.9
-     - +61.2
+     - 3,029.2
+     - +100.8
+     - at least +18.5
    * - Statistics
      - Events from the lanes
      - in
      - 611.65
-     - 460.4
-     - +46.2
+     - 404.9
+     - +44.9
+     - +70.2
    * - Statistics
      - Reset
      - in
      - 611.65
-     - 309.5
-     - +114.2
+     - 344.6
+     - +154.0
+     - at least +40.1
    * - Statistics
      - Configuration
      - in
      - 611.65
-     - 460.5
-     - +63.0
+     - 454.4
+     - +50.9
+     - at least -0.0
    * - Statistics
      - Configuration
      - out
      - 611.65
-     - 166.2
-     - +5.8
+     - 243.8
+     - +47.2
+     - at least -0.0
    * - Statistics
      - Collar select and BIST bus
      - in
      - 611.65
-     - 461.1
-     - +149.8
+     - 395.8
+     - +44.3
+     - at least +31.6
    * - Statistics
      - BIST fail flags
      - out
      - 611.65
-     - 145.3
-     - +27.0
+     - 196.2
+     - +55.4
+     - at least +31.6
    * - Statistics
      - Scan (mode shift)
      - in
      - 2,500
-     - 3,074.5
-     - +225.8
+     - 2,917.0
+     - +167.9
+     - at least +18.5
    * - Statistics
      - Scan (mode shift)
      - out
      - 2,500
-     - 2,747.8
-     - +131.2
+     - 2,840.7
+     - +147.3
+     - at least +18.5
 
 The budgets and the measurement disagree as follows:
 
-- The lane's MAC receive inputs see up to 534.8 ps (``u_lane0/rx_tdata[126]``)
-  against 410 ps, because the top's stub is an input buffer and four hold
-  buffers (165 ps), not 30 ps. ``tx_tready`` sees 432.0 ps.
-- The lane's MAC transmit outputs need up to 458.6 ps (``u_lane1/tx_tlast``)
-  against 360 ps: 74 ps of output buffer, and lane 1's mean arrival 55 ps
-  after the top's reference register.
+- The lane's MAC receive inputs see up to 551.1 ps (``u_lane0/rx_tdata[110]``)
+  against 410 ps. The top's stub on that pin is an input buffer and two hold
+  buffers (262 ps), not 30 ps, and lane 0's mean arrival 91 ps after the
+  top's reference register takes back only part of it.
+- ``tx_tready`` stays within its budget (398.6 ps), but flat timing misses
+  setup on it by 30.9 ps at SS (``tx0_tready`` into
+  ``u_lane0/u_player.tx_tdata[113]``). The top's net reaches the lane's input
+  buffer with a 176 ps edge, where the lane's budget assumes a
+  ``BUFx4_ASAP7_75t_R`` at the pin.
+- The lane's MAC transmit outputs need up to 494.3 ps (``u_lane0/tx_tlast``)
+  against 360 ps. The top's output buffer takes 74 ps, and lane 0's mean
+  arrival lies 91 ps after the top's reference register.
 - The scan budgets leave nothing for the top's test nets. The lane's scan
-  inputs see up to 3,262.3 ps and its outputs 3,005.9 ps against 2,500 ps,
-  and the statistics partition's 3,074.5 ps and 2,747.8 ps.
+  inputs see up to 2,972.8 ps (``u_lane3/dft_scan_in[12]``, 554 ps of
+  buffered net from ``dft_scan_in[63]``) and its outputs 3,029.2 ps against
+  2,500 ps, and the statistics partition's 2,917.0 ps and 2,840.7 ps. Flat
+  timing meets these ports in shift with at least 1,238 ps of setup slack.
 - Data reaches the lane before its mean clock arrival, against a minimum of
-  0, on the MAC receive inputs (-44.2 ps), ``tx_tready`` (-36.1 ps), the time
-  of day (-36.5 ps at FF), the configuration inputs (-10.1 ps at FF), the
-  reset (-4.3 ps at FF) and the scan inputs (-7.8 ps at FF). The lane's own
-  hold figures therefore do not hold in the block.
-- The top's band registers need the lane's configuration outputs and events
-  to hold 14.6 ps and 2.9 ps longer than a minimum output delay of 0 asks.
-  Flat timing misses hold on these paths (R06, -16.7 ps at SS from
-  ``err_count``, -9.1 ps at FF from ``cfgrx_data``).
-- ``bist_sel`` of ``u_lane3`` arrives within its budget (526.0 ps), but with
-  a 1,171 ps edge from a 126 fF band net, where the lane's budget assumes a
-  ``BUFx4_ASAP7_75t_R`` at the pin. The lane's Liberty view has scalar
-  constraints and no ``max_transition``, so the top's sign-off passes the
-  path, and flat timing misses it by 131.0 ps (R06).
-- The time of day (344.6 ps), the BIST fail flags and every statistics output
-  use less than 300 ps of their 611.65 ps, so those budgets are conservative.
+  0, on the MAC receive inputs (-72.3 ps at SS), ``tx_tready`` (-70.8 ps at
+  SS), the scan inputs (-60.2 ps at FF, ``dft_test_mode``), the response
+  beats (-33.6 ps at FF, ``u_lane0/rsp_data[34]``) and the time of day
+  (-20.4 ps at FF). The MAC minimum counts from the top's reference register,
+  and the lane means lie up to 91 ps after it. The lane's own hold figures
+  therefore do not hold in the block. Flat timing meets hold on these
+  classes, with 5.9 ps on the response data (``u_lane0/rsp_data[66]``) and
+  8.3 ps on the time of day at FF.
+- The lane's configuration inputs stay within their budget (527.9 ps at
+  ``u_lane3/cfg_wdata[26]``), but flat timing meets setup on
+  ``u_lane3/cfg_addr[4]`` with no margin (-0.0 ps at SS). The top's net
+  reaches the lane's first cell with a 219 ps edge, which the view's scalar
+  setup margin does not follow.
+- The time of day (226.0 ps) and the statistics partition's configuration
+  and BIST outputs (at most 243.8 ps) use less than 40% of their 611.65 ps,
+  so those budgets are conservative.
