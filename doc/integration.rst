@@ -222,12 +222,13 @@ partition has its own tree behind its pin.
 
 The following table gives the insertion delay from ``clk`` in mode func, as
 late arrivals without derate, with ``clk`` driven as the SDC sets it. The
-slow and fast figures of the top and the partitions are R06's clock report on
-the sign-off parasitics, and the partition clock pins and the typical corner
-are R06's ``make handoff``. The MAC port registers sit in the lanes, so their
-delay is the lane pin's plus the lane's own insertion delay to them, which
-the lane's clock report bounds at its mean ± 21.8 ps for inputs and ± 33.1 ps
-for outputs (slow), and ± 21.7 ps and ± 27.7 ps (fast).
+top registers and the clock pins are R09's ``make handoff`` on the sign-off
+parasitics, and the lane registers and the port-register spreads are the
+clock report of the same databases (``make clock-report``). The MAC port
+registers sit in the lanes, so their delay is the lane pin's plus the lane's
+own insertion delay to them, which the lane's clock report bounds at its
+mean ± 16.2 ps for inputs and ± 18.6 ps for outputs (slow), and ± 13.9 ps
+and ± 15.7 ps (fast). The ranges below take the earliest and latest lane pin.
 
 .. list-table::
    :header-rows: 1
@@ -237,47 +238,50 @@ for outputs (slow), and ± 21.7 ps and ± 27.7 ps (fast).
      - Slow (ps)
      - Typical (ps)
      - Fast (ps)
-   * - Top registers (2,110), min, mean, max
-     - 618.6, 646.1, 691.0
-     - 438.7, 467.2, 514.1
-     - 332.1, 362.0, 407.7
+   * - Top registers (2,122), min, mean, max
+     - 581.1, 626.1, 646.5
+     - 416.0, 453.2, 473.6
+     - 318.9, 351.6, 371.4
    * - Top port registers (``tod_time``, ``rst_n``)
-     - 646.1 ± 22.6
+     - 626.1 ± 45.0
      - not measured
-     - 362.0 ± 23.0
+     - 351.6 ± 32.7
    * - Lane clock pins, ``u_lane0`` to ``u_lane3``
-     - 301.4, 345.2, 344.6, 282.9
-     - 228.3, 249.0, 239.8, 205.5
-     - 184.3, 193.2, 180.2, 160.8
+     - 347.4, 309.4, 316.6, 338.7
+     - 269.4, 223.2, 220.8, 242.5
+     - 221.0, 173.1, 166.0, 186.6
    * - Statistics clock pin
-     - 383.9
-     - 268.5
-     - 202.0
+     - 380.9
+     - 265.8
+     - 199.4
    * - Lane registers from the lane pin, min, mean, max
-     - 320.6, 372.9, 402.7
+     - 336.9, 370.5, 395.1
      - not measured
-     - 180.7, 213.2, 241.6
+     - 187.3, 210.5, 231.7
    * - MAC receive port registers, within
-     - 634.0 to 739.9
+     - 663.7 to 734.1
      - not measured
-     - 352.3 to 428.1
+     - 362.6 to 445.4
    * - MAC transmit port registers, within
-     - 622.7 to 751.2
+     - 661.3 to 736.5
      - not measured
-     - 346.3 to 434.1
+     - 360.8 to 447.2
 
-The block's port budgets count from the mean arrival at the top's own
-registers, which sign-off puts at 631.3 ps (slow), 457.1 ps (typical) and
-354.6 ps (fast), midway between early and late arrival with derate (R06). The
-chip's clock tree should therefore deliver ``clk`` so that the block's mean
-register arrival lines up with the chip's registers on the MAC and
-time-of-day interfaces. Note that the lanes' MAC port registers sit up to
-105 ps later than the top registers' mean of the clock report at the slow
-corner. The ``min_clock_tree_path`` and ``max_clock_tree_path`` of the block's
-Liberty view (232 to 334 ps at the slow corner) match the arrivals at the
-partition clock pins with an ideal edge at ``clk``, not those at the top's
-registers or inside the partitions, so a chip tree must not be balanced on
-them.
+The lane clock pins are not equal by design. The top's ECO sets each pin
+where the lane's boundary paths have the most setup margin that hold
+allows, so lane 3 stands three delay buffers later than its branch gave it
+(R09). The block's port budgets count from the mean arrival at the top's own
+registers, which sign-off puts at 611.4 ps (slow) and 343.4 ps (fast),
+midway between early and late arrival with derate (R09; the typical figure
+was not read). The chip's clock tree should therefore deliver ``clk`` so
+that the block's mean register arrival lines up with the chip's registers
+on the MAC and time-of-day interfaces. Note that the lanes' MAC port
+registers sit up to 110 ps later than the top registers' mean of the clock
+report at the slow corner. The ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the block's Liberty view (312 to 367 ps at the
+slow corner) match the arrivals at the partition clock pins with an ideal
+edge at ``clk``, not those at the top's registers or inside the partitions,
+so a chip tree must not be balanced on them.
 
 5. Reset
 ========
@@ -358,10 +362,10 @@ the statistics partition.
 
 Below M8, M7 straps 0.544 um wide join the top's M6 straps on a 21.6 um
 pitch, and the partitions' M6 supply pins in a VDD and VSS pair every 5.4 um
-(Cheviot-FHT Implementation Specification, section 10). The chip's grid must
-join every M9 strap, either by continuing the straps on the same tracks
-beyond the north and south edges, or from the pad layer above the block. No
-other chip metal may enter the outline.
+(Cheviot-FHT Implementation Specification, section 10). The M9 straps end
+about 1.1 um inside the north and south edges, so the chip's grid must join
+every strap from the pad layer above the block. No other chip metal may enter
+the outline, which the block's LEF abstract obstructs on every layer.
 
 6.2 Static drop
 ---------------
@@ -370,8 +374,9 @@ The specification's static drop limit of 3% per rail is shared as 1% in each
 partition and 2% at the top level, counted from the M9 pins, so no part of it
 is left to the chip. The chip's own drop up to the M9 pins comes on top of it
 and must be held within the chip's budget. The following table gives the
-figures of R06 at 0.7 V, at the workload's power with the estimated macro
-powers, so they are estimates.
+sign-off figures at 0.7 V, at the workload's power with the estimated macro
+powers, so they are estimates. The top's figures are R09's, the partitions'
+R08's.
 
 .. list-table::
    :header-rows: 1
@@ -384,23 +389,23 @@ powers, so they are estimates.
      - Power (mW)
    * - Top level (with partitions)
      - 2%
-     - 2.44%
-     - 5.53%
-     - 315.3
+     - 1.04%
+     - 1.04%
+     - 314.3
    * - Lane
      - 1%
-     - 0.953%
-     - 0.997%
-     - 58.7
+     - 0.95%
+     - 0.94%
+     - 58.5
    * - Statistics
      - 1%
-     - 0.99%
-     - 0.83%
-     - 72.0
+     - 0.89%
+     - 0.75%
+     - 71.9
 
-The top-level figures are open. The analysis puts a partition's whole current
-on one node at the centre of each of its supply straps, and a trial with the
-current spread along the straps read 0.76% and 0.80% (R06).
+The top's analysis feeds every M9 strap over its whole length and puts each
+partition's current on its supply pins, and its worst drop lies at the
+statistics partition.
 
 7. Test
 =======
@@ -476,7 +481,8 @@ views rest on them and are therefore estimates:
 - Every Liberty view, of the partitions and of the block, at every corner.
   Each corner uses the typical macro timing, derated by 10% in the SDC.
 - Every timing figure that involves a macro pin, such as the functional SRAM
-  setup slack of +41.5 ps in each lane (R06, flat timing).
+  setup slack of +365.7 ps into a macro and +500.8 ps out of one in each lane
+  (R09, flat timing).
 - The power and drop figures, which use the specification's estimated macro
   powers.
 
@@ -487,22 +493,20 @@ on the macro models.
 10. Open Items
 ==============
 
-The following items are open in R08 (the run of record; the figures marked
-R06 in the sections above were not measured again):
+The following items are open in R09, the run of record. Every level gives
+SIGNOFF PASS.
 
-- The top level is not signed off (SIGNOFF OPEN): setup misses by 6.7 ps at
-  the slow corner on one endpoint, ``tx3_tready`` into ``u_lane3``. Both
-  partitions are signed off (SIGNOFF PASS).
-- Flat timing across both levels misses setup by 62.4 ps at the slow corner
-  from the band's configuration address register into ``u_lane3`` and hold by
-  6.2 ps at the fast corner from ``tx0_tready`` into ``u_lane0``, which the
-  top's sign-off on the partitions' Liberty views passes
-  (``runs/boundary_timing.rst``).
+- Flat timing across both levels misses setup at the slow corner in modes
+  func and mbist by 30.9 ps from ``tx0_tready`` into ``u_lane0`` and by less
+  than 0.1 ps from the band's configuration address into ``u_lane3``, which
+  the top's sign-off on the partitions' Liberty views passes
+  (``runs/boundary_timing.rst``, ``runs/flat_timing``). Every other mode and
+  corner passes, hold included.
 - The partitions' Liberty views give scalar setup and hold constraints and no
   ``max_transition`` on their inputs, so a slow edge at a partition pin is
-  neither timed nor flagged at the top; the top's constraints limit the
+  neither timed nor flagged at the top. The top's constraints limit the
   transition on every net to 320 ps instead.
 - Several partition port budgets disagree with the top's measured wires and
   clock offsets (Cheviot-FHT Implementation Specification, section 12).
-- The clock insertion figures of section 4 were not measured again on R08's
-  databases.
+- The statistics partition fills 49.88% of its placeable area, under its
+  target band of 51% to 53%.

@@ -191,12 +191,21 @@ without the macros.
      - none
      - 0
      - 2,036
+   * - R09
+     - ``cheviot_fht``
+     - ECO round 4 on R08's database (partition clock pins), full sign-off
+     - +8.2
+     - 0
+     - +10.6
+     - none
+     - 0
+     - 2,037
 
 A record of each run lies beside this table under its run number. The
 pictures of the routed partitions come from R05, that of the top from R06,
 and the placement picture of the lane from R03, all written by
 ``scripts/layout_png.py``. The README's picture of the merged top GDS comes
-from R08 and is written by ``scripts/gds_png.py``.
+from R09 and is written by ``scripts/gds_png.py``.
 
 RTL freeze
 ----------
