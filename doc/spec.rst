@@ -741,8 +741,8 @@ The budgets and the measurement disagree as follows:
   classes, with 5.9 ps on the response data (``u_lane0/rsp_data[66]``) and
   8.3 ps on the time of day at FF.
 - The lane's configuration inputs stay within their budget (527.9 ps at
-  ``u_lane3/cfg_wdata[26]``), but flat timing meets setup on
-  ``u_lane3/cfg_addr[4]`` with no margin (-0.0 ps at SS). The top's net
+  ``u_lane3/cfg_wdata[26]``), but flat timing misses setup on
+  ``u_lane3/cfg_addr[4]`` by less than 0.1 ps at SS (printed as -0.0 ps). The top's net
   reaches the lane's first cell with a 219 ps edge, which the view's scalar
   setup margin does not follow.
 - The time of day (226.0 ps) and the statistics partition's configuration
