@@ -1,6 +1,6 @@
 .. ============================================================================
 .. test_results.rst
-.. Memory BIST result per macro and scan result per chain
+.. BIST, scan and reset results on the final netlists
 .. ============================================================================
 
 .. Written by scripts/test_table.py from the reports of make netlist-tests.
@@ -9,7 +9,7 @@
 Test results
 ============
 
-The following table gives the results of run R08 on its assembled final
+The following table gives the results of run R09 on its assembled final
 netlists, in which the top's netlist
 (``build/cheviot_fht/results/asap7/cheviot_fht/base/6_final.v``) is linked with
 those of the routed lane
@@ -18,14 +18,22 @@ those of the routed lane
 SRAM macros are their behavioural models, and the simulations are functional,
 without delays.
 
-* ``make netlist-mbist FHT_NETLIST_RUN=R08`` ran the top bench's March C- run
+* ``make netlist-mbist FHT_NETLIST_RUN=R09`` ran the top bench's March C- run
   once without a fault, which took 2580 cycles, and once with a fault in one
   macro of each type.
-* ``make netlist-idle FHT_NETLIST_RUN=R08`` ran the top bench's workload and
+* ``make netlist-idle FHT_NETLIST_RUN=R09`` ran the top bench's workload and
   mbist runs and checked every scan output against 0 in each cycle after the
   first reset.
-* ``make netlist-scan FHT_NETLIST_RUN=R08`` traced and shifted every scan chain
+* ``make netlist-scan FHT_NETLIST_RUN=R09`` traced and shifted every scan chain
   of the top with its partitions.
+* ``make netlist-reset FHT_NETLIST_RUN=R09`` ran the top bench's reset tests,
+  each from a random start state at every seed.
+
+1. Macros and scan chains
+-------------------------
+
+The following table gives the March C- result of every macro and the shift and
+idle results of every scan chain.
 
 .. list-table::
    :header-rows: 1
@@ -471,3 +479,40 @@ without delays.
      - top chain 2
      - 707 flops
      - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+
+2. Reset runs
+-------------
+
+The ``reset`` test applies minimum-length resets in mid-traffic and in the
+middle of a configuration packet's beats, records and response, each followed
+by an access in the first cycle after the reset. The ``bistreset`` test applies
+one in each phase of a March C- run. Every run is judged by the testbench's own
+verdict, and a run that gives none, crashes or times out fails. Cycles are
+those with ``rst_n`` high after the first reset.
+
+The following table gives every reset run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 58
+
+   * - Test
+     - Seed
+     - Cycles
+     - Result
+   * - ``reset``
+     - 1
+     - 86304
+     - pass
+   * - ``reset``
+     - 2
+     - 86467
+     - pass
+   * - ``bistreset``
+     - 1
+     - 29062
+     - pass
+   * - ``bistreset``
+     - 2
+     - 29043
+     - pass
