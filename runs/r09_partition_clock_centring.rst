@@ -179,3 +179,31 @@ budget together with the derate and transition that the view leaves out,
 and it needs the lane rebuilt. The configuration address path into lane 3
 stands at -0.0 ps: one band register drives the address of all five
 partitions, with a 219 ps edge at the lane's first cell.
+
+Release 1.0
+-----------
+
+Each level ran with ``--record`` and then with ``--release`` from the same
+checkout, since the sign-off command refuses both in one run. None of them
+comes from one ``make signoff`` of a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Level
+     - Commit
+     - Verdict under the release bars
+     - Wall time
+   * - ``fht_lane``
+     - 9e79c8d (R08)
+     - SIGNOFF PASS
+     - about 31 minutes
+   * - ``fht_stats``
+     - 9e79c8d (R08)
+     - SIGNOFF PASS
+     - about 17 minutes
+   * - ``cheviot_fht``
+     - 7a9299f (R09)
+     - SIGNOFF PASS, 30 checks
+     - 3,343 s

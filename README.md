@@ -19,7 +19,7 @@ OpenROAD-flow-scripts, as three levels: `fht_lane` (placed four times),
 
 ![Assembled top](runs/cheviot_fht_gds.png)
 
-The picture shows the merged GDS of the top of run R08 (684.13 x 229.33 um),
+The picture shows the merged GDS of the top of run R09 (684.13 x 229.33 um),
 drawn by `scripts/gds_png.py` with M4 and the cell outlines only: the four
 lanes along the south edge with their six SRAM macros each (the narrow
 columns), the statistics partition with its eight register files north of
@@ -28,30 +28,32 @@ region.
 
 ## Status
 
-Run R08 signs off both partitions: `fht_lane` and `fht_stats` give SIGNOFF
-PASS (29 checks passed each). The top `cheviot_fht` is not signed off: its
-sign-off gives SIGNOFF OPEN, with one setup miss of 6.7 ps at the slow corner
-on one of 5,649 endpoints (`tx3_tready` into `u_lane3`), listed in
-`signoff/pending` with its cause; every other check of the top passes (hold,
-clocks, crossings, constrained, electrical, static drop, drc, lvs, gatesim
-and mutants among them). R08 took R07's lane through two more ECO rounds on
-a fresh extraction, kept R07's statistics database, rebuilt the top from
-synthesis on new RTL, and wrote every partition view from a constraint set of
-its own; run record R08 gives each decision with the tool's figures.
+Every level is signed off. Run R09 gives SIGNOFF PASS for the top
+`cheviot_fht` (29 checks passed), on R08's partitions, which give SIGNOFF
+PASS as well: `fht_lane` and `fht_stats` (29 checks each). R09 took R08's
+routed top through a fourth ECO round that moves each partition clock pin to
+where its boundary paths have the most setup that hold allows: the lane clock
+pins had come out of routing 80 ps apart, and lane 3, the earliest, missed
+setup on `tx3_tready` by 6.7 ps. Run records R08 and R09 give each decision
+with the tool's figures.
 
 Two of the project's own checks miss and stand in `signoff/pending`: flat
-timing across both levels (`scripts/flat_timing.sh`: setup -62.4 ps on the
-band's configuration address into lane 3, hold -6.2 ps at FF on a MAC input
-into lane 0, both paths that the view-based sign-off passes) and the
+timing across both levels (`scripts/flat_timing.sh`: setup -30.9 ps at SS on
+`tx0_tready` into lane 0, and -0.0 ps on the band's configuration address
+into lane 3, in modes func and mbist; both paths pass the view-based
+sign-off, and every other mode and corner passes, hold included) and the
 statistics partition's utilization (49.88% against its 51% to 53% band).
-`make signoff` has not run as one command from a clean checkout: R08 ran its
-stages by hand in two checkouts of one build folder, as its record lists.
-Release 1.0 is partial: the sign-off command refuses `--release` and
-`--record` in one run, so each level first ran with `--record` (figures in
-`runs/signoff.csv`), then the signed-off partitions ran with `--release` from
-the checkout of commit 9e79c8d with that record: `fht_stats` gives SIGNOFF
-PASS under the release bars (about 17 minutes), and `fht_lane` gives SIGNOFF PASS under them (about 31 minutes). The top is not
-released, since it is not signed off.
+`make signoff` has not run as one command from a clean checkout: R08 and R09
+ran their stages by hand in checkouts that share one build folder, as their
+records list.
+
+Release 1.0 is recorded from the checkouts that made the sign-off runs. The
+sign-off command refuses `--release` and `--record` in one run, so each level
+first ran with `--record` (figures in `runs/signoff.csv`), then with
+`--release` from the same checkout: `fht_stats` and `fht_lane` give SIGNOFF
+PASS under the release bars from commit 9e79c8d (about 17 and 31 minutes),
+and the top `cheviot_fht` gives SIGNOFF PASS under them (30 checks, about 56
+minutes) from commit 7a9299f.
 
 RTL freeze is declared at commit 5d11c83. Five RTL changes followed, each
 with its reason and test: the collar select held two cycles in reset (review
@@ -63,40 +65,48 @@ outputs gated by `dft_test_mode` in the stitching (DR-18,
 old controller), and one band collar-select register per partition and one
 lock register per lane (R07's worst top path, -42.7 ps into lane 3; the
 top's sign-off passes it in R08).
+A statistics clear accepted in the first all-idle cycle has the structure
+of DR-20, but needs no change: the sweep owns the register files' write
+port, so an event still in flight is dropped as the clear would have
+cleared it (`cheviot_fht:clearidle` in the sign-off bench, Design Review
+Findings, section 3).
 
 The following table gives each target of the block specification with the
 figure measured so far, the run that gave it and that run's commit. A run
 number names a record in `runs/`, and a name such as `fht_lane:latency` names a
 testbench run (`+test=latency` of the lane testbench). Timing figures of R08
-are the sign-off command's over every mode and the slow, typical and fast
-corners, and every figure that involves the SRAM macros rests on their
+and R09 are the sign-off command's over every mode and the slow, typical and
+fast corners, and every figure that involves the SRAM macros rests on their
 abstract (typical-only) timing views, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, lane | 941 ps | setup +5.5 ps, hold +3.9 ps (FF) | R08 |
 | Core clock at SS, statistics | 941 ps | setup +27.7 ps, hold +4.6 ps (FF) | R07 database, signed off again in R08 |
-| Core clock at SS, top's own logic | 941 ps | setup -6.7 ps (1 endpoint, `tx3_tready` into lane 3); hold +2.9 ps at FF | R08 |
-| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R08 |
+| Core clock at SS, top's own logic | 941 ps | setup +8.2 ps (`tx0_tready` into lane 0); hold +10.6 ps at FF | R09 |
+| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R08 (partitions), R09 (top) |
 | Transmit throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Receive throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Transmit latency | 7 cycles or fewer | 6 | `fht_lane:latency` |
 | Receive latency | 8 cycles or fewer | 7 | `fht_lane:latency` |
 | Histogram updates | 1 per lane per cycle | 1.0 | `fht_stats:workload` |
-| Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R08's final netlists every macro passes and one fault in a macro of each type is caught (`make netlist-mbist`) | `cheviot_fht:mbist`, R08 |
-| Functional SRAM setup slack | 40 ps at SS | +365.7 ps into a macro and +500.8 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R08 |
+| Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R09's final netlists every macro passes and one fault in a macro of each type is caught (`make netlist-mbist`) | `cheviot_fht:mbist`, R09 |
+| Functional SRAM setup slack | 40 ps at SS | +365.7 ps into a macro and +500.8 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R09 |
 | Utilization | 53% lane, 52% statistics, within 1 point | 52.43% lane, 49.88% statistics (miss) | R08 |
 | Outline | lane 25,600, statistics 8,250, top 158,500 um2 | 25,445, 8,232 and 156,891 um2 (684.13 x 229.33 um, 3.0:1) | R07, kept in R08 |
 | Plain channels | 12 um at most | 11.936 um between lanes | R08 |
-| Scan chains | 800 flops at most | 77 chains of at most 695 flops (lane), 654 (statistics) and 708 (top), 53,273 flops in all, shift through R08's assembled netlist | R08 |
+| Scan chains | 800 flops at most | 77 chains of at most 695 flops (lane), 654 (statistics) and 708 (top), 53,273 flops in all, shift through R09's assembled netlist | R09 |
 | SLVT share | 35% of cells at most | 0% of 277,436 cells | R08 |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.89% / 0.75%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.98% against 3% | R08 |
+| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.89% / 0.75%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.98% against 3% | R08 (partitions), R09 (top) |
 | Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 56,181, 15,546 and 9,186 synthesized | R08 |
 
 Figures of run R08 come from the checkouts of commits 0165924 (top
-sign-off), 39f4431 (statistics sign-off) and cd96d21 (lane sign-off), whose
-flow inputs equal those of the commits that built each database (run record
-R08); the README and records were written after it.
+sign-off), 39f4431 (statistics sign-off) and cd96d21 (lane sign-off), and
+those of R09 from the checkouts of commits ab7632e (the top's ECO round and
+final stage) and b298f51 (its sign-off, flat timing and clock report) and
+7a9299f (netlist tests, hand-off and release), whose flow inputs equal those
+of the commits that built each database (run records R08 and R09); the
+README and records were written after them.
 
 ## Tools
 
@@ -125,7 +135,7 @@ the placed lane to the floorplan targets with `scripts/check_floorplan.py`
 `scripts/bypass_timing.tcl` that scan capture through the memory bypass is
 timed in mode shift and cut in mode func, and runs `signoff run --early` on
 every level (the lane on its placed database, the others on their synthesized
-netlists). It takes about 15 minutes on 15 cores.
+netlists). It takes about 21 minutes on 15 cores.
 
 Other targets: `make bench-LEVEL` and `make function-LEVEL` for one level,
 `make cases`, the flow stages `make lane-place`, `lane-cts`, `lane-grt`,
@@ -135,8 +145,10 @@ the same for
 `stats` and `top`), `make lane-views` and `make stats-views` for the
 partitions' LEF, GDS and Liberty views, the project's own checks
 `make scan-shift`, `make flat-timing`, `make check-targets`,
-`make clock-report`, `make test-table` (the netlist runs of the assembled top
-and `runs/test_results.rst`) and `tests/guard/collar_guard.sh`, and
+`make clock-report`, `make flat-excerpts` (`runs/flat_timing`),
+`make port-budgets` (the partition port budgets of the specification's
+section 12), `make test-table` (the netlist runs of the assembled top,
+resets included, and `runs/test_results.rst`) and `tests/guard/collar_guard.sh`, and
 `make handoff`, which writes every hand-off view into `build/handoff` (see the
 Cheviot-FHT Integration Notes, section 2). `make signoff` rebuilds every level
 from a clean checkout to GDS, the two partitions side by side, runs the
@@ -163,24 +175,22 @@ not run side by side on a 48 GB machine.
 ## Open items
 
 The open sign-off items are listed in `signoff/pending`, each with its figure
-and cause, and run record R08 describes them. In short:
+and cause, and run record R09 describes them. In short:
 
-- The top misses setup by 6.7 ps at SS on `tx3_tready` into `u_lane3`: the
-  MAC input's 380 ps budget counts from the top's mean register arrival, and
-  lane 3's clock pin stands 413 ps before it, so the lane view's 78 ps setup
-  arc leaves no room for the port buffer; the ECO's third round timed it at
-  -1.5 ps without the new wires, and a fourth round was not run.
-- Flat timing across both levels misses where the views pass: the band's
-  one configuration address register reaches lane 3's address register
-  62.4 ps late at SS, and `tx0_tready` reaches lane 0's register 6.2 ps early
-  at FF (`runs/boundary_timing.rst` compares the two per interface).
+- Flat timing across both levels misses setup at SS in modes func and mbist
+  where the views pass: `tx0_tready` reaches lane 0's transmit register
+  30.9 ps late (the hold cell on the lane pin gives the lane's own wire a
+  176 ps edge, which the lane view's scalar constraint does not see; a top
+  ECO can gain about 1 ps at best, so the lane's `tx_tready` budget needs the
+  lane rebuilt), and the band's one configuration address register reaches
+  lane 3 by less than 0.1 ps late. `runs/boundary_timing.rst` compares views
+  and flat timing per interface.
 - The statistics partition's utilization is 49.88%, below its 51% to 53%
   band; a die about 190 um wide needs the statistics partition and the top
   floorplanned again.
-- `make signoff` has not run from a clean checkout as one command, and
-  release 1.0 has not been made.
-- The integration notes carry R06's coordinates and clock figures, except
-  where they name R08.
+- `make signoff` has not run from a clean checkout as one command. It runs
+  two ECO rounds at each level, while the databases of record took three
+  (lane) and four (top).
 
 The clock and reset pins stand in the gap east of the statistics partition
 instead of at the centre of the north edge, because the global router took
