@@ -233,6 +233,54 @@ if { $repair } {
 }
 
 # ------------------------------------------------------------------------------
+# Input margins
+# ------------------------------------------------------------------------------
+
+# Reads each named port's late input delay from the constraints file that the
+# session loaded, and sets it again with the margin added. The original
+# commands are kept in ::fht_input_budgets for fht_restore_input_budgets.
+proc fht_apply_input_margins {sdc_path margins} {
+  if {[llength $margins] % 2 != 0} {
+    error "eco: FHT_ECO_INPUT_MARGINS is not a list of port and margin pairs: $margins"
+  }
+  set input [open $sdc_path]
+  set lines [split [read $input] "\n"]
+  close $input
+  foreach {port margin} $margins {
+    if {![string is double -strict $margin]} {
+      error "eco: input margin $margin of $port is not a number"
+    }
+    set found {}
+    foreach line $lines {
+      if {[string match "set_input_delay *-max *" $line] &&
+          [string first "\[get_ports {$port}\]" $line] >= 0} {
+        lappend found $line
+      }
+    }
+    if {[llength $found] != 1} {
+      error "eco: [llength $found] late input delays of $port in $sdc_path, not one"
+    }
+    set line [lindex $found 0]
+    if {![regexp {^set_input_delay (\S+) (.*)$} $line - value rest]} {
+      error "eco: cannot read the input delay of $port: $line"
+    }
+    # Without -add_delay the command replaces the port's late delay.
+    set rest [string map {"-add_delay " ""} $rest]
+    lappend ::fht_input_budgets "set_input_delay $value $rest"
+    uplevel #0 "set_input_delay [expr {$value + $margin}] $rest"
+    puts [format "eco: input %s repaired against %.1f ps, %.1f ps over its budget of %.1f ps" \
+      $port [expr {$value + $margin}] $margin $value]
+  }
+}
+
+proc fht_restore_input_budgets {} {
+  foreach command $::fht_input_budgets {
+    uplevel #0 $command
+  }
+  set ::fht_input_budgets {}
+}
+
+# ------------------------------------------------------------------------------
 # Hold on input port branches
 # ------------------------------------------------------------------------------
 
@@ -594,6 +642,20 @@ puts "eco: $moved macro clock buffers moved"
 # ------------------------------------------------------------------------------
 
 if { $repair } {
+  # Input margins
+  # FHT_ECO_INPUT_MARGINS pairs input ports with a setup margin (ps) that the
+  # repair adds to the port's budget, where flat timing reads the port's
+  # paths worse in the assembled block than the partition alone (the
+  # partition's config.mk gives each figure). The sign-off constraints keep
+  # the budget, and the session restores it after the repair, before it
+  # writes the database's constraints.
+  set ::fht_input_budgets {}
+  if { [info exists ::env(FHT_ECO_INPUT_MARGINS)] } {
+    fht_apply_input_margins [file join $::env(RESULTS_DIR) $sdc_file] $::env(FHT_ECO_INPUT_MARGINS)
+    puts "eco: timing against the input margins"
+    report_worst_slack -max -digits 2
+  }
+
   foreach inst [$block getInsts] {
     set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
   }
@@ -637,6 +699,7 @@ if { $repair } {
   report_worst_slack -max -digits 2
   report_worst_slack -min -digits 2
   report_tns -digits 2
+  fht_restore_input_budgets
 
   # Changed cells and nets
   # A resized cell has other pin shapes, so its nets are routed again too.

@@ -58,3 +58,16 @@ export FHT_ECO_HOLD_BUFFER_PERCENT = 2
 # own branch after the repair (eco.tcl). Hold repair left rsp_pending at
 # -7.2 ps (FF) and tod_time[17] at -4.1 ps (TT) in R08's second round.
 export FHT_ECO_PORT_HOLD_MARGIN    = 3
+
+# Setup margins (ps) over the port budgets, for the repair alone
+# (eco.tcl). Flat timing of R09 read tx0_tready into
+# u_player.tx_tdata[113] at -30.9 ps at SS, 53.4 ps under the lane's own
+# +22.5 ps on the same path: 30.7 ps of it came from the top's BUFx2 on the
+# lane pin, which the top's ECO now sizes to the drive that this budget
+# assumes (partition_pin_drive.tcl), and the rest from the top's clock
+# reference and the lane's wire to its input buffer (a trial in the flat
+# session with a BUFx4f on the pin still read -9.6 ps). With this margin
+# and the 10 ps setup margin the repair holds the lane's own slack on these
+# paths at 50 ps or more, 27.5 ps over R09's. The budget stays at 410 ps,
+# as the specification gives it.
+export FHT_ECO_INPUT_MARGINS       = tx_tready 40
