@@ -695,6 +695,16 @@ if { $repair } {
   # stays only if the worst setup slack holds.
   fht_port_branch_hold $::env(FHT_ECO_PORT_HOLD_MARGIN) $::env(FHT_ECO_SETUP_MARGIN)
 
+  # Partition input pins
+  # Where FHT_ECO_PIN_DRIVE_SLACK is set (the top), weak drivers of
+  # partition input pins under that setup slack (ps) are sized to the drive
+  # that the partitions' constraints assume (partition_pin_drive.tcl).
+  if { [info exists ::env(FHT_ECO_PIN_DRIVE_SLACK)] } {
+    source $::env(FHT_FLOW_DIR)/cheviot_fht/partition_pin_drive.tcl
+    fht_partition_pin_drive $::env(FHT_ECO_PIN_DRIVE_SLACK) $::env(FHT_ECO_HOLD_MARGIN) \
+      $::env(FHT_ECO_SETUP_MARGIN)
+  }
+
   puts "eco: timing after the repair, changed nets without wires"
   report_worst_slack -max -digits 2
   report_worst_slack -min -digits 2

@@ -61,8 +61,15 @@ FHT_LEVEL_lane  = fht_lane
 FHT_LEVEL_stats = fht_stats
 FHT_LEVEL_top   = cheviot_fht
 
+# ECO rounds of each level's database of record: the lane four (R10), the
+# statistics partition two (R07) and the top five (R10). A round with
+# nothing left to repair leaves its database as it is.
+FHT_ECO_ROUNDS_lane  = 4
+FHT_ECO_ROUNDS_stats = 2
+FHT_ECO_ROUNDS_top   = 5
+
 define fht_back_end
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-eco-round $(1)-final $(1)-finish
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-eco-rounds $(1)-eco-round $(1)-final $(1)-finish
 
 $(1)-cts:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) do-cts
@@ -83,6 +90,13 @@ $(1)-eco:
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_slew_swap FHT_SLEW_STRICT=0
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco2 FHT_ECO_ROUND=2 CORNERS="$(FHT_ECO_CORNERS)"
 	$$(call fht_orfs,$$(FHT_LEVEL_$(1))) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_7_slew_swap2 FHT_SLEW_STRICT=1
+
+# The rounds after the second, up to the count that the level's database of
+# record took (FHT_ECO_ROUNDS_LEVEL below), for the full build.
+$(1)-eco-rounds:
+	for round in $$(shell seq 3 $$(FHT_ECO_ROUNDS_$(1))); do \
+	  $$(MAKE) $(1)-eco-round FHT_ECO_ROUND=$$$$round || exit 1; \
+	done
 
 # One further round on a database whose earlier rounds have run:
 # make LEVEL-eco-round FHT_ECO_ROUND=N

@@ -43,6 +43,7 @@ partition_chain() {
     # routed database, which goes on to the GDS and sign-off.
     run_step "$short-finish" make "$short-finish" NUM_CORES="$threads" &&
     { run_step "$short-eco" make "$short-eco" NUM_CORES="$threads"; true; } &&
+    { run_step "$short-eco-rounds" make "$short-eco-rounds" NUM_CORES="$threads"; true; } &&
     run_step "$short-final" make "$short-final" NUM_CORES="$threads" &&
     run_step "$short-views" make "$short-views"
 }
@@ -68,6 +69,7 @@ lane_signoff_job=$!
 if [ "$lane_ok" -eq 0 ] && [ -f "$status_dir/stats-views" ] && grep -q '^PASS' "$status_dir/stats-views"; then
     run_step top-finish make top-finish NUM_CORES="$cores" &&
     { run_step top-eco make top-eco NUM_CORES="$cores"; true; } &&
+    { run_step top-eco-rounds make top-eco-rounds NUM_CORES="$cores"; true; } &&
     run_step top-final make top-final NUM_CORES="$cores"
     wait "$lane_signoff_job"
     run_step signoff-cheviot_fht signoff run signoff/cheviot_fht.toml -j "$cores" --out build/signoff/cheviot_fht

@@ -125,6 +125,11 @@ export FHT_ECO_CLOCK_SETUP_BIAS    = 16
 export FHT_ECO_TOD_BYPASS          = 1
 # Output port nets longer than this (um) get repeaters (eco.tcl)
 export FHT_ECO_PORT_WIRE_UM        = 90
+# Weak drivers of partition input pins under this setup slack (ps) on the
+# views get the drive that the partitions' constraints assume
+# (partition_pin_drive.tcl). R09's boundary table shows view and flat setup
+# up to 102.7 ps apart.
+export FHT_ECO_PIN_DRIVE_SLACK     = 110
 
 # ------------------------------------------------------------------------------
 # Final report
