@@ -680,7 +680,14 @@ if { $repair } {
   set_dont_use {BUFx2_ASAP7_75t_*}
   repair_design_helper
   unset_dont_use {BUFx2_ASAP7_75t_*}
-  repair_timing -setup -setup_margin $::env(FHT_ECO_SETUP_MARGIN) -repair_tns 100
+  # FHT_ECO_SKIP_BUFFER_REMOVAL leaves out the repair's buffer removal,
+  # whose slew estimate crashed the lane's fourth round (SIGSEGV in
+  # rsz::Resizer::stitchTrees under UnbufferMove, R10).
+  set setup_options {}
+  if { [env_var_equals FHT_ECO_SKIP_BUFFER_REMOVAL 1] } {
+    lappend setup_options -skip_buffer_removal
+  }
+  repair_timing -setup -setup_margin $::env(FHT_ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_options
   fht_repair_hold -setup_margin $::env(FHT_ECO_SETUP_MARGIN) -hold_margin $::env(FHT_ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(FHT_ECO_HOLD_BUFFER_PERCENT)
 

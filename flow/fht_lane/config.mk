@@ -71,3 +71,6 @@ export FHT_ECO_PORT_HOLD_MARGIN    = 3
 # paths at 50 ps or more, 27.5 ps over R09's. The budget stays at 410 ps,
 # as the specification gives it.
 export FHT_ECO_INPUT_MARGINS       = tx_tready 40
+# The repair's buffer removal crashed the lane's fourth round (SIGSEGV in
+# its slew estimate, R10), so the lane's repair goes without it.
+export FHT_ECO_SKIP_BUFFER_REMOVAL = 1
