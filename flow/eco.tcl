@@ -704,12 +704,13 @@ if { $repair } {
 
   # Partition input pins
   # Where FHT_ECO_PIN_DRIVE_SLACK is set (the top), weak drivers of
-  # partition input pins under that setup slack (ps) are sized to the drive
-  # that the partitions' constraints assume (partition_pin_drive.tcl).
+  # partition input pins under that setup slack (ps), whose edge at the pin
+  # is over FHT_ECO_PIN_DRIVE_EDGE (ps) slower than a BUFx4f's, are sized
+  # up (partition_pin_drive.tcl).
   if { [info exists ::env(FHT_ECO_PIN_DRIVE_SLACK)] } {
     source $::env(FHT_FLOW_DIR)/cheviot_fht/partition_pin_drive.tcl
-    fht_partition_pin_drive $::env(FHT_ECO_PIN_DRIVE_SLACK) $::env(FHT_ECO_HOLD_MARGIN) \
-      $::env(FHT_ECO_SETUP_MARGIN)
+    fht_partition_pin_drive $::env(FHT_ECO_PIN_DRIVE_SLACK) $::env(FHT_ECO_PIN_DRIVE_EDGE) \
+      $::env(FHT_ECO_HOLD_MARGIN) $::env(FHT_ECO_SETUP_MARGIN)
   }
 
   puts "eco: timing after the repair, changed nets without wires"

@@ -126,10 +126,13 @@ export FHT_ECO_TOD_BYPASS          = 1
 # Output port nets longer than this (um) get repeaters (eco.tcl)
 export FHT_ECO_PORT_WIRE_UM        = 90
 # Weak drivers of partition input pins under this setup slack (ps) on the
-# views get the drive that the partitions' constraints assume
-# (partition_pin_drive.tcl). R09's boundary table shows view and flat setup
-# up to 102.7 ps apart.
+# views, whose edge at the pin is more than FHT_ECO_PIN_DRIVE_EDGE (ps)
+# slower than a BUFx4f's, are sized up (partition_pin_drive.tcl). R09's
+# boundary table shows view and flat setup up to 102.7 ps apart. In the
+# flat trial a BUFx4f in place of the BUFx2 on u_lane0/tx_tready gained
+# 21.3 ps; the 20 ps limit leaves the short receive nets alone.
 export FHT_ECO_PIN_DRIVE_SLACK     = 110
+export FHT_ECO_PIN_DRIVE_EDGE      = 20
 
 # ------------------------------------------------------------------------------
 # Final report

@@ -15,16 +15,27 @@
 #
 # Each partition input pin whose worst setup slack on the views is under
 # slack_limit (ps), and whose top driver is a buffer, delay cell or inverter
-# weaker than the assumed cell, gets its driver resized: buffers and delay
-# cells to BUFx4, then BUFx6f, inverters to INVx4, then INVx6, in the
-# driver's threshold-voltage flavour. A size stays only if the worst hold
-# slack through the driver's output stays at hold_margin (or at its value
-# before, where that was lower) and its setup slack at setup_margin (or its
-# value before); otherwise the next size is tried, and the driver keeps its
-# cell if none serves. The limit covers the largest difference between view
-# and flat setup slack that R09's boundary table shows (102.7 ps).
+# weaker than the assumed cell, is a candidate. Its driver is resized only
+# where its edge at the pin is more than edge_limit (ps) slower, at the slow
+# corner, than a BUFx4f's (an INVx4's for an inverter) in its place would
+# be; a weak driver on a short
+# net gives nearly the same edge, and there a larger cell only loads the
+# cell before it. A first version sized every candidate to BUFx4 and made
+# three classes worse in flat timing (R10's first top round): on lane 0's
+# receive inputs the BUFx4 loaded the HB4xp67 hold cells ahead of it
+# (rx0_tdata[17], -7.7 to -17.2 ps), and on the configuration address the
+# BUFx4 with its 130 ps input edge was 18 ps slower than the BUFx3 it
+# replaced (-0.0 to -11.0 ps), while the flat trial had measured BUFx4f.
+# Buffers and delay cells go to BUFx4f, then BUFx6f, inverters to INVx4,
+# then INVx6, in the driver's threshold-voltage flavour. A size stays only
+# if the worst hold slack through the driver's output stays at hold_margin
+# (or at its value before, where that was lower) and its setup slack at
+# setup_margin (or its value before); otherwise the next size is tried, and
+# the driver keeps its cell if none serves. The slack limit covers the
+# largest difference between view and flat setup slack that R09's boundary
+# table shows (102.7 ps).
 
-proc fht_partition_pin_drive {slack_limit hold_margin setup_margin} {
+proc fht_partition_pin_drive {slack_limit edge_limit hold_margin setup_margin} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set weak_buffers {BUFx2 BUFx3 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
@@ -56,7 +67,7 @@ proc fht_partition_pin_drive {slack_limit hold_margin setup_margin} {
         continue
       }
       if { $family in $weak_buffers } {
-        set candidates [list BUFx4_ASAP7_75t_$flavour BUFx6f_ASAP7_75t_$flavour]
+        set candidates [list BUFx4f_ASAP7_75t_$flavour BUFx6f_ASAP7_75t_$flavour]
       } elseif { $family in $weak_inverters } {
         set candidates [list INVx4_ASAP7_75t_$flavour INVx6_ASAP7_75t_$flavour]
       } else {
@@ -70,8 +81,17 @@ proc fht_partition_pin_drive {slack_limit hold_margin setup_margin} {
       if { $setup_pin >= $slack_limit } {
         continue
       }
-      incr pins
       set output [sta::find_pin "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+      # The edge at the pin with the present driver and with the first
+      # candidate (BUFx4f, or INVx4 for an inverter)
+      set edge_before [fht_pin_drive_edge $pin]
+      replace_cell [sta::find_instance [$driver_inst getName]] [lindex $candidates 0]
+      set edge_reference [fht_pin_drive_edge $pin]
+      replace_cell [sta::find_instance [$driver_inst getName]] $master_name
+      if { $edge_before - $edge_reference <= $edge_limit } {
+        continue
+      }
+      incr pins
       set setup_before [fht_pin_drive_slack $output max]
       set hold_before [fht_pin_drive_slack $output min]
       set placed ""
@@ -95,13 +115,13 @@ proc fht_partition_pin_drive {slack_limit hold_margin setup_margin} {
         incr kept
         continue
       }
-      puts [format "partition_pin_drive: %s %s -> %s at %s (pin setup %.2f ps; driver setup %.2f -> %.2f ps, hold %.2f -> %.2f ps)" \
+      puts [format "partition_pin_drive: %s %s -> %s at %s (pin setup %.2f ps, edge %.1f ps against %.1f ps; driver setup %.2f -> %.2f ps, hold %.2f -> %.2f ps)" \
         [$driver_inst getName] $master_name $placed [get_full_name $pin] $setup_pin \
-        $setup_before $setup_after $hold_before $hold_after]
+        $edge_before $edge_reference $setup_before $setup_after $hold_before $hold_after]
       lappend resized $driver_inst
     }
   }
-  puts "partition_pin_drive: $pins pins under $slack_limit ps with a weak driver, [llength $resized] drivers resized, $kept kept"
+  puts "partition_pin_drive: $pins pins under $slack_limit ps whose weak driver's edge is over $edge_limit ps slower than a BUFx4f's or INVx4's, [llength $resized] drivers resized, $kept kept"
   return $resized
 }
 
@@ -112,4 +132,13 @@ proc fht_pin_drive_slack {pin delay} {
     return 1e6
   }
   return [get_property [lindex $paths 0] slack]
+}
+
+# Slowest transition (ps) at a pin over the loaded corners
+proc fht_pin_drive_edge {pin} {
+  set edge [get_property $pin slew_max]
+  if { ![string is double -strict $edge] || $edge < 0 } {
+    error "partition_pin_drive: no transition at [get_full_name $pin] ($edge)"
+  }
+  return $edge
 }

@@ -1,0 +1,175 @@
+.. ============================================================================
+.. r10_partition_pin_drive.rst
+.. Run record: partition pins driven as their budgets assume
+.. ============================================================================
+
+R10 Partition Pins Driven as Their Budgets Assume
+=================================================
+
+This pass took R08's routed lane through a fourth ECO round and R09's
+routed top through a fifth, on the lane's new views, and kept R07's
+statistics partition. The ECO rounds and final stages ran in checkouts of
+commit c2bed2d sharing one build folder, copied from R09's. Every figure
+that involves the SRAM macros rests on their abstract, typical-only timing
+views, so it is an estimate.
+
+Cause
+-----
+
+Flat timing of R09 missed setup at SS in modes func and mbist on two paths
+that the top's sign-off on the lane views passed:
+
+- ``tx0_tready`` into ``u_lane0/u_player.tx_tdata[113]``: -30.9 ps flat,
+  +8.2 ps on the view, +22.5 ps in the lane's own sign-off.
+- ``band_cfg_addr[4]`` into ``u_lane3/u_regs.addr_a[4]``: -0.0 ps flat,
+  +99.0 ps on the view.
+
+The first path, read in the lane alone (``fht_lane`` sign-off database, SS)
+and in the flat session, splits as follows. The lane's internal path from
+its input buffer to the register is the same in both (283.9 and 284.2 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part of the path (ps)
+     - Lane alone
+     - Flat
+     - Flat less alone
+   * - Launch reference to capture register clock
+     - 60.7
+     - 73.9
+     - +13.2
+   * - Port budget
+     - 410.0
+     - 380.0
+     - -30.0
+   * - Drive to the lane pin (``BUFx4`` assumed; top port buffer and
+       ``BUFx2`` hold cell)
+     - 56.8
+     - 83.4
+     - +26.6
+   * - Lane input buffer ``input450`` (74.5 against 176.2 ps edge at its
+       input)
+     - 41.5
+     - 84.8
+     - +43.3
+   * - Slack
+     - +22.5
+     - -30.9
+     - -53.4
+
+Most of the difference comes from the drive: the lane's constraints assume
+a ``BUFx4_ASAP7_75t_R`` at each input, and the ECO's hold cell on the pin
+was a ``BUFx2``, whose edge slows the lane's input buffer by 43 ps. The view
+times the input at an ideal edge, so the top's sign-off cannot see it. The
+second path has the same cause: a ``BUFx3`` drives the address net of the
+five partitions, and its edge reaches lane 3's first cell at 219 ps.
+
+A trial in the flat session (R09's databases, 3 corners) sized the drivers
+and moved the hold delay ahead of the pin driver:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Trial
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Note
+   * - ``tx0_tready``: ``BUFx2`` hold cell on the pin (R09)
+     - -30.9
+     - +17.0
+     -
+   * - hold cell sized to ``BUFx4f``
+     - -9.6
+     - +9.8
+     -
+   * - hold cell sized to ``BUFx12f``
+     - -0.2
+     - +7.3
+     -
+   * - ``BUFx2`` ahead of a ``BUFx4f`` on the pin
+     - -38.5
+     - +20.8
+     - delay moved upstream
+   * - ``band_cfg_addr[4]``: ``BUFx3`` driver (R09)
+     - -0.0
+     - +589.9 (SS)
+     -
+   * - driver sized to ``BUFx4f``
+     - +13.6
+     - +580.1 (SS)
+     -
+   * - driver sized to ``BUFx6f``
+     - +27.9
+     - +569.6 (SS)
+     -
+
+The top alone therefore closes the configuration address but not
+``tx_tready``, where each picosecond of setup gained costs about half a
+picosecond of hold at FF. The lane has to meet its ``tx_tready`` paths with
+more slack than its own sign-off asks for.
+
+Fix
+---
+
+- Top ECO, ``partition_pin_drive.tcl`` (``FHT_ECO_PIN_DRIVE_SLACK`` = 110):
+  every partition input pin whose worst setup slack on the views is under
+  110 ps, and whose top driver is a buffer, delay cell or inverter weaker
+  than the assumed ``BUFx4``, gets its driver sized to ``BUFx4`` (then
+  ``BUFx6f``; inverters ``INVx4``, then ``INVx6``), kept only if hold
+  through the driver stays at the ECO's margin and setup at its margin. On
+  R09's final database, in a trial session, it resized 128 of 151 such
+  drivers in 210 s and kept 23 ``HB4xp67`` hold cells on lane 0's receive
+  inputs whose hold would have dropped under 15 ps.
+- Lane ECO, ``FHT_ECO_INPUT_MARGINS`` = ``tx_tready 40``: the repair times
+  ``tx_tready`` against 450 ps, 40 ps over its budget, and restores the
+  budget before it writes the database. The lane's sign-off keeps the
+  specification's 410 ps.
+- Lane ECO, ``FHT_ECO_SKIP_BUFFER_REMOVAL`` = 1: the first attempt of the
+  lane's fourth round stopped in ``repair_timing`` with SIGSEGV
+  (``rsz::Resizer::stitchTrees`` under ``UnbufferMove``) at its first
+  iteration; the second attempt ran without buffer removal.
+- ``make signoff`` now runs each level's ECO rounds of record
+  (``LEVEL-eco-rounds``: lane 4, statistics 2, top 5).
+
+Lane round 4
+------------
+
+``make lane-eco-round FHT_ECO_ROUND=4`` (8 threads, about 32 minutes for
+the second attempt, most of it detailed routing):
+
+.. code-block:: text
+
+   eco: timing before the ECO
+   worst slack max 5.53
+   eco: input tx_tready repaired against 450.0 ps, 40.0 ps over its budget of 410.0 ps
+   eco: timing against the input margins
+   worst slack max -17.14
+   [INFO RSZ-0094] Found 91 endpoints with setup violations.
+   eco: timing after the repair, changed nets without wires
+   worst slack max 9.83
+   worst slack min 3.44
+   eco: timing repair added 19 cells and resized or moved 117
+   eco: 285 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+   slew_swap: 0 drivers swapped
+
+The round also moved two macro clock buffers by less than 0.5 um under the
+rail-end rule, as earlier rounds did. The lane's sign-off reads the worst
+``tx_tready`` setup slack at +47.9 ps at SS (R08: +22.5 ps) and its hold at
++54.0 ps at FF. The lane's Liberty views, each written in a session of its
+own, moved the ``tx_tready`` setup constraint from 78.0 ps to 55.1 ps
+(falling edge) and from 55.9 ps to 49.9 ps (rising edge) at SS; its hold
+constraints changed by less than 1.5 ps.
+
+Top round 5
+-----------
+
+@@TOP@@
+
+Results
+-------
+
+@@RESULTS@@
