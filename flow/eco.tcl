@@ -702,15 +702,23 @@ if { $repair } {
   # stays only if the worst setup slack holds.
   fht_port_branch_hold $::env(FHT_ECO_PORT_HOLD_MARGIN) $::env(FHT_ECO_SETUP_MARGIN)
 
+  # Hold delay cells with room
+  # Where FHT_ECO_HOLD_TRIM_SETUP is set, delay cells under that setup slack
+  # (ps) whose hold is over the hold margin get smaller (hold_trim.tcl).
+  if { [info exists ::env(FHT_ECO_HOLD_TRIM_SETUP)] } {
+    source $::env(FHT_FLOW_DIR)/hold_trim.tcl
+    fht_trim_hold_cells $::env(FHT_ECO_HOLD_TRIM_SETUP) $::env(FHT_ECO_HOLD_MARGIN)
+  }
+
   # Partition input pins
   # Where FHT_ECO_PIN_DRIVE_SLACK is set (the top), weak drivers of
   # partition input pins under that setup slack (ps), whose edge at the pin
-  # is over FHT_ECO_PIN_DRIVE_EDGE (ps) slower than a BUFx4f's, are sized
-  # up (partition_pin_drive.tcl).
+  # is over FHT_ECO_PIN_DRIVE_EDGE (ps) slower than a BUFx4f's or over
+  # FHT_ECO_PIN_DRIVE_EDGE_MAX (ps), are sized up (partition_pin_drive.tcl).
   if { [info exists ::env(FHT_ECO_PIN_DRIVE_SLACK)] } {
     source $::env(FHT_FLOW_DIR)/cheviot_fht/partition_pin_drive.tcl
     fht_partition_pin_drive $::env(FHT_ECO_PIN_DRIVE_SLACK) $::env(FHT_ECO_PIN_DRIVE_EDGE) \
-      $::env(FHT_ECO_HOLD_MARGIN) $::env(FHT_ECO_SETUP_MARGIN)
+      $::env(FHT_ECO_PIN_DRIVE_EDGE_MAX) $::env(FHT_ECO_HOLD_MARGIN) $::env(FHT_ECO_SETUP_MARGIN)
   }
 
   puts "eco: timing after the repair, changed nets without wires"

@@ -167,7 +167,89 @@ constraints changed by less than 1.5 ps.
 Top round 5
 -----------
 
-@@TOP@@
+First attempt (commit c2bed2d, stopped after flat timing)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco-round FHT_ECO_ROUND=5`` (10 threads, about 20 minutes) on the
+lane's new views. The first version of the pin drive step sized every weak
+driver under 110 ps of view setup slack to ``BUFx4``:
+
+.. code-block:: text
+
+   partition_clock_balance: u_lane0 setup 35.3 ps, hold 15.1 ps
+   eco: 0 delay buffers on partition clock branches
+   partition_pin_drive: eco_port_hold10620 BUFx2_ASAP7_75t_R -> BUFx4_ASAP7_75t_R at u_lane0/tx_tready (pin setup 35.26 ps; driver setup 35.26 -> 42.36 ps, hold 28.25 -> 23.42 ps)
+   partition_pin_drive: place6114 BUFx3_ASAP7_75t_R -> BUFx4_ASAP7_75t_R at u_lane3/cfg_addr[4] (pin setup 98.94 ps; driver setup 98.94 -> 83.41 ps, hold 317.60 -> 327.54 ps)
+   partition_pin_drive: 151 pins under 110 ps with a weak driver, 128 drivers resized, 23 kept
+   eco: 256 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+
+Flat timing on that database (SS, mode func; the statistics partition and
+the lane from their sign-off runs of this pass):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Worst setup from the ports
+     - R09
+     - R10, first attempt
+     - Difference
+   * - ``tx0_tready`` to ``tx3_tready``
+     - -30.9
+     - -1.2
+     - +29.7
+   * - ``rx0_tdata``
+     - -7.7
+     - -17.2
+     - -9.5
+   * - ``rx1_tdata``
+     - +61.1
+     - +52.3
+     - -8.8
+   * - ``rx3_tdata``
+     - +26.5
+     - +14.9
+     - -11.6
+   * - ``band_cfg_addr[4]`` into ``u_lane3``
+     - -0.0
+     - -11.0
+     - -11.0
+
+The ``tx_tready`` paths gained what the lane's round and the stronger pin
+driver were to give, but two classes lost. On ``rx0_tdata[17]`` the port
+branch runs through two top ``HB4xp67`` hold cells into the former
+``BUFx2`` (``input588``) that drives the lane pin, whose net is 2.2 fF:
+its edge was already fast, and the ``BUFx4``'s larger input slowed the hold
+cell ahead of it. On the configuration address the ``BUFx4`` took 163.0 ps
+with its 130 ps input edge, against 144.7 ps for the ``BUFx3``. (R09's
+-7.7 ps on ``rx0_tdata`` had been hidden behind the worse ``tx0_tready``
+path, since flat timing reports the worst path of each class.) The top's
+sign-off and netlist runs on this database were stopped, and the database
+was kept aside.
+
+Second attempt (commit ea435f0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The step now sizes a driver only where its edge at the pin, at the slow
+corner on the views, is more than 20 ps slower than with a ``BUFx4f`` in its
+place (``FHT_ECO_PIN_DRIVE_EDGE``), and it sizes to ``BUFx4f`` or
+``BUFx6f``, the cells that the flat trial measured. Round 5 ran again from
+R09's round 4 output:
+
+.. code-block:: text
+
+   partition_pin_drive: eco_port_hold10620 BUFx2_ASAP7_75t_R -> BUFx4f_ASAP7_75t_R at u_lane0/tx_tready (pin setup 35.26 ps, edge 126.8 ps against 67.3 ps; driver setup 35.26 -> 58.14 ps, hold 28.25 -> 17.78 ps)
+   partition_pin_drive: place6273 BUFx3_ASAP7_75t_R -> BUFx4f_ASAP7_75t_R at u_lane3/cfg_wdata[26] (pin setup 88.34 ps, edge 159.9 ps against 134.4 ps; driver setup 88.34 -> 100.46 ps, hold 299.91 -> 296.75 ps)
+   partition_pin_drive: 29 pins under 110 ps whose weak driver's edge is over 20 ps slower than a BUFx4f's or INVx4's, 6 drivers resized, 23 kept
+   eco: 12 nets to route again
+
+The 23 kept are ``HB4xp67`` hold cells on lane 0's receive pins, whose hold
+on the views would have fallen under 15 ps. ``place6114`` on
+``u_lane3/cfg_addr[4]`` was not sized: on the views its edge lies within
+20 ps of a ``BUFx4f``'s.
+
+@@TOP2@@
 
 Results
 -------

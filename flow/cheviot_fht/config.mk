@@ -131,8 +131,15 @@ export FHT_ECO_PORT_WIRE_UM        = 90
 # boundary table shows view and flat setup up to 102.7 ps apart. In the
 # flat trial a BUFx4f in place of the BUFx2 on u_lane0/tx_tready gained
 # 21.3 ps; the 20 ps limit leaves the short receive nets alone.
+# An edge over FHT_ECO_PIN_DRIVE_EDGE_MAX (ps) is slower than any that the
+# lane's own sign-off gives its inputs (74.5 ps at tx_tready).
 export FHT_ECO_PIN_DRIVE_SLACK     = 110
 export FHT_ECO_PIN_DRIVE_EDGE      = 20
+export FHT_ECO_PIN_DRIVE_EDGE_MAX  = 75
+# Delay cells under this setup slack (ps) whose hold is over the hold margin
+# get smaller (hold_trim.tcl). Flat timing read the MAC receive inputs up
+# to 43.1 ps worse in setup than the views (R09).
+export FHT_ECO_HOLD_TRIM_SETUP     = 50
 
 # ------------------------------------------------------------------------------
 # Final report

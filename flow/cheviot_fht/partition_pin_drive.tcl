@@ -18,7 +18,12 @@
 # weaker than the assumed cell, is a candidate. Its driver is resized only
 # where its edge at the pin is more than edge_limit (ps) slower, at the slow
 # corner, than a BUFx4f's (an INVx4's for an inverter) in its place would
-# be; a weak driver on a short
+# be, or where its edge is over edge_max (ps) and a BUFx4f's would be
+# faster. The second limit is the slowest edge that the lane's own
+# sign-off gives any of its inputs (tx_tready, 74.5 ps at SS with the
+# BUFx4 of its constraints); the BUFx3 on u_lane3/cfg_addr[4] drove a
+# 134 ps edge there, within 20 ps of a BUFx4f's on the views, and a BUFx4f
+# gained 13.6 ps in the flat trial. A weak driver on a short
 # net gives nearly the same edge, and there a larger cell only loads the
 # cell before it. A first version sized every candidate to BUFx4 and made
 # three classes worse in flat timing (R10's first top round): on lane 0's
@@ -35,7 +40,7 @@
 # largest difference between view and flat setup slack that R09's boundary
 # table shows (102.7 ps).
 
-proc fht_partition_pin_drive {slack_limit edge_limit hold_margin setup_margin} {
+proc fht_partition_pin_drive {slack_limit edge_limit edge_max hold_margin setup_margin} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set weak_buffers {BUFx2 BUFx3 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
@@ -88,7 +93,8 @@ proc fht_partition_pin_drive {slack_limit edge_limit hold_margin setup_margin} {
       replace_cell [sta::find_instance [$driver_inst getName]] [lindex $candidates 0]
       set edge_reference [fht_pin_drive_edge $pin]
       replace_cell [sta::find_instance [$driver_inst getName]] $master_name
-      if { $edge_before - $edge_reference <= $edge_limit } {
+      if { $edge_before - $edge_reference <= $edge_limit &&
+           ($edge_before <= $edge_max || $edge_reference >= $edge_before) } {
         continue
       }
       incr pins
@@ -121,7 +127,7 @@ proc fht_partition_pin_drive {slack_limit edge_limit hold_margin setup_margin} {
       lappend resized $driver_inst
     }
   }
-  puts "partition_pin_drive: $pins pins under $slack_limit ps whose weak driver's edge is over $edge_limit ps slower than a BUFx4f's or INVx4's, [llength $resized] drivers resized, $kept kept"
+  puts "partition_pin_drive: $pins pins under $slack_limit ps whose weak driver's edge is over $edge_limit ps slower than a BUFx4f's or INVx4's, or over $edge_max ps, [llength $resized] drivers resized, $kept kept"
   return $resized
 }
 

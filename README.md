@@ -139,8 +139,10 @@ netlists). It takes about 21 minutes on 15 cores.
 
 Other targets: `make bench-LEVEL` and `make function-LEVEL` for one level,
 `make cases`, the flow stages `make lane-place`, `lane-cts`, `lane-grt`,
-`lane-route`, `lane-eco` (two ECO rounds), `lane-eco-round FHT_ECO_ROUND=N`
-(one more round on the last one's output), `lane-final`, `lane-finish` (and
+`lane-route`, `lane-eco` (two ECO rounds), `lane-eco-rounds` (the further
+rounds that the level's database of record took: lane 4, statistics 2, top
+5 in all), `lane-eco-round FHT_ECO_ROUND=N` (one more round on the last
+one's output), `lane-final`, `lane-finish` (and
 the same for
 `stats` and `top`), `make lane-views` and `make stats-views` for the
 partitions' LEF, GDS and Liberty views, the project's own checks
@@ -151,9 +153,12 @@ section 12), `make test-table` (the netlist runs of the assembled top,
 resets included, and `runs/test_results.rst`) and `tests/guard/collar_guard.sh`, and
 `make handoff`, which writes every hand-off view into `build/handoff` (see the
 Cheviot-FHT Integration Notes, section 2). `make signoff` rebuilds every level
-from a clean checkout to GDS, the two partitions side by side, runs the
-sign-off command on each and then those checks. It takes about seven hours on
-15 cores (run R07), and one lane detailed route needs about 25 GB, so two must
+from a clean checkout to GDS, the two partitions side by side, with each
+level's ECO rounds of record, runs the sign-off command on each and then
+those checks. It took about seven hours on 15 cores in run R07, with two ECO
+rounds at each level; each further round takes 20 minutes (top) to 35
+minutes (lane) on 8 to 10 threads (run R10), so it no longer fits an
+eight-hour session. One lane detailed route needs about 25 GB, so two must
 not run side by side on a 48 GB machine.
 
 ## Layout
