@@ -62,11 +62,11 @@ FHT_LEVEL_stats = fht_stats
 FHT_LEVEL_top   = cheviot_fht
 
 # ECO rounds of each level's database of record: the lane four (R10), the
-# statistics partition two (R07) and the top five (R10). A round with
+# statistics partition two (R07) and the top six (R10). A round with
 # nothing left to repair leaves its database as it is.
 FHT_ECO_ROUNDS_lane  = 4
 FHT_ECO_ROUNDS_stats = 2
-FHT_ECO_ROUNDS_top   = 5
+FHT_ECO_ROUNDS_top   = 6
 
 define fht_back_end
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-eco-rounds $(1)-eco-round $(1)-final $(1)-finish

@@ -249,7 +249,48 @@ on the views would have fallen under 15 ps. ``place6114`` on
 ``u_lane3/cfg_addr[4]`` was not sized: on the views its edge lies within
 20 ps of a ``BUFx4f``'s.
 
-@@TOP2@@
+Flat timing on that database (``scripts/flat_timing.sh``, 6 sessions) left
+one class open: setup -6.8 ps at SS in modes func and mbist on
+``rx0_tdata[23]`` into ``u_lane0/u_parser.r0_data[23]``. The configuration
+address came to +0.1 ps, and the ``tx_tready`` paths were no longer the
+worst of their class. Its sign-off was stopped, and the database is the
+input of round 6.
+
+Third attempt, round 6 (commit 8e28721)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R09's sign-off read ``u_lane0/rx_tdata[17]`` and ``[23]`` at +32.6 ps setup
+(SS) and +44.7 ps hold (FF) on the views, and flat timing at -7.7 ps and
++50.4 ps: the port branch holds two ``HB4xp67`` cells (about 110 ps each at
+SS), although hold has 30 ps to spare. Hold repair and the port-branch step
+only add delay, and the clock moves of later rounds leave the earlier
+cells in place. Two changes:
+
+- ``flow/hold_trim.tcl`` (``FHT_ECO_HOLD_TRIM_SETUP`` = 50): each top-level
+  ``HB*xp67`` cell under 50 ps of setup slack through its output (the MAC
+  receive inputs read up to 43.1 ps worse in flat timing than on the views
+  in R09), whose hold there is over the 15 ps margin, goes down the ladder
+  ``HB4xp67``, ``HB3xp67``, ``HB2xp67``, ``HB1xp67``, ``BUFx2`` while hold
+  stays at 15 ps and setup rises.
+- The pin drive step also sizes a driver whose edge at the pin is over 75 ps
+  (``FHT_ECO_PIN_DRIVE_EDGE_MAX``), the slowest edge that the lane's own
+  sign-off gives any input (74.5 ps at ``tx_tready``), where a ``BUFx4f``
+  gives a faster one.
+
+``make top-eco-round FHT_ECO_ROUND=6`` (6 threads). Its first attempt
+stopped in detailed routing when the kernel's out-of-memory killer ended
+the router (11.5 GB) beside the other runs of this pass; the second ran
+from the start of the round:
+
+.. code-block:: text
+
+   hold_trim: hold10145 HB4xp67_ASAP7_75t_R -> BUFx2_ASAP7_75t_R (setup 32.42 -> 126.68 ps, hold 78.00 -> 48.31 ps)
+   hold_trim: hold8759 HB4xp67_ASAP7_75t_R -> HB1xp67_ASAP7_75t_R (setup 37.37 -> 121.55 ps, hold 50.27 -> 25.00 ps)
+   hold_trim: 13 delay cells under 50 ps of setup with hold over 15 ps, 13 made smaller
+   partition_pin_drive: place6114 BUFx3_ASAP7_75t_R -> BUFx4f_ASAP7_75t_R at u_lane3/cfg_addr[4] (pin setup 99.15 ps, edge 219.0 ps against 200.2 ps; driver setup 99.15 -> 107.56 ps, hold 317.58 -> 314.97 ps)
+   partition_pin_drive: 27 pins under 110 ps whose weak driver's edge is over 20 ps slower than a BUFx4f's or INVx4's, or over 75 ps, 4 drivers resized, 23 kept
+
+@@ROUND6@@
 
 Results
 -------

@@ -141,7 +141,7 @@ Other targets: `make bench-LEVEL` and `make function-LEVEL` for one level,
 `make cases`, the flow stages `make lane-place`, `lane-cts`, `lane-grt`,
 `lane-route`, `lane-eco` (two ECO rounds), `lane-eco-rounds` (the further
 rounds that the level's database of record took: lane 4, statistics 2, top
-5 in all), `lane-eco-round FHT_ECO_ROUND=N` (one more round on the last
+6 in all), `lane-eco-round FHT_ECO_ROUND=N` (one more round on the last
 one's output), `lane-final`, `lane-finish` (and
 the same for
 `stats` and `top`), `make lane-views` and `make stats-views` for the
