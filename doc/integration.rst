@@ -223,8 +223,12 @@ partition has its own tree behind its pin.
 The following table gives the insertion delay from ``clk`` in mode func, as
 late arrivals without derate, with ``clk`` driven as the SDC sets it. The
 top registers and the clock pins are R09's ``make handoff`` on the sign-off
-parasitics, and the lane registers and the port-register spreads are the
-clock report of the same databases (``make clock-report``). The MAC port
+parasitics, and the port-register spreads the clock report of the same
+databases (``make clock-report``). R10 changed no clock buffer at the top;
+its clock report reads the top registers within 0.1 ps of R09's. The lane
+registers are R10's clock report: the lane's fourth ECO round left its
+latest register 4.2 ps (slow) and 4.1 ps (fast) earlier than R09's lane,
+which the MAC port-register rows below, derived from R09, do not follow. The MAC port
 registers sit in the lanes, so their delay is the lane pin's plus the lane's
 own insertion delay to them, which the lane's clock report bounds at its
 mean ± 16.2 ps for inputs and ± 18.6 ps for outputs (slow), and ± 13.9 ps
@@ -255,9 +259,9 @@ and ± 15.7 ps (fast). The ranges below take the earliest and latest lane pin.
      - 265.8
      - 199.4
    * - Lane registers from the lane pin, min, mean, max
-     - 336.9, 370.5, 395.1
+     - 336.9, 370.3, 390.9
      - not measured
-     - 187.3, 210.5, 231.7
+     - 187.3, 210.3, 227.6
    * - MAC receive port registers, within
      - 663.7 to 734.1
      - not measured
@@ -375,8 +379,9 @@ partition and 2% at the top level, counted from the M9 pins, so no part of it
 is left to the chip. The chip's own drop up to the M9 pins comes on top of it
 and must be held within the chip's budget. The following table gives the
 sign-off figures at 0.7 V, at the workload's power with the estimated macro
-powers, so they are estimates. The top's figures are R09's, the partitions'
-R08's.
+powers, so they are estimates. The top's and the lane's figures are R10's
+(R09's top and R08's lane read the same to 0.01%), the statistics
+partition's R08's.
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +486,8 @@ views rest on them and are therefore estimates:
 - Every Liberty view, of the partitions and of the block, at every corner.
   Each corner uses the typical macro timing, derated by 10% in the SDC.
 - Every timing figure that involves a macro pin, such as the functional SRAM
-  setup slack of +365.7 ps into a macro and +500.8 ps out of one in each lane
-  (R09, flat timing).
+  setup slack of +365.8 ps into a macro and +505.1 ps out of one in each lane
+  (R10, flat timing).
 - The power and drop figures, which use the specification's estimated macro
   powers.
 
@@ -493,19 +498,21 @@ on the macro models.
 10. Open Items
 ==============
 
-The following items are open in R09, the run of record. Every level gives
-SIGNOFF PASS.
+The following items are open in R10, the run of record. Every level gives
+SIGNOFF PASS, and flat timing across both levels passes in every mode and
+corner (worst setup +6.7 ps, worst hold +4.6 ps).
 
-- Flat timing across both levels misses setup at the slow corner in modes
-  func and mbist by 30.9 ps from ``tx0_tready`` into ``u_lane0`` and by less
-  than 0.1 ps from the band's configuration address into ``u_lane3``, which
-  the top's sign-off on the partitions' Liberty views passes
-  (``runs/boundary_timing.rst``, ``runs/flat_timing``). Every other mode and
-  corner passes, hold included.
-- The partitions' Liberty views give scalar setup and hold constraints and no
+- The partitions' Liberty views give scalar setup and hold constraints at an
+  ideal input edge, without the partitions' on-chip variation, and no
   ``max_transition`` on their inputs, so a slow edge at a partition pin is
-  neither timed nor flagged at the top. The top's constraints limit the
-  transition on every net to 320 ps instead.
+  neither timed nor flagged at the top. They read setup 22 ps to 103 ps
+  better than flat timing (``runs/boundary_timing.rst``). The block's own
+  Liberty views (section 2) are written from the top with the partitions'
+  views, so their arcs to and from ports whose paths end inside a
+  partition, such as the MAC ports, carry the same optimism: close the
+  chip's paths to those ports with margin. The top's constraints limit the
+  transition on every net to 320 ps, and its ECO sizes weak drivers of
+  partition pins where their edge is slow.
 - Several partition port budgets disagree with the top's measured wires and
   clock offsets (Cheviot-FHT Implementation Specification, section 12).
 - The statistics partition fills 49.88% of its placeable area, under its

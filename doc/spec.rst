@@ -530,16 +530,16 @@ insertion delay. For an output it is the top's wire and the capture
 register's setup, plus the partition's mean arrival, less the capture clock
 arrival. For the MAC and scan ports the block's own budget, counted from the
 top's reference register, takes the place of the top register. The figures
-below were measured on the routed top of R09 (``make port-budgets``) with its
+below were measured on the routed top of R10 (``make port-budgets``) with its
 sign-off parasitics and the partitions' hand-off Liberty views, as late and
 early arrivals without derate or clock uncertainty, with the partition's
 clock pin at its late arrival in both cases. Each is read from the
 worst timed path of each edge at the pin, in the mode that carries the
 interface (func, mbist for the BIST bus and shift for the scan ports). The
-partition means are those of the partitions' clock report (lane 370.5 ps
-slow and 210.5 ps fast, statistics 230.3 ps and 127.2 ps). The lane means
+partition means are those of the partitions' clock report (lane 370.3 ps
+slow and 210.3 ps fast, statistics 230.3 ps and 127.2 ps). The lane means
 therefore lie 53 ps to 91 ps after the top's reference register
-(``band_cfg_rdata[4][25]``, 627.1 ps) at the slow corner, and the statistics
+(``u_tod.tod_branch_q[1][40]``, 627.1 ps) at the slow corner, and the statistics
 mean 16 ps before it.
 
 Pins without a timed path at the top are left out. These are the
@@ -549,7 +549,7 @@ bits of each lane and 31 of the 32 ``cfg_wdata`` bits of the statistics
 partition. No path measured here reaches an SRAM macro, so none of the
 figures is an estimate.
 
-The flat slack is the worst that R09's flat timing reports for the
+The flat slack is the worst that R10's flat timing reports for the
 interface's class, of setup at the slow corner and hold at the fast corner.
 Flat timing reports one worst path per class and check, and a class can span
 several interfaces. Where the worst path crosses another interface's pins,
@@ -575,86 +575,86 @@ delay at the slow corner, the earliest at either corner and the flat slack.
      - MAC receive (``rx_*``)
      - in
      - 410
-     - 551.1
-     - -72.3
-     - -30.9 to +16.5
+     - 548.8
+     - -72.0
+     - at least +6.7
    * - Lane
      - ``tx_tready``
      - in
      - 410
-     - 398.6
-     - -70.8
-     - -30.9
+     - 384.1
+     - -70.6
+     - +6.7
    * - Lane
      - MAC transmit (``tx_*``)
      - out
      - 360
-     - 494.3
-     - +59.0
-     - +50.6
+     - 494.1
+     - +58.8
+     - +50.9
    * - Lane
      - Time of day
      - in
      - 611.65
-     - 226.0
-     - -20.4
-     - +8.3
+     - 226.2
+     - -20.2
+     - +8.4
    * - Lane
      - Reset
      - in
      - 611.65
-     - 500.2
-     - +7.9
-     - +40.1
+     - 500.4
+     - +8.1
+     - +40.0
    * - Lane
      - Configuration and response beats
      - in
      - 611.65
-     - 527.9
-     - -33.6
-     - -0.0
+     - 514.9
+     - -33.4
+     - +6.1
    * - Lane
      - Configuration, diverted frames, response requests
      - out
      - 611.65
-     - 515.6
-     - +34.5
-     - -0.0 to +18.8
+     - 515.4
+     - +34.3
+     - +13.9 to +18.7
    * - Lane
      - Collar select and BIST bus
      - in
      - 611.65
-     - 460.5
-     - +1.5
-     - +31.6
+     - 460.0
+     - +1.7
+     - +31.7
    * - Lane
      - BIST fail flags
      - out
      - 611.65
-     - 396.7
-     - +39.9
-     - at least +31.6
+     - 396.5
+     - +39.7
+     - at least +31.7
    * - Lane
      - Events to statistics
      - out
      - 611.65
-     - 347.0
-     - +37.5
-     - +32.1
+     - 346.8
+     - +37.3
+     - +32.0
    * - Lane
      - Scan (mode shift)
      - in
      - 2,500
-     - 2,972.8
-     - -60.2
-     - +18.5
+     - 2,973.1
+     - -60.0
+     - +17.9
    * - Lane
      - Scan (mode shift)
      - out
      - 2,500
-     - 3,029.2
-     - +100.8
-     - at least +18.5
+     - 3,029.0
+     - +100.6
+     - at least +17.9
    * - Statistics
      - Events from the lanes
      - in
@@ -667,84 +667,89 @@ delay at the slow corner, the earliest at either corner and the flat slack.
      - in
      - 611.65
      - 344.6
-     - +154.0
-     - at least +40.1
+     - +154.1
+     - at least +40.0
    * - Statistics
      - Configuration
      - in
      - 611.65
-     - 454.4
+     - 454.5
      - +50.9
-     - at least -0.0
+     - at least +13.9
    * - Statistics
      - Configuration
      - out
      - 611.65
      - 243.8
      - +47.2
-     - at least -0.0
+     - at least +13.9
    * - Statistics
      - Collar select and BIST bus
      - in
      - 611.65
      - 395.8
      - +44.3
-     - at least +31.6
+     - at least +31.7
    * - Statistics
      - BIST fail flags
      - out
      - 611.65
      - 196.2
      - +55.4
-     - at least +31.6
+     - at least +31.7
    * - Statistics
      - Scan (mode shift)
      - in
      - 2,500
      - 2,917.0
      - +167.9
-     - at least +18.5
+     - at least +17.9
    * - Statistics
      - Scan (mode shift)
      - out
      - 2,500
      - 2,840.7
      - +147.3
-     - at least +18.5
+     - at least +17.9
 
 The budgets and the measurement disagree as follows:
 
-- The lane's MAC receive inputs see up to 551.1 ps (``u_lane0/rx_tdata[110]``)
-  against 410 ps. The top's stub on that pin is an input buffer and two hold
-  buffers (262 ps), not 30 ps, and lane 0's mean arrival 91 ps after the
-  top's reference register takes back only part of it.
-- ``tx_tready`` stays within its budget (398.6 ps), but flat timing misses
-  setup on it by 30.9 ps at SS (``tx0_tready`` into
-  ``u_lane0/u_player.tx_tdata[113]``). The top's net reaches the lane's input
-  buffer with a 176 ps edge, where the lane's budget assumes a
-  ``BUFx4_ASAP7_75t_R`` at the pin.
-- The lane's MAC transmit outputs need up to 494.3 ps (``u_lane0/tx_tlast``)
+- The lane's MAC receive inputs see up to 548.8 ps (``u_lane0/rx_tdata[20]``)
+  against 410 ps. The top's stub on those pins is an input buffer and hold
+  delay cells, not 30 ps, and lane 0's mean arrival 91 ps after the top's
+  reference register takes back only part of it. R10's ECO made 13 of those
+  hold cells on lane 0's receive inputs smaller where hold had room
+  (run record R10).
+- ``tx_tready`` stays within its budget (384.1 ps). Flat timing missed setup
+  on it by 30.9 ps at SS in R09, where a ``BUFx2`` hold cell drove lane 0's
+  pin and its edge reached the lane's input buffer at 176 ps, against the
+  ``BUFx4_ASAP7_75t_R`` that the lane's budget assumes. In R10 the top sizes
+  such drivers (a ``BUFx4f`` there), and the lane's ECO repairs its
+  ``tx_tready`` paths against 40 ps more than the budget, which the lane's
+  constraints keep at 410 ps; flat timing reads +6.7 ps (``tx1_tready``).
+- The lane's MAC transmit outputs need up to 494.1 ps (``u_lane0/tx_tlast``)
   against 360 ps. The top's output buffer takes 74 ps, and lane 0's mean
   arrival lies 91 ps after the top's reference register.
 - The scan budgets leave nothing for the top's test nets. The lane's scan
-  inputs see up to 2,972.8 ps (``u_lane3/dft_scan_in[12]``, 554 ps of
-  buffered net from ``dft_scan_in[63]``) and its outputs 3,029.2 ps against
+  inputs see up to 2,973.1 ps (``u_lane3/dft_scan_in[12]``, 554 ps of
+  buffered net from ``dft_scan_in[63]``) and its outputs 3,029.0 ps against
   2,500 ps, and the statistics partition's 2,917.0 ps and 2,840.7 ps. Flat
   timing meets these ports in shift with at least 1,238 ps of setup slack.
 - Data reaches the lane before its mean clock arrival, against a minimum of
-  0, on the MAC receive inputs (-72.3 ps at SS), ``tx_tready`` (-70.8 ps at
-  SS), the scan inputs (-60.2 ps at FF, ``dft_test_mode``), the response
-  beats (-33.6 ps at FF, ``u_lane0/rsp_data[34]``) and the time of day
-  (-20.4 ps at FF). The MAC minimum counts from the top's reference register,
+  0, on the MAC receive inputs (-72.0 ps at SS), ``tx_tready`` (-70.6 ps at
+  SS), the scan inputs (-60.0 ps at FF, ``dft_test_mode``), the response
+  beats (-33.4 ps at FF, ``u_lane0/rsp_data[34]``) and the time of day
+  (-20.2 ps at FF). The MAC minimum counts from the top's reference register,
   and the lane means lie up to 91 ps after it. The lane's own hold figures
   therefore do not hold in the block. Flat timing meets hold on these
-  classes, with 5.9 ps on the response data (``u_lane0/rsp_data[66]``) and
-  8.3 ps on the time of day at FF.
-- The lane's configuration inputs stay within their budget (527.9 ps at
-  ``u_lane3/cfg_wdata[26]``), but flat timing misses setup on
-  ``u_lane3/cfg_addr[4]`` by less than 0.1 ps at SS (printed as -0.0 ps). The top's net
-  reaches the lane's first cell with a 219 ps edge, which the view's scalar
-  setup margin does not follow.
-- The time of day (226.0 ps) and the statistics partition's configuration
+  classes, with 6.1 ps on the response data (``u_lane0/rsp_data[66]``) and
+  8.4 ps on the time of day at FF.
+- The lane's configuration inputs stay within their budget (514.9 ps at
+  ``u_lane3/cfg_addr[15]``). Flat timing missed setup on
+  ``u_lane3/cfg_addr[4]`` by less than 0.1 ps at SS in R09, where a
+  ``BUFx3`` brought a 219 ps edge to the lane's first cell, which the view's
+  scalar setup margin does not follow; with a ``BUFx4f`` there it reads
+  +13.9 ps in R10.
+- The time of day (226.2 ps) and the statistics partition's configuration
   and BIST outputs (at most 243.8 ps) use less than 40% of their 611.65 ps,
   so those budgets are conservative.

@@ -4,9 +4,9 @@
 .. ============================================================================
 
 .. Written by scripts/boundary_table.py from the top's sign-off timing tables and
-.. the flat timing results of run R09. Do not edit.
+.. the flat timing results of run R10. Do not edit.
 
-Boundary timing, views against flat (R09)
+Boundary timing, views against flat (R10)
 =========================================
 
 1. Comparison
@@ -15,7 +15,7 @@ Boundary timing, views against flat (R09)
 The top's sign-off times each partition through its Liberty view, and flat
 timing (``scripts/flat_timing.sh``) times the same netlists with every level's
 extracted parasitics. Both sets of figures are taken on the databases of run
-R09. For each interface class the view-based figure is the worst endpoint
+R10. For each interface class the view-based figure is the worst endpoint
 slack that the sign-off's timing table lists on a partition pin of the class,
 and the flat figure is the worst path through those pins. Lane to band holds
 the lanes' outputs to the band registers, and statistics events the band
@@ -23,7 +23,7 @@ registers' outputs to the statistics partition. The mode is the one in which
 the class carries traffic. A difference over 5 ps carries its cause. Slacks
 are in ps, and the difference is flat minus view.
 
-The following table gives both figures of run R09 for every class and corner.
+The following table gives both figures of run R10 for every class and corner.
 
 .. list-table::
    :header-rows: 1
@@ -42,68 +42,68 @@ The following table gives both figures of run R09 for every class and corner.
    * - MAC receive and tx_tready
      - func
      - SS
-     - +8.2
-     - -30.9
-     - -39.1
-     - +52.7
-     - +35.4
-     - -17.3
-     - setup: port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); scalar margin in the view at an ideal transition and without derate, 176 ps transition at u_lane0/input450/A. hold: port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); scalar margin in the view at an ideal transition and without derate, 97 ps transition at u_lane3/input450/A
+     - +44.0
+     - +6.7
+     - -37.3
+     - +53.6
+     - +37.2
+     - -16.4
+     - setup: port budgets count from 621.7 ps in flat and 611.4 ps in the sign-off (+10.3 ps); scalar margin in the view at an ideal transition and without derate, 122 ps transition at u_lane1/input450/A. hold: port budgets count from 621.7 ps in flat and 611.4 ps in the sign-off (+10.3 ps); scalar margin in the view at an ideal transition and without derate, 97 ps transition at u_lane3/input450/A
    * - MAC receive and tx_tready
      - func
      - FF
-     - +199.2
-     - +156.1
-     - -43.1
-     - +10.6
-     - +16.5
-     - +5.9
-     - setup: port budgets count from 363.3 ps in flat and 343.4 ps in the sign-off (+19.9 ps); scalar margin in the view at an ideal transition and without derate, 112 ps transition at u_lane2/input450/A. hold: port budgets count from 363.3 ps in flat and 343.4 ps in the sign-off (+19.9 ps); scalar margin in the view at an ideal transition and without derate, 10 ps transition at u_lane0/hold13026/A
+     - +230.1
+     - +188.3
+     - -41.8
+     - +11.0
+     - +11.4
+     - +0.4
+     - setup: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.7 ps); scalar margin in the view at an ideal transition and without derate, 112 ps transition at u_lane2/input450/A
    * - MAC transmit
      - func
      - SS
-     - +188.7
-     - +194.0
-     - +5.3
-     - +170.5
-     - +136.9
-     - -33.6
-     - setup: port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); the view's output arc is the late path without derate, scaled by 1.05. hold: port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); the view's output arc is the late path, scaled by 0.95
+     - +183.2
+     - +187.4
+     - +4.2
+     - +170.0
+     - +135.6
+     - -34.4
+     - hold: port budgets count from 621.7 ps in flat and 611.4 ps in the sign-off (+10.3 ps); the view's output arc is the late path, scaled by 0.95
    * - MAC transmit
      - func
      - FF
-     - +347.7
-     - +364.3
-     - +16.6
-     - +81.4
-     - +50.6
-     - -30.8
-     - setup: port budgets count from 363.3 ps in flat and 343.4 ps in the sign-off (+19.9 ps); the view's output arc is the late path without derate, scaled by 1.05. hold: port budgets count from 363.3 ps in flat and 343.4 ps in the sign-off (+19.9 ps); the view's output arc is the late path, scaled by 0.95
+     - +345.0
+     - +361.7
+     - +16.7
+     - +81.0
+     - +50.9
+     - -30.1
+     - setup: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.7 ps); the view's output arc is the late path without derate, scaled by 1.05. hold: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.7 ps); the view's output arc is the late path, scaled by 0.95
    * - Time of day
      - func
      - SS
-     - +406.4
+     - +406.3
      - +355.0
-     - -51.4
+     - -51.3
      - +120.8
-     - +105.2
-     - -15.6
+     - +105.3
+     - -15.5
      - setup: scalar margin in the view at an ideal transition and without derate, 110 ps transition at u_lane0/hold12839/A. hold: scalar margin in the view at an ideal transition and without derate, 21 ps transition at u_lane2/hold12468/A
    * - Time of day
      - func
      - FF
-     - +715.1
+     - +715.0
      - +690.1
-     - -25.0
-     - +16.3
-     - +8.3
+     - -24.9
+     - +16.4
+     - +8.4
      - -8.0
      - setup: worst paths cross at u_lane3/tod_time[17] (view) and u_lane0/tod_time[1] (flat); scalar margin in the view at an ideal transition and without derate, 133 ps transition at u_lane0/hold13031/A. hold: worst paths cross at u_lane0/tod_time[14] (view) and u_lane1/tod_time[49] (flat); scalar margin in the view at an ideal transition and without derate, 10 ps transition at u_lane1/hold12545/A
    * - Lane to band
      - func
      - SS
-     - +92.6
-     - +51.5
+     - +93.1
+     - +52.0
      - -41.1
      - +57.7
      - +29.3
@@ -112,32 +112,32 @@ The following table gives both figures of run R09 for every class and corner.
    * - Lane to band
      - func
      - FF
-     - +444.2
-     - +404.3
-     - -39.9
-     - +48.7
-     - +32.1
+     - +444.7
+     - +404.7
+     - -40.0
+     - +48.6
+     - +32.0
      - -16.6
      - setup: the view's output arc is the late path without derate, scaled by 1.05. hold: the view's output arc is the late path, scaled by 0.95
    * - Band to lane
      - func
      - SS
-     - +357.0
+     - +356.9
      - +268.2
-     - -88.8
-     - +127.8
+     - -88.7
+     - +127.9
      - +115.2
-     - -12.6
+     - -12.7
      - setup: scalar margin in the view at an ideal transition and without derate, 180 ps transition at u_lane0/hold13219/A. hold: scalar margin in the view at an ideal transition and without derate, 30 ps transition at u_lane0/hold12838/A
    * - Band to lane
      - func
      - FF
-     - +686.3
-     - +647.6
+     - +686.2
+     - +647.5
      - -38.7
-     - +15.0
-     - +5.9
-     - -9.1
+     - +15.1
+     - +6.1
+     - -9.0
      - setup: scalar margin in the view at an ideal transition and without derate, 81 ps transition at u_lane0/hold13219/A. hold: worst paths cross at u_lane0/rsp_data[22] (view) and u_lane0/rsp_data[66] (flat); scalar margin in the view at an ideal transition and without derate, 16 ps transition at u_lane0/hold12792/A
    * - Statistics events
      - func
@@ -162,29 +162,29 @@ The following table gives both figures of run R09 for every class and corner.
    * - Configuration
      - func
      - SS
-     - +88.4
-     - -0.0
-     - -88.4
-     - +71.6
+     - +107.8
+     - +13.9
+     - -93.9
+     - +71.5
      - +43.3
-     - -28.3
-     - setup: worst paths cross at u_lane3/cfg_wdata[26] (view) and u_lane3/cfg_addr[4] (flat); scalar margin in the view at an ideal transition and without derate, 219 ps transition at u_lane3/hold13342/A. hold: the view's output arc is the late path, scaled by 0.95
+     - -28.2
+     - setup: scalar margin in the view at an ideal transition and without derate, 201 ps transition at u_lane3/hold13342/A. hold: the view's output arc is the late path, scaled by 0.95
    * - Configuration
      - func
      - FF
-     - +444.2
-     - +379.3
-     - -64.9
-     - +35.4
-     - +18.8
+     - +446.3
+     - +382.4
+     - -63.9
+     - +35.3
+     - +18.7
      - -16.6
-     - setup: scalar margin in the view at an ideal transition and without derate, 176 ps transition at u_lane3/hold13342/A. hold: the view's output arc is the late path, scaled by 0.95
+     - setup: scalar margin in the view at an ideal transition and without derate, 169 ps transition at u_lane3/hold13342/A. hold: the view's output arc is the late path, scaled by 0.95
    * - BIST bus and collar select
      - mbist
      - SS
-     - +147.5
-     - +44.8
-     - -102.7
+     - +147.4
+     - +44.6
+     - -102.8
      - +108.5
      - +85.1
      - -23.4
@@ -192,73 +192,73 @@ The following table gives both figures of run R09 for every class and corner.
    * - BIST bus and collar select
      - mbist
      - FF
-     - +490.8
-     - +423.5
+     - +490.7
+     - +423.4
      - -67.3
      - +39.5
-     - +31.6
-     - -7.9
+     - +31.7
+     - -7.8
      - setup: scalar margin in the view at an ideal transition and without derate, 188 ps transition at u_lane3/hold15843/A. hold: scalar margin in the view at an ideal transition and without derate, 14 ps transition at u_lane2/input32/A
    * - Reset
      - func
      - SS
      - +123.2
-     - +40.1
-     - -83.1
+     - +40.0
+     - -83.2
      - +167.6
-     - +165.8
-     - -1.8
+     - +165.9
+     - -1.7
      - setup: scalar margin in the view at an ideal transition and without derate, 166 ps transition at u_lane0/hold12665/A
    * - Reset
      - func
      - FF
-     - +549.7
-     - +505.8
+     - +549.6
+     - +505.7
      - -43.9
      - +48.5
-     - +44.2
-     - -4.3
+     - +44.3
+     - -4.2
      - setup: scalar margin in the view at an ideal transition and without derate, 97 ps transition at u_lane0/hold12665/A
    * - Scan enable
      - shift
      - SS
-     - +1345.1
-     - +1270.1
-     - -75.0
-     - +191.8
-     - +177.8
-     - -14.0
-     - setup: worst paths cross at u_lane2/dft_scan_en (view) and u_lane3/dft_scan_en (flat); port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); scalar margin in the view at an ideal transition and without derate, 66 ps transition at u_lane3/input84/A. hold: port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); scalar margin in the view at an ideal transition and without derate, 8 ps transition at u_lane0/input84/A
+     - +1345.4
+     - +1271.5
+     - -73.9
+     - +191.9
+     - +178.8
+     - -13.1
+     - setup: worst paths cross at u_lane2/dft_scan_en (view) and u_lane3/dft_scan_en (flat); port budgets count from 621.7 ps in flat and 611.4 ps in the sign-off (+10.3 ps); scalar margin in the view at an ideal transition and without derate, 66 ps transition at u_lane3/input84/A. hold: port budgets count from 621.7 ps in flat and 611.4 ps in the sign-off (+10.3 ps); scalar margin in the view at an ideal transition and without derate, 8 ps transition at u_lane0/input84/A
    * - Scan enable
      - shift
      - FF
-     - +1733.9
-     - +1661.2
-     - -72.7
-     - +42.3
-     - +47.0
-     - +4.7
-     - setup: port budgets count from 363.3 ps in flat and 343.4 ps in the sign-off (+19.9 ps); scalar margin in the view at an ideal transition and without derate, 62 ps transition at u_lane3/input84/A
+     - +1734.0
+     - +1661.0
+     - -73.0
+     - +42.4
+     - +46.4
+     - +4.0
+     - setup: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.7 ps); scalar margin in the view at an ideal transition and without derate, 62 ps transition at u_lane3/input84/A
    * - Scan chain and test mode
      - shift
      - SS
-     - +1325.7
-     - +1238.3
-     - -87.4
-     - +90.5
+     - +1324.9
+     - +1238.1
+     - -86.8
      - +90.7
-     - +0.2
-     - setup: port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); scalar margin in the view at an ideal transition and without derate, 121 ps transition at u_lane3/input85/A
+     - +91.7
+     - +1.0
+     - setup: port budgets count from 621.7 ps in flat and 611.4 ps in the sign-off (+10.3 ps); scalar margin in the view at an ideal transition and without derate, 124 ps transition at u_lane3/input85/A
    * - Scan chain and test mode
      - shift
      - FF
-     - +1766.7
-     - +1692.6
-     - -74.1
-     - +11.5
-     - +18.5
-     - +7.0
-     - setup: port budgets count from 363.3 ps in flat and 343.4 ps in the sign-off (+19.9 ps); scalar margin in the view at an ideal transition and without derate, 112 ps transition at u_lane3/input85/A. hold: port budgets count from 363.3 ps in flat and 343.4 ps in the sign-off (+19.9 ps); scalar margin in the view at an ideal transition and without derate, 57 ps transition at u_lane0/eco_scan_in_buffer_1615835/A
+     - +1766.0
+     - +1691.2
+     - -74.8
+     - +11.6
+     - +17.9
+     - +6.3
+     - setup: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.7 ps); scalar margin in the view at an ideal transition and without derate, 115 ps transition at u_lane3/input85/A. hold: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.7 ps); scalar margin in the view at an ideal transition and without derate, 57 ps transition at u_lane0/eco_scan_in_buffer_1615835/A
 
 2. Causes
 ---------

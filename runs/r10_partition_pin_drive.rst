@@ -7,11 +7,13 @@ R10 Partition Pins Driven as Their Budgets Assume
 =================================================
 
 This pass took R08's routed lane through a fourth ECO round and R09's
-routed top through a fifth, on the lane's new views, and kept R07's
-statistics partition. The ECO rounds and final stages ran in checkouts of
-commit c2bed2d sharing one build folder, copied from R09's. Every figure
-that involves the SRAM macros rests on their abstract, typical-only timing
-views, so it is an estimate.
+routed top through a fifth round (run twice) and a sixth, on the lane's new
+views, and kept R07's statistics partition. The lane's round, final stage,
+views and sign-off ran in a checkout of commit c2bed2d, the top's rounds in
+checkouts of c2bed2d (first attempt), ea435f0 (second) and 8e28721 (round 6,
+its final stage, sign-off, flat timing and netlist runs), on build folders
+copied from R09's. Every figure that involves the SRAM macros rests on
+their abstract, typical-only timing views, so it is an estimate.
 
 Cause
 -----
@@ -290,9 +292,123 @@ from the start of the round:
    partition_pin_drive: place6114 BUFx3_ASAP7_75t_R -> BUFx4f_ASAP7_75t_R at u_lane3/cfg_addr[4] (pin setup 99.15 ps, edge 219.0 ps against 200.2 ps; driver setup 99.15 -> 107.56 ps, hold 317.58 -> 314.97 ps)
    partition_pin_drive: 27 pins under 110 ps whose weak driver's edge is over 20 ps slower than a BUFx4f's or INVx4's, or over 75 ps, 4 drivers resized, 23 kept
 
-@@ROUND6@@
+The round's own timing read setup +15.38 ps and hold +15.15 ps before
+routing; 17 cells changed and 34 nets were routed again (detailed routing
+ended with 0 violations after 5 iterations; about 32 minutes beside other
+runs).
+
+Flat timing on round 6 (``make flat-timing``, 3 sessions side by side, about
+13 minutes) passes in every mode and corner: worst setup +6.7 ps at SS
+(``tx1_tready`` into ``u_lane1/u_player.u_skid.held_copy[2]``) and worst
+hold +4.6 ps at FF (inside ``u_stats``, unchanged since R07).
+``runs/flat_timing`` holds the excerpts, and ``runs/boundary_timing.rst``
+compares every class with the views.
 
 Results
 -------
 
-@@RESULTS@@
+The following table compares R09 with R10 (round 6). Setup is at SS and
+hold at FF, worst over the modes; flat figures come from
+``scripts/flat_timing.sh`` on the sign-off parasitics of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - R09
+     - R10
+   * - Lane sign-off setup, hold
+     - +5.5 ps, +3.9 ps (R08)
+     - +9.5 ps, +2.7 ps
+   * - Lane sign-off, worst ``tx_tready`` setup
+     - +22.5 ps
+     - +47.9 ps
+   * - Lane utilization (``check_targets.py``)
+     - 52.43%
+     - 52.44%
+   * - Top sign-off setup
+     - +8.2 ps (``tx0_tready``)
+     - +15.5 ps (``u_cfg.cfg_addr[5]``)
+   * - Top sign-off hold
+     - +10.6 ps (``rx0_tdata[16]``)
+     - +11.0 ps (``rx0_tdata[16]``)
+   * - Flat setup, MAC inputs
+     - -30.9 ps (``tx0_tready``; ``rx0_tdata`` -7.7 ps)
+     - +6.7 ps (``tx1_tready``)
+   * - Flat setup, configuration
+     - -0.0 ps
+     - +13.9 ps
+   * - Flat hold, worst of every class
+     - +5.9 ps (band to lane 0)
+     - +6.1 ps (band to lane 0)
+   * - Flat hold, worst of all
+     - +4.6 ps (inside ``u_stats``)
+     - +4.6 ps (inside ``u_stats``)
+   * - Flat timing sessions without a miss
+     - 4 of 6
+     - 6 of 6
+   * - Functional SRAM setup slack, each lane (estimate)
+     - +365.7 ps in, +500.8 ps out
+     - +365.8 ps in, +505.1 ps out
+
+Sign-off and release
+~~~~~~~~~~~~~~~~~~~~
+
+Each level ran with ``--record`` (figures in ``runs/signoff.csv``) and then
+with ``--release`` from the same checkout; the statistics partition keeps
+its R08 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 36 30
+
+   * - Level
+     - Commit
+     - Verdict
+     - Wall time
+   * - ``fht_lane``, record
+     - c2bed2d
+     - SIGNOFF PASS, 27 checks (the lock was not compared: the checkout's
+       folder had no lock beside it)
+     - about 35 minutes
+   * - ``fht_lane``, release
+     - c2bed2d
+     - SIGNOFF PASS, 29 checks, the lock and the record compared
+     - about 58 minutes, 2 threads
+   * - ``cheviot_fht``, record
+     - 8e28721
+     - SIGNOFF PASS, 29 checks
+     - about 63 minutes (drc 3,726 s)
+   * - ``cheviot_fht``, release
+     - 8e28721
+     - not ended: every check up to drc had passed, and drc was 87 of 318
+       windows in at 00:07 after 42 minutes
+     - more than the session left
+
+The top's release run started beside its record run, before the record
+had written ``runs/signoff.csv``.
+
+The project's own checks on R10's databases: ``make check-targets`` passes
+SLVT share (0% of 277,518 cells), channels and static drop (1.992% / 1.981%
+summed against 3%) and misses utilization at the statistics partition
+(49.88%; the lane 52.44%); ``make test-table FHT_RUN=R10`` gives TABLE PASS
+(32 macros, 77 chains, 4 reset runs); ``make handoff`` PASS (60 files and
+the manifest); ``make clock-report`` and ``make port-budgets FHT_RUN=R10``
+ran (specification, section 12).
+
+Open
+----
+
+- The views still read setup 22 ps to 103 ps better than flat timing, and
+  hold up to 34 ps better, on every class but MAC transmit
+  (``runs/boundary_timing.rst``). Their constraints are scalars at an ideal
+  input edge, without the partitions' on-chip variation, so the top's
+  sign-off on the views alone cannot close the block: flat timing is the
+  check that does, and the ECO's margins (hold trim under 50 ps, pin drive
+  under 110 ps) are sized on R09's differences. Views written at the edges
+  that the top gives, with the partition's derate in their check arcs, are
+  not done.
+- The statistics partition's utilization (49.88%) is unchanged.
+- ``make signoff`` has not run from a clean checkout. With the rounds of
+  record it no longer fits an eight-hour session on this machine.

@@ -200,12 +200,30 @@ without the macros.
      - none
      - 0
      - 2,037
+   * - R10
+     - ``fht_lane``
+     - ECO round 4 on R08's database (``tx_tready`` margin), full sign-off
+     - +9.5
+     - 0
+     - +2.7
+     - none
+     - 0
+     - 9,510
+   * - R10
+     - ``cheviot_fht``
+     - ECO rounds 5 (twice) and 6 on R09's database (pin drive, hold trim), full sign-off
+     - +15.5
+     - 0
+     - +11.0
+     - none
+     - 0
+     - 2,036
 
 A record of each run lies beside this table under its run number. The
 pictures of the routed partitions come from R05, that of the top from R06,
 and the placement picture of the lane from R03, all written by
 ``scripts/layout_png.py``. The README's picture of the merged top GDS comes
-from R09 and is written by ``scripts/gds_png.py``.
+from R10 and is written by ``scripts/gds_png.py``.
 
 RTL freeze
 ----------

@@ -2,34 +2,34 @@ name,figure,value
 cheviot_fht,bench_mbist_cycles,2580
 cheviot_fht,bench_rx_beats_per_cycle,1
 cheviot_fht,bench_tx_beats_per_cycle,1
-cheviot_fht,cell_area_um2,2036.65
+cheviot_fht,cell_area_um2,2036.42
 cheviot_fht,core_area_um2,154854
 cheviot_fht,die_area_um2,156892
 cheviot_fht,excepted_endpoints,231
 cheviot_fht,exceptions,8
-cheviot_fht,hold_slack_ns,0.010624
+cheviot_fht,hold_slack_ns,0.010996
 cheviot_fht,period_ns,0.941
-cheviot_fht,power_mw,314.327
-cheviot_fht,setup_slack_ns,0.008239
+cheviot_fht,power_mw,314.335
+cheviot_fht,setup_slack_ns,0.0155
 cheviot_fht,synth_cells,9186
 cheviot_fht,timed_endpoints,20984
-cheviot_fht,wire_length_um,263569
+cheviot_fht,wire_length_um,263570
 fht_lane,bench_rx_beats_per_cycle,1
 fht_lane,bench_rx_latency_cycles,7
 fht_lane,bench_tx_beats_per_cycle,1
 fht_lane,bench_tx_latency_cycles,6
-fht_lane,cell_area_um2,9507.65
+fht_lane,cell_area_um2,9510.07
 fht_lane,core_area_um2,24752.2
 fht_lane,die_area_um2,25444.8
 fht_lane,excepted_endpoints,51
 fht_lane,exceptions,9
-fht_lane,hold_slack_ns,0.003933
+fht_lane,hold_slack_ns,0.002672
 fht_lane,period_ns,0.941
-fht_lane,power_mw,58.5447
-fht_lane,setup_slack_ns,0.005526
+fht_lane,power_mw,58.5468
+fht_lane,setup_slack_ns,0.009527
 fht_lane,synth_cells,56181
 fht_lane,timed_endpoints,86276
-fht_lane,wire_length_um,446482
+fht_lane,wire_length_um,446541
 fht_stats,bench_hist_updates_per_cycle,1
 fht_stats,cell_area_um2,2755.53
 fht_stats,core_area_um2,7692.16

@@ -19,7 +19,7 @@ OpenROAD-flow-scripts, as three levels: `fht_lane` (placed four times),
 
 ![Assembled top](runs/cheviot_fht_gds.png)
 
-The picture shows the merged GDS of the top of run R09 (684.13 x 229.33 um),
+The picture shows the merged GDS of the top of run R10 (684.13 x 229.33 um),
 drawn by `scripts/gds_png.py` with M4 and the cell outlines only: the four
 lanes along the south edge with their six SRAM macros each (the narrow
 columns), the statistics partition with its eight register files north of
@@ -28,32 +28,35 @@ region.
 
 ## Status
 
-Every level is signed off. Run R09 gives SIGNOFF PASS for the top
-`cheviot_fht` (29 checks passed), on R08's partitions, which give SIGNOFF
-PASS as well: `fht_lane` and `fht_stats` (29 checks each). R09 took R08's
-routed top through a fourth ECO round that moves each partition clock pin to
-where its boundary paths have the most setup that hold allows: the lane clock
-pins had come out of routing 80 ps apart, and lane 3, the earliest, missed
-setup on `tx3_tready` by 6.7 ps. Run records R08 and R09 give each decision
-with the tool's figures.
+Every level is signed off, and flat timing across both levels passes in
+every mode and corner. Run R10 gives SIGNOFF PASS for the lane `fht_lane`
+and the top `cheviot_fht`, with R07's statistics partition `fht_stats`
+(SIGNOFF PASS in R08). R10 took R08's lane through a fourth ECO round that
+repairs `tx_tready` with 40 ps of margin on its budget, and R09's top through two more
+rounds: weak drivers of partition pins sized where their edge is slower than
+the partitions' constraints assume, and hold delay cells made smaller where
+setup is short and hold has room. Flat timing of R09 had missed setup by
+30.9 ps on `tx0_tready` into lane 0, 7.7 ps on `rx0_tdata` and 0.0 ps on the
+band's configuration address into lane 3; R10 reads +6.7 ps, with every
+hold at +4.6 ps or more. Run records R08 to R10 give each decision with the
+tool's figures, failed attempts included.
 
-Two of the project's own checks miss and stand in `signoff/pending`: flat
-timing across both levels (`scripts/flat_timing.sh`: setup -30.9 ps at SS on
-`tx0_tready` into lane 0, and -0.0 ps on the band's configuration address
-into lane 3, in modes func and mbist; both paths pass the view-based
-sign-off, and every other mode and corner passes, hold included) and the
+One of the project's own checks misses and stands in `signoff/pending`: the
 statistics partition's utilization (49.88% against its 51% to 53% band).
-`make signoff` has not run as one command from a clean checkout: R08 and R09
+`make signoff` has not run as one command from a clean checkout: R08 to R10
 ran their stages by hand in checkouts that share one build folder, as their
-records list.
+records list, and with each level's ECO rounds of record it takes longer
+than one eight-hour session on this machine.
 
-Release 1.0 is recorded from the checkouts that made the sign-off runs. The
-sign-off command refuses `--release` and `--record` in one run, so each level
-first ran with `--record` (figures in `runs/signoff.csv`), then with
-`--release` from the same checkout: `fht_stats` and `fht_lane` give SIGNOFF
-PASS under the release bars from commit 9e79c8d (about 17 and 31 minutes),
-and the top `cheviot_fht` gives SIGNOFF PASS under them (30 checks, about 56
-minutes) from commit 7a9299f.
+Release 1.0 was recorded on R09's databases (commits 9e79c8d for the
+partitions and 7a9299f for the top, run record R09). R10's databases ran
+again under the release bars from the checkouts that made their sign-off
+runs, each first with `--record` (figures in `runs/signoff.csv`) and then
+with `--release`, since the sign-off command refuses both in one run:
+`fht_lane` gives SIGNOFF PASS under them from commit c2bed2d (29 checks),
+and the top `cheviot_fht` gives SIGNOFF PASS with `--record` (29 checks) from commit 8e28721, while its `--release` run had not ended when this was written (run record R10). `fht_stats` keeps
+its R08 release run (commit 9e79c8d). None of them comes from one `make
+signoff` of a clean checkout.
 
 RTL freeze is declared at commit 5d11c83. Five RTL changes followed, each
 with its reason and test: the collar select held two cycles in reset (review
@@ -75,38 +78,41 @@ The following table gives each target of the block specification with the
 figure measured so far, the run that gave it and that run's commit. A run
 number names a record in `runs/`, and a name such as `fht_lane:latency` names a
 testbench run (`+test=latency` of the lane testbench). Timing figures of R08
-and R09 are the sign-off command's over every mode and the slow, typical and
+to R10 are the sign-off command's over every mode and the slow, typical and
 fast corners, and every figure that involves the SRAM macros rests on their
 abstract (typical-only) timing views, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, lane | 941 ps | setup +5.5 ps, hold +3.9 ps (FF) | R08 |
+| Core clock at SS, lane | 941 ps | setup +9.5 ps, hold +2.7 ps (FF) | R10 |
 | Core clock at SS, statistics | 941 ps | setup +27.7 ps, hold +4.6 ps (FF) | R07 database, signed off again in R08 |
-| Core clock at SS, top's own logic | 941 ps | setup +8.2 ps (`tx0_tready` into lane 0); hold +10.6 ps at FF | R09 |
-| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R08 (partitions), R09 (top) |
+| Core clock at SS, top's own logic | 941 ps | setup +15.5 ps (`u_cfg.cfg_addr[5]`); hold +11.0 ps at FF (`rx0_tdata[16]`) | R10 |
+| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R08 (statistics), R10 (lane, top) |
 | Transmit throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Receive throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Transmit latency | 7 cycles or fewer | 6 | `fht_lane:latency` |
 | Receive latency | 8 cycles or fewer | 7 | `fht_lane:latency` |
 | Histogram updates | 1 per lane per cycle | 1.0 | `fht_stats:workload` |
-| Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R09's final netlists every macro passes and one fault in a macro of each type is caught (`make netlist-mbist`) | `cheviot_fht:mbist`, R09 |
-| Functional SRAM setup slack | 40 ps at SS | +365.7 ps into a macro and +500.8 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R09 |
-| Utilization | 53% lane, 52% statistics, within 1 point | 52.43% lane, 49.88% statistics (miss) | R08 |
+| Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R10's final netlists every macro passes and one fault in a macro of each type is caught (`make netlist-mbist`) | `cheviot_fht:mbist`, R10 |
+| Flat timing across both levels | met in every mode and corner | setup +6.7 ps at SS (`tx1_tready` into lane 1), hold +4.6 ps at FF (inside `u_stats`); 6 of 6 sessions pass | R10 |
+| Functional SRAM setup slack | 40 ps at SS | +365.8 ps into a macro and +505.1 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R10 |
+| Utilization | 53% lane, 52% statistics, within 1 point | 52.44% lane, 49.88% statistics (miss) | R10 |
 | Outline | lane 25,600, statistics 8,250, top 158,500 um2 | 25,445, 8,232 and 156,891 um2 (684.13 x 229.33 um, 3.0:1) | R07, kept in R08 |
 | Plain channels | 12 um at most | 11.936 um between lanes | R08 |
-| Scan chains | 800 flops at most | 77 chains of at most 695 flops (lane), 654 (statistics) and 708 (top), 53,273 flops in all, shift through R09's assembled netlist | R09 |
-| SLVT share | 35% of cells at most | 0% of 277,436 cells | R08 |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.89% / 0.75%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.98% against 3% | R08 (partitions), R09 (top) |
+| Scan chains | 800 flops at most | 77 chains of at most 695 flops (lane), 654 (statistics) and 708 (top), 53,273 flops in all, shift through R10's assembled netlist | R10 |
+| SLVT share | 35% of cells at most | 0% of 277,518 cells | R10 |
+| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.89% / 0.75%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.98% against 3% | R08 (statistics), R10 (lane, top) |
 | Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 56,181, 15,546 and 9,186 synthesized | R08 |
 
 Figures of run R08 come from the checkouts of commits 0165924 (top
 sign-off), 39f4431 (statistics sign-off) and cd96d21 (lane sign-off), and
 those of R09 from the checkouts of commits ab7632e (the top's ECO round and
-final stage) and b298f51 (its sign-off, flat timing and clock report) and
-7a9299f (netlist tests, hand-off and release), whose flow inputs equal those
-of the commits that built each database (run records R08 and R09); the
-README and records were written after them.
+final stage), b298f51 and 7a9299f. Figures of R10 come from the checkouts
+of commits c2bed2d (the lane's ECO round, final stage, views and sign-off)
+and 8e28721 (the top's round 6, final stage, sign-off, flat timing, clock
+report, port budgets, netlist tests and hand-off), whose flow inputs equal
+those of the commits that built each database (run records R08 to R10);
+the README and records were written after them.
 
 ## Tools
 
@@ -180,22 +186,18 @@ not run side by side on a 48 GB machine.
 ## Open items
 
 The open sign-off items are listed in `signoff/pending`, each with its figure
-and cause, and run record R09 describes them. In short:
+and cause, and run record R10 describes what else stays open. In short:
 
-- Flat timing across both levels misses setup at SS in modes func and mbist
-  where the views pass: `tx0_tready` reaches lane 0's transmit register
-  30.9 ps late (the hold cell on the lane pin gives the lane's own wire a
-  176 ps edge, which the lane view's scalar constraint does not see; a top
-  ECO can gain about 1 ps at best, so the lane's `tx_tready` budget needs the
-  lane rebuilt), and the band's one configuration address register reaches
-  lane 3 by less than 0.1 ps late. `runs/boundary_timing.rst` compares views
-  and flat timing per interface.
 - The statistics partition's utilization is 49.88%, below its 51% to 53%
   band; a die about 190 um wide needs the statistics partition and the top
   floorplanned again.
-- `make signoff` has not run from a clean checkout as one command. It runs
-  two ECO rounds at each level, while the databases of record took three
-  (lane) and four (top).
+- `make signoff` has not run from a clean checkout as one command. With
+  each level's ECO rounds of record (lane 4, top 6) it takes longer than an
+  eight-hour session on this machine.
+- The partitions' Liberty views still read setup 22 ps to 103 ps better than
+  flat timing (`runs/boundary_timing.rst`): their constraints are scalars at
+  an ideal input edge without the partitions' on-chip variation. Flat
+  timing passes, and it, not the views, is what closes the block.
 
 The clock and reset pins stand in the gap east of the statistics partition
 instead of at the centre of the north edge, because the global router took
