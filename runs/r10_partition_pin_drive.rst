@@ -382,8 +382,9 @@ its R08 runs.
      - about 63 minutes (drc 3,726 s)
    * - ``cheviot_fht``, release
      - 8e28721
-     - not ended: every check up to drc had passed, and drc was 87 of 318
-       windows in at 00:07 after 42 minutes
+     - not ended: 25 checks had passed and none had failed; mutants and
+       drc were still running (drc 87 of 318 windows) at 00:07, after 42
+       minutes
      - more than the session left
 
 The top's release run started beside its record run, before the record
