@@ -382,10 +382,8 @@ its R08 runs.
      - about 63 minutes (drc 3,726 s)
    * - ``cheviot_fht``, release
      - 8e28721
-     - not ended: 25 checks had passed and none had failed; mutants and
-       drc were still running (drc 87 of 318 windows) at 00:07, after 42
-       minutes
-     - more than the session left
+     - SIGNOFF PASS, 30 checks, the lock and the record compared
+     - 4,889 s (6 threads, beside the record run and a CI run)
 
 The top's release run started beside its record run, before the record
 had written ``runs/signoff.csv``.

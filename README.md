@@ -48,13 +48,13 @@ ran their stages by hand in checkouts that share one build folder, as their
 records list, and with each level's ECO rounds of record it takes longer
 than one eight-hour session on this machine.
 
-Release 1.0 was recorded on R09's databases (commits 9e79c8d for the
-partitions and 7a9299f for the top, run record R09). R10's databases ran
-again under the release bars from the checkouts that made their sign-off
+Release 1.0 was first recorded on R09's databases (commits 9e79c8d for the
+partitions and 7a9299f for the top, run record R09) and is now R10's, whose
+databases ran under the release bars from the checkouts that made their sign-off
 runs, each first with `--record` (figures in `runs/signoff.csv`) and then
 with `--release`, since the sign-off command refuses both in one run:
 `fht_lane` gives SIGNOFF PASS under them from commit c2bed2d (29 checks),
-and the top `cheviot_fht` gives SIGNOFF PASS with `--record` (29 checks) from commit 8e28721, while its `--release` run had not ended when this was written (run record R10). `fht_stats` keeps
+and the top `cheviot_fht` gives SIGNOFF PASS under them from commit 8e28721 (30 checks, 4,889 s). `fht_stats` keeps
 its R08 release run (commit 9e79c8d). None of them comes from one `make
 signoff` of a clean checkout.
 
