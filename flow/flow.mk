@@ -147,6 +147,34 @@ stats-views:
 	cp $(call FHT_FINAL,fht_stats).gds $(FHT_VIEWS)/fht_stats.gds
 
 # ------------------------------------------------------------------------------
+# Partition abstract refresh in the routed top
+# ------------------------------------------------------------------------------
+
+# make top-partition-refresh FHT_PARTITION=fht_stats, after that partition's
+# views: writes the partition's new outline and obstructions into the top's
+# routed database when every pin is the same (partition_refresh.py), and
+# refuses otherwise. It first shows that the comparison refuses a moved pin.
+# The ECO rounds' checksum follows the refreshed database, so that a further
+# ECO round may take it. make signoff does not need this stage, since its
+# top floorplan reads the partitions' current views.
+FHT_PARTITION   ?= fht_stats
+FHT_TECH_LEF     = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+FHT_TOP_RESULTS  = $(FHT_BUILD)/cheviot_fht/$(call FHT_RESULTS,cheviot_fht)
+FHT_REFRESH      = openroad -python -exit flow/cheviot_fht/partition_refresh.py \
+  --partition $(FHT_PARTITION) --tech-lef $(FHT_TECH_LEF) --lef $(FHT_VIEWS)/$(FHT_PARTITION).lef
+
+.PHONY: top-partition-refresh
+
+top-partition-refresh:
+	! $(FHT_REFRESH) --odb $(FHT_TOP_RESULTS)/5_route.odb --corrupt
+	cp $(FHT_TOP_RESULTS)/5_route.odb $(FHT_TOP_RESULTS)/5_4_before_refresh.odb
+	$(FHT_REFRESH) --odb $(FHT_TOP_RESULTS)/5_4_before_refresh.odb --out $(FHT_TOP_RESULTS)/5_route.odb
+	if [ -f $(FHT_TOP_RESULTS)/5_4_eco.md5 ] && [ "$$(cat $(FHT_TOP_RESULTS)/5_4_eco.md5)" = \
+	  "$$(md5sum < $(FHT_TOP_RESULTS)/5_4_before_refresh.odb | cut -d' ' -f1)" ]; then \
+	  md5sum < $(FHT_TOP_RESULTS)/5_route.odb | cut -d' ' -f1 > $(FHT_TOP_RESULTS)/5_4_eco.md5; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
