@@ -9,7 +9,7 @@ cheviot_fht,excepted_endpoints,231
 cheviot_fht,exceptions,8
 cheviot_fht,hold_slack_ns,0.010996
 cheviot_fht,period_ns,0.941
-cheviot_fht,power_mw,314.335
+cheviot_fht,power_mw,314.371
 cheviot_fht,setup_slack_ns,0.0155
 cheviot_fht,synth_cells,9186
 cheviot_fht,timed_endpoints,20984
@@ -31,15 +31,15 @@ fht_lane,synth_cells,56181
 fht_lane,timed_endpoints,86276
 fht_lane,wire_length_um,446541
 fht_stats,bench_hist_updates_per_cycle,1
-fht_stats,cell_area_um2,2755.53
-fht_stats,core_area_um2,7692.16
-fht_stats,die_area_um2,8232
+fht_stats,cell_area_um2,2755.98
+fht_stats,core_area_um2,7535.18
+fht_stats,die_area_um2,8043.84
 fht_stats,excepted_endpoints,18
 fht_stats,exceptions,9
-fht_stats,hold_slack_ns,0.004632
+fht_stats,hold_slack_ns,0.005972
 fht_stats,period_ns,0.941
-fht_stats,power_mw,71.8704
-fht_stats,setup_slack_ns,0.027654
+fht_stats,power_mw,71.9048
+fht_stats,setup_slack_ns,0.011693
 fht_stats,synth_cells,15546
 fht_stats,timed_endpoints,29458
-fht_stats,wire_length_um,108088
+fht_stats,wire_length_um,109593
