@@ -45,10 +45,10 @@ placed R0, and each core is the row area inside its die.
      - 157.788 x 156.87
      - 1.08, 1.08
    * - ``u_stats``
-     - 196 x 42
+     - 196 x 41.04
      - 243.648, 183.33
    * - Statistics core, within the partition
-     - 193.806 x 39.69
+     - 193.806 x 38.88
      - 1.08, 1.08
 
 The lanes repeat every 171.936 um, so the channels between them are
@@ -379,9 +379,9 @@ partition and 2% at the top level, counted from the M9 pins, so no part of it
 is left to the chip. The chip's own drop up to the M9 pins comes on top of it
 and must be held within the chip's budget. The following table gives the
 sign-off figures at 0.7 V, at the workload's power with the estimated macro
-powers, so they are estimates. The top's and the lane's figures are R10's
-(R09's top and R08's lane read the same to 0.01%), the statistics
-partition's R08's.
+powers, so they are estimates. The top's and the statistics partition's
+figures are R11's, the lane's R10's (R09's top and R08's lane read the same
+to 0.01%).
 
 .. list-table::
    :header-rows: 1
@@ -404,8 +404,8 @@ partition's R08's.
      - 58.5
    * - Statistics
      - 1%
-     - 0.89%
-     - 0.75%
+     - 0.92%
+     - 0.95%
      - 71.9
 
 The top's analysis feeds every M9 strap over its whole length and puts each
@@ -487,7 +487,7 @@ views rest on them and are therefore estimates:
   Each corner uses the typical macro timing, derated by 10% in the SDC.
 - Every timing figure that involves a macro pin, such as the functional SRAM
   setup slack of +365.8 ps into a macro and +505.1 ps out of one in each lane
-  (R10, flat timing).
+  (R11, flat timing).
 - The power and drop figures, which use the specification's estimated macro
   powers.
 
@@ -498,9 +498,9 @@ on the macro models.
 10. Open Items
 ==============
 
-The following items are open in R10, the run of record. Every level gives
+The following items are open in R11, the run of record. Every level gives
 SIGNOFF PASS, and flat timing across both levels passes in every mode and
-corner (worst setup +6.7 ps, worst hold +4.6 ps).
+corner (worst setup +4.9 ps, worst hold +6.0 ps).
 
 - The partitions' Liberty views give scalar setup and hold constraints at an
   ideal input edge, without the partitions' on-chip variation, and no
@@ -515,5 +515,3 @@ corner (worst setup +6.7 ps, worst hold +4.6 ps).
   partition pins where their edge is slow.
 - Several partition port budgets disagree with the top's measured wires and
   clock offsets (Cheviot-FHT Implementation Specification, section 12).
-- The statistics partition fills 49.88% of its placeable area, under its
-  target band of 51% to 53%.

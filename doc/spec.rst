@@ -422,10 +422,11 @@ at the utilization targets.
      - 20.25 high
      - y 163.08 to 183.33
    * - Statistics
-     - 196 x 42
+     - 196 x 41.04
      - 243.648, 183.33
    * - Top region, north-west
-     - 235.3 x 42
+     - 235.3 x 42 in the routed top of record (R09's floorplan); 41.04
+       high from a new floorplan
      - 4.32, 183.33
 
 The lane outline follows from its routed standard-cell area with taps in run
@@ -433,11 +434,20 @@ R06 (9,740 um2) and its six macros (6,408 um2). At the 53% target the cells
 need 18,377 um2 of core beside the macros, so the core is 157.84 um wide
 (1.08 um margins) and 581 rows (156.87 um) high, which gives 53.1% at R06's
 cell area, and the die is 160 x 159.03 um (25,445 um2, outline limit
-25,600 um2). The statistics partition keeps its 196 x 42 um die (8,232 um2,
-limit 8,250 um2), where R06 measured 51.4% against 52%. The die width is four
-lanes, three channels and two 4 um margins, and its height is a lane, the
-band and the 42 um north row, which the 34 um register files set
-(156,891 um2, limit 158,500 um2).
+25,600 um2). The statistics partition's die is 196 x 41.04 um (8,044 um2,
+limit 8,250 um2). Its first outline, 196 x 42 um, was set when R06 measured
+51.4% against 52%; hold delay cells then took cell area out (R07: 2,809 um2
+with taps, 49.88%). The height was cut by three rows, to the lowest that
+keeps all eight pairs of its M6 supply pins, so the width, every signal pin
+and every supply pin stay where they were, and R11 measured 51.31%. The top's
+die width is four lanes, three channels and two 4 um margins, and its height
+is a lane, the band and the 42 um north row, which the 34 um register files
+set (156,891 um2, limit 158,500 um2). The statistics partition now leaves
+4.96 um north of it instead of 4 um, within the 1 um that the top's
+floorplan allows between the die and the partitions' need, so the top's die
+is unchanged. The routed top of record took the new statistics outline
+without a new floorplan (``make top-partition-refresh``, run record R11),
+since its wiring ends on the same pin shapes.
 
 The lane places its pattern macros in two facing pairs that stand on a 14 um
 south band, the transmit pair in the west half and the receive pair in the
@@ -530,17 +540,17 @@ insertion delay. For an output it is the top's wire and the capture
 register's setup, plus the partition's mean arrival, less the capture clock
 arrival. For the MAC and scan ports the block's own budget, counted from the
 top's reference register, takes the place of the top register. The figures
-below were measured on the routed top of R10 (``make port-budgets``) with its
+below were measured on the routed top of R11 (``make port-budgets``) with its
 sign-off parasitics and the partitions' hand-off Liberty views, as late and
 early arrivals without derate or clock uncertainty, with the partition's
 clock pin at its late arrival in both cases. Each is read from the
 worst timed path of each edge at the pin, in the mode that carries the
 interface (func, mbist for the BIST bus and shift for the scan ports). The
 partition means are those of the partitions' clock report (lane 370.3 ps
-slow and 210.3 ps fast, statistics 230.3 ps and 127.2 ps). The lane means
+slow and 210.3 ps fast, statistics 231.9 ps and 127.5 ps). The lane means
 therefore lie 53 ps to 91 ps after the top's reference register
 (``u_tod.tod_branch_q[1][40]``, 627.1 ps) at the slow corner, and the statistics
-mean 16 ps before it.
+mean 14 ps before it.
 
 Pins without a timed path at the top are left out. These are the
 configuration receive and response pins of lanes 1 to 3 and 40 of lane 0's,
@@ -549,7 +559,7 @@ bits of each lane and 31 of the 32 ``cfg_wdata`` bits of the statistics
 partition. No path measured here reaches an SRAM macro, so none of the
 figures is an estimate.
 
-The flat slack is the worst that R10's flat timing reports for the
+The flat slack is the worst that R11's flat timing reports for the
 interface's class, of setup at the slow corner and hold at the fast corner.
 Flat timing reports one worst path per class and check, and a class can span
 several interfaces. Where the worst path crosses another interface's pins,
@@ -577,21 +587,21 @@ delay at the slow corner, the earliest at either corner and the flat slack.
      - 410
      - 548.8
      - -72.0
-     - at least +6.7
+     - at least +4.9
    * - Lane
      - ``tx_tready``
      - in
      - 410
      - 384.1
      - -70.6
-     - +6.7
+     - +4.9
    * - Lane
      - MAC transmit (``tx_*``)
      - out
      - 360
      - 494.1
      - +58.8
-     - +50.9
+     - +50.2
    * - Lane
      - Time of day
      - in
@@ -603,9 +613,9 @@ delay at the slow corner, the earliest at either corner and the flat slack.
      - Reset
      - in
      - 611.65
-     - 500.4
+     - 500.3
      - +8.1
-     - +40.0
+     - +40.1
    * - Lane
      - Configuration and response beats
      - in
@@ -619,12 +629,12 @@ delay at the slow corner, the earliest at either corner and the flat slack.
      - 611.65
      - 515.4
      - +34.3
-     - +13.9 to +18.7
+     - +13.8 to +18.7
    * - Lane
      - Collar select and BIST bus
      - in
      - 611.65
-     - 460.0
+     - 459.9
      - +1.7
      - +31.7
    * - Lane
@@ -647,70 +657,70 @@ delay at the slow corner, the earliest at either corner and the flat slack.
      - 2,500
      - 2,973.1
      - -60.0
-     - +17.9
+     - +18.6
    * - Lane
      - Scan (mode shift)
      - out
      - 2,500
      - 3,029.0
      - +100.6
-     - at least +17.9
+     - at least +18.6
    * - Statistics
      - Events from the lanes
      - in
      - 611.65
-     - 404.9
-     - +44.9
-     - +70.2
+     - 401.4
+     - +44.8
+     - +71.6
    * - Statistics
      - Reset
      - in
      - 611.65
-     - 344.6
-     - +154.1
-     - at least +40.0
+     - 342.9
+     - +153.7
+     - at least +40.1
    * - Statistics
      - Configuration
      - in
      - 611.65
-     - 454.5
-     - +50.9
-     - at least +13.9
+     - 452.9
+     - +50.7
+     - at least +13.8
    * - Statistics
      - Configuration
      - out
      - 611.65
-     - 243.8
-     - +47.2
-     - at least +13.9
+     - 245.0
+     - +47.5
+     - at least +13.8
    * - Statistics
      - Collar select and BIST bus
      - in
      - 611.65
-     - 395.8
-     - +44.3
+     - 394.6
+     - +44.2
      - at least +31.7
    * - Statistics
      - BIST fail flags
      - out
      - 611.65
-     - 196.2
-     - +55.4
+     - 197.4
+     - +55.7
      - at least +31.7
    * - Statistics
      - Scan (mode shift)
      - in
      - 2,500
-     - 2,917.0
-     - +167.9
-     - at least +17.9
+     - 2,919.7
+     - +167.0
+     - at least +18.6
    * - Statistics
      - Scan (mode shift)
      - out
      - 2,500
-     - 2,840.7
-     - +147.3
-     - at least +17.9
+     - 2,842.4
+     - +147.6
+     - at least +18.6
 
 The budgets and the measurement disagree as follows:
 
@@ -726,15 +736,16 @@ The budgets and the measurement disagree as follows:
   ``BUFx4_ASAP7_75t_R`` that the lane's budget assumes. In R10 the top sizes
   such drivers (a ``BUFx4f`` there), and the lane's ECO repairs its
   ``tx_tready`` paths against 40 ps more than the budget, which the lane's
-  constraints keep at 410 ps; flat timing reads +6.7 ps (``tx1_tready``).
+  constraints keep at 410 ps; flat timing reads +6.7 ps (``tx1_tready``) in
+  R10 and +4.9 ps in R11, where only the port reference register moved.
 - The lane's MAC transmit outputs need up to 494.1 ps (``u_lane0/tx_tlast``)
   against 360 ps. The top's output buffer takes 74 ps, and lane 0's mean
   arrival lies 91 ps after the top's reference register.
 - The scan budgets leave nothing for the top's test nets. The lane's scan
   inputs see up to 2,973.1 ps (``u_lane3/dft_scan_in[12]``, 554 ps of
   buffered net from ``dft_scan_in[63]``) and its outputs 3,029.0 ps against
-  2,500 ps, and the statistics partition's 2,917.0 ps and 2,840.7 ps. Flat
-  timing meets these ports in shift with at least 1,238 ps of setup slack.
+  2,500 ps, and the statistics partition's 2,919.7 ps and 2,842.4 ps. Flat
+  timing meets these ports in shift with at least 1,236 ps of setup slack.
 - Data reaches the lane before its mean clock arrival, against a minimum of
   0, on the MAC receive inputs (-72.0 ps at SS), ``tx_tready`` (-70.6 ps at
   SS), the scan inputs (-60.0 ps at FF, ``dft_test_mode``), the response
@@ -749,7 +760,7 @@ The budgets and the measurement disagree as follows:
   ``u_lane3/cfg_addr[4]`` by less than 0.1 ps at SS in R09, where a
   ``BUFx3`` brought a 219 ps edge to the lane's first cell, which the view's
   scalar setup margin does not follow; with a ``BUFx4f`` there it reads
-  +13.9 ps in R10.
+  +13.9 ps in R10 and +13.8 ps in R11.
 - The time of day (226.2 ps) and the statistics partition's configuration
-  and BIST outputs (at most 243.8 ps) use less than 40% of their 611.65 ps,
+  and BIST outputs (at most 245.0 ps) use less than 41% of their 611.65 ps,
   so those budgets are conservative.

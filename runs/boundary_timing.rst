@@ -4,9 +4,9 @@
 .. ============================================================================
 
 .. Written by scripts/boundary_table.py from the top's sign-off timing tables and
-.. the flat timing results of run R10. Do not edit.
+.. the flat timing results of run R11. Do not edit.
 
-Boundary timing, views against flat (R10)
+Boundary timing, views against flat (R11)
 =========================================
 
 1. Comparison
@@ -15,7 +15,7 @@ Boundary timing, views against flat (R10)
 The top's sign-off times each partition through its Liberty view, and flat
 timing (``scripts/flat_timing.sh``) times the same netlists with every level's
 extracted parasitics. Both sets of figures are taken on the databases of run
-R10. For each interface class the view-based figure is the worst endpoint
+R11. For each interface class the view-based figure is the worst endpoint
 slack that the sign-off's timing table lists on a partition pin of the class,
 and the flat figure is the worst path through those pins. Lane to band holds
 the lanes' outputs to the band registers, and statistics events the band
@@ -23,7 +23,7 @@ registers' outputs to the statistics partition. The mode is the one in which
 the class carries traffic. A difference over 5 ps carries its cause. Slacks
 are in ps, and the difference is flat minus view.
 
-The following table gives both figures of run R10 for every class and corner.
+The following table gives both figures of run R11 for every class and corner.
 
 .. list-table::
    :header-rows: 1
@@ -43,42 +43,42 @@ The following table gives both figures of run R10 for every class and corner.
      - func
      - SS
      - +44.0
-     - +6.7
-     - -37.3
+     - +4.9
+     - -39.1
      - +53.6
-     - +37.2
-     - -16.4
-     - setup: port budgets count from 621.7 ps in flat and 611.4 ps in the sign-off (+10.3 ps); scalar margin in the view at an ideal transition and without derate, 122 ps transition at u_lane1/input450/A. hold: port budgets count from 621.7 ps in flat and 611.4 ps in the sign-off (+10.3 ps); scalar margin in the view at an ideal transition and without derate, 97 ps transition at u_lane3/input450/A
+     - +35.6
+     - -18.0
+     - setup: port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); scalar margin in the view at an ideal transition and without derate, 122 ps transition at u_lane1/input450/A. hold: port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); scalar margin in the view at an ideal transition and without derate, 97 ps transition at u_lane3/input450/A
    * - MAC receive and tx_tready
      - func
      - FF
      - +230.1
-     - +188.3
-     - -41.8
+     - +189.0
+     - -41.1
      - +11.0
-     - +11.4
-     - +0.4
-     - setup: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.7 ps); scalar margin in the view at an ideal transition and without derate, 112 ps transition at u_lane2/input450/A
+     - +12.1
+     - +1.1
+     - setup: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.8 ps); scalar margin in the view at an ideal transition and without derate, 112 ps transition at u_lane2/input450/A
    * - MAC transmit
      - func
      - SS
      - +183.2
-     - +187.4
-     - +4.2
+     - +189.2
+     - +6.0
      - +170.0
-     - +135.6
-     - -34.4
-     - hold: port budgets count from 621.7 ps in flat and 611.4 ps in the sign-off (+10.3 ps); the view's output arc is the late path, scaled by 0.95
+     - +137.2
+     - -32.8
+     - setup: port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); the view's output arc is the late path without derate, scaled by 1.05. hold: port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); the view's output arc is the late path, scaled by 0.95
    * - MAC transmit
      - func
      - FF
      - +345.0
-     - +361.7
-     - +16.7
+     - +361.1
+     - +16.1
      - +81.0
-     - +50.9
-     - -30.1
-     - setup: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.7 ps); the view's output arc is the late path without derate, scaled by 1.05. hold: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.7 ps); the view's output arc is the late path, scaled by 0.95
+     - +50.2
+     - -30.8
+     - setup: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.8 ps); the view's output arc is the late path without derate, scaled by 1.05. hold: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.8 ps); the view's output arc is the late path, scaled by 0.95
    * - Time of day
      - func
      - SS
@@ -142,28 +142,28 @@ The following table gives both figures of run R10 for every class and corner.
    * - Statistics events
      - func
      - SS
-     - +206.2
-     - +169.7
-     - -36.5
-     - +171.5
-     - +168.8
-     - -2.7
-     - setup: scalar margin in the view at an ideal transition and without derate, 87 ps transition at u_stats/hold3555/A
+     - +208.6
+     - +172.9
+     - -35.7
+     - +168.1
+     - +166.6
+     - -1.5
+     - setup: scalar margin in the view at an ideal transition and without derate, 84 ps transition at u_stats/hold3482/A
    * - Statistics events
      - func
      - FF
-     - +522.9
-     - +500.8
-     - -22.1
-     - +77.9
-     - +70.2
-     - -7.7
-     - setup: scalar margin in the view at an ideal transition and without derate, 48 ps transition at u_stats/hold3555/A. hold: scalar margin in the view at an ideal transition and without derate, 13 ps transition at u_stats/hold3519/A
+     - +524.2
+     - +502.5
+     - -21.7
+     - +79.4
+     - +71.6
+     - -7.8
+     - setup: scalar margin in the view at an ideal transition and without derate, 46 ps transition at u_stats/hold3482/A. hold: scalar margin in the view at an ideal transition and without derate, 13 ps transition at u_stats/hold3455/A
    * - Configuration
      - func
      - SS
-     - +107.8
-     - +13.9
+     - +107.7
+     - +13.8
      - -93.9
      - +71.5
      - +43.3
@@ -172,9 +172,9 @@ The following table gives both figures of run R10 for every class and corner.
    * - Configuration
      - func
      - FF
-     - +446.3
+     - +446.2
      - +382.4
-     - -63.9
+     - -63.8
      - +35.3
      - +18.7
      - -16.6
@@ -182,8 +182,8 @@ The following table gives both figures of run R10 for every class and corner.
    * - BIST bus and collar select
      - mbist
      - SS
-     - +147.4
-     - +44.6
+     - +147.8
+     - +45.0
      - -102.8
      - +108.5
      - +85.1
@@ -192,9 +192,9 @@ The following table gives both figures of run R10 for every class and corner.
    * - BIST bus and collar select
      - mbist
      - FF
-     - +490.7
-     - +423.4
-     - -67.3
+     - +490.8
+     - +423.6
+     - -67.2
      - +39.5
      - +31.7
      - -7.8
@@ -203,7 +203,7 @@ The following table gives both figures of run R10 for every class and corner.
      - func
      - SS
      - +123.2
-     - +40.0
+     - +40.1
      - -83.2
      - +167.6
      - +165.9
@@ -213,8 +213,8 @@ The following table gives both figures of run R10 for every class and corner.
      - func
      - FF
      - +549.6
-     - +505.7
-     - -43.9
+     - +505.8
+     - -43.8
      - +48.5
      - +44.3
      - -4.2
@@ -223,42 +223,42 @@ The following table gives both figures of run R10 for every class and corner.
      - shift
      - SS
      - +1345.4
-     - +1271.5
-     - -73.9
+     - +1269.7
+     - -75.7
      - +191.9
-     - +178.8
-     - -13.1
-     - setup: worst paths cross at u_lane2/dft_scan_en (view) and u_lane3/dft_scan_en (flat); port budgets count from 621.7 ps in flat and 611.4 ps in the sign-off (+10.3 ps); scalar margin in the view at an ideal transition and without derate, 66 ps transition at u_lane3/input84/A. hold: port budgets count from 621.7 ps in flat and 611.4 ps in the sign-off (+10.3 ps); scalar margin in the view at an ideal transition and without derate, 8 ps transition at u_lane0/input84/A
+     - +177.2
+     - -14.7
+     - setup: worst paths cross at u_lane2/dft_scan_en (view) and u_lane3/dft_scan_en (flat); port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); scalar margin in the view at an ideal transition and without derate, 66 ps transition at u_lane3/input84/A. hold: port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); scalar margin in the view at an ideal transition and without derate, 8 ps transition at u_lane0/input84/A
    * - Scan enable
      - shift
      - FF
      - +1734.0
-     - +1661.0
-     - -73.0
+     - +1661.7
+     - -72.3
      - +42.4
-     - +46.4
-     - +4.0
-     - setup: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.7 ps); scalar margin in the view at an ideal transition and without derate, 62 ps transition at u_lane3/input84/A
+     - +47.1
+     - +4.7
+     - setup: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.8 ps); scalar margin in the view at an ideal transition and without derate, 62 ps transition at u_lane3/input84/A
    * - Scan chain and test mode
      - shift
      - SS
      - +1324.9
-     - +1238.1
-     - -86.8
+     - +1236.2
+     - -88.7
      - +90.7
-     - +91.7
-     - +1.0
-     - setup: port budgets count from 621.7 ps in flat and 611.4 ps in the sign-off (+10.3 ps); scalar margin in the view at an ideal transition and without derate, 124 ps transition at u_lane3/input85/A
+     - +90.1
+     - -0.6
+     - setup: port budgets count from 621.8 ps in flat and 611.4 ps in the sign-off (+10.4 ps); scalar margin in the view at an ideal transition and without derate, 124 ps transition at u_lane3/input85/A
    * - Scan chain and test mode
      - shift
      - FF
      - +1766.0
-     - +1691.2
-     - -74.8
+     - +1691.9
+     - -74.1
      - +11.6
-     - +17.9
-     - +6.3
-     - setup: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.7 ps); scalar margin in the view at an ideal transition and without derate, 115 ps transition at u_lane3/input85/A. hold: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.7 ps); scalar margin in the view at an ideal transition and without derate, 57 ps transition at u_lane0/eco_scan_in_buffer_1615835/A
+     - +18.6
+     - +7.0
+     - setup: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.8 ps); scalar margin in the view at an ideal transition and without derate, 115 ps transition at u_lane3/input85/A. hold: port budgets count from 363.1 ps in flat and 343.4 ps in the sign-off (+19.8 ps); scalar margin in the view at an ideal transition and without derate, 57 ps transition at u_lane0/eco_scan_in_buffer_1615835/A
 
 2. Causes
 ---------

@@ -218,12 +218,30 @@ without the macros.
      - none
      - 0
      - 2,036
+   * - R11
+     - ``fht_stats``
+     - rebuild from synthesis on a 196 x 41.04 um die, two ECO rounds, full sign-off
+     - +11.7
+     - 0
+     - +6.0
+     - none
+     - 0
+     - 2,756
+   * - R11
+     - ``cheviot_fht``
+     - R10's routed database with the new statistics abstract (first attempt failed the macro check), final stage, full sign-off
+     - +15.5
+     - 0
+     - +11.0
+     - none
+     - 0
+     - 2,036
 
 A record of each run lies beside this table under its run number. The
-pictures of the routed partitions come from R05, that of the top from R06,
-and the placement picture of the lane from R03, all written by
-``scripts/layout_png.py``. The README's picture of the merged top GDS comes
-from R10 and is written by ``scripts/gds_png.py``.
+pictures of the routed lane come from R05, that of the statistics partition
+from R11, that of the top from R06, and the placement picture of the lane
+from R03, all written by ``scripts/layout_png.py``. The README's picture of
+the merged top GDS comes from R11 and is written by ``scripts/gds_png.py``.
 
 RTL freeze
 ----------
