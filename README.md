@@ -19,7 +19,7 @@ OpenROAD-flow-scripts, as three levels: `fht_lane` (placed four times),
 
 ![Assembled top](runs/cheviot_fht_gds.png)
 
-The picture shows the merged GDS of the top of run R10 (684.13 x 229.33 um),
+The picture shows the merged GDS of the top of run R11 (684.13 x 229.33 um),
 drawn by `scripts/gds_png.py` with M4 and the cell outlines only: the four
 lanes along the south edge with their six SRAM macros each (the narrow
 columns), the statistics partition with its eight register files north of
@@ -28,35 +28,36 @@ region.
 
 ## Status
 
-Every level is signed off, and flat timing across both levels passes in
-every mode and corner. Run R10 gives SIGNOFF PASS for the lane `fht_lane`
-and the top `cheviot_fht`, with R07's statistics partition `fht_stats`
-(SIGNOFF PASS in R08). R10 took R08's lane through a fourth ECO round that
-repairs `tx_tready` with 40 ps of margin on its budget, and R09's top through two more
-rounds: weak drivers of partition pins sized where their edge is slower than
-the partitions' constraints assume, and hold delay cells made smaller where
-setup is short and hold has room. Flat timing of R09 had missed setup by
-30.9 ps on `tx0_tready` into lane 0, 7.7 ps on `rx0_tdata` and 0.0 ps on the
-band's configuration address into lane 3; R10 reads +6.7 ps, with every
-hold at +4.6 ps or more. Run records R08 to R10 give each decision with the
-tool's figures, failed attempts included.
+Every level is signed off, the project's own checks pass, and flat timing
+across both levels passes in every mode and corner. Run R11 gives SIGNOFF
+PASS for the statistics partition `fht_stats` and the top `cheviot_fht`,
+with R10's lane `fht_lane` (SIGNOFF PASS in R10). R11 built the statistics
+partition again on a die cut from 196 x 42 um to 196 x 41.04 um, which puts
+its utilization at 51.31% (R07's outline gave 49.88%, under its 51% to 53%
+band), and took its new abstract into R10's routed top with
+`make top-partition-refresh`: the width, every signal pin and every supply
+pin stayed where they were, so the top's wiring ends on the same shapes.
+Flat timing reads setup +4.9 ps (`tx1_tready` into lane 1) and hold +6.0 ps
+(inside `u_stats`), 6 of 6 sessions without a miss. Run records R08 to R11
+give each decision with the tool's figures, failed attempts included.
+`signoff/pending` lists no item.
 
-One of the project's own checks misses and stands in `signoff/pending`: the
-statistics partition's utilization (49.88% against its 51% to 53% band).
-`make signoff` has not run as one command from a clean checkout: R08 to R10
+`make signoff` has not run as one command from a clean checkout: R08 to R11
 ran their stages by hand in checkouts that share one build folder, as their
 records list, and with each level's ECO rounds of record it takes longer
-than one eight-hour session on this machine.
+than one eight-hour session on this machine. R11's top is R10's routed top
+with the new statistics abstract, not a top floorplanned on it; a floorplan
+of the top on R11's views places the partition where R10 has it.
 
-Release 1.0 was first recorded on R09's databases (commits 9e79c8d for the
-partitions and 7a9299f for the top, run record R09) and is now R10's, whose
-databases ran under the release bars from the checkouts that made their sign-off
-runs, each first with `--record` (figures in `runs/signoff.csv`) and then
-with `--release`, since the sign-off command refuses both in one run:
-`fht_lane` gives SIGNOFF PASS under them from commit c2bed2d (29 checks),
-and the top `cheviot_fht` gives SIGNOFF PASS under them from commit 8e28721 (30 checks, 4,889 s). `fht_stats` keeps
-its R08 release run (commit 9e79c8d). None of them comes from one `make
-signoff` of a clean checkout.
+Release 1.0 was first recorded on R09's databases and then on R10's. It now
+stands on R11's statistics partition and top, whose databases ran under the
+release bars in the checkout that made their sign-off runs, each first with
+`--record` (figures in `runs/signoff.csv`) and then with `--release`, since
+the sign-off command refuses both in one run: `fht_stats` gives SIGNOFF
+PASS under them from commit 59691f9 (29 checks, 701 s), and the top
+`cheviot_fht` from the same commit (30 checks, 4,372 s). The lane keeps
+its R10 release run (commit c2bed2d, 29 checks). None of them comes from
+one `make signoff` of a clean checkout.
 
 RTL freeze is declared at commit 5d11c83. Five RTL changes followed, each
 with its reason and test: the collar select held two cycles in reset (review
@@ -78,30 +79,30 @@ The following table gives each target of the block specification with the
 figure measured so far, the run that gave it and that run's commit. A run
 number names a record in `runs/`, and a name such as `fht_lane:latency` names a
 testbench run (`+test=latency` of the lane testbench). Timing figures of R08
-to R10 are the sign-off command's over every mode and the slow, typical and
+to R11 are the sign-off command's over every mode and the slow, typical and
 fast corners, and every figure that involves the SRAM macros rests on their
 abstract (typical-only) timing views, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, lane | 941 ps | setup +9.5 ps, hold +2.7 ps (FF) | R10 |
-| Core clock at SS, statistics | 941 ps | setup +27.7 ps, hold +4.6 ps (FF) | R07 database, signed off again in R08 |
-| Core clock at SS, top's own logic | 941 ps | setup +15.5 ps (`u_cfg.cfg_addr[5]`); hold +11.0 ps at FF (`rx0_tdata[16]`) | R10 |
-| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R08 (statistics), R10 (lane, top) |
+| Core clock at SS, statistics | 941 ps | setup +11.7 ps, hold +6.0 ps (FF) | R11 |
+| Core clock at SS, top's own logic | 941 ps | setup +15.5 ps (`u_cfg.cfg_addr[5]`); hold +11.0 ps at FF (`rx0_tdata[16]`) | R11 (R10's figures, unchanged) |
+| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R10 (lane), R11 (statistics, top) |
 | Transmit throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Receive throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Transmit latency | 7 cycles or fewer | 6 | `fht_lane:latency` |
 | Receive latency | 8 cycles or fewer | 7 | `fht_lane:latency` |
 | Histogram updates | 1 per lane per cycle | 1.0 | `fht_stats:workload` |
-| Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R10's final netlists every macro passes and one fault in a macro of each type is caught (`make netlist-mbist`) | `cheviot_fht:mbist`, R10 |
-| Flat timing across both levels | met in every mode and corner | setup +6.7 ps at SS (`tx1_tready` into lane 1), hold +4.6 ps at FF (inside `u_stats`); 6 of 6 sessions pass | R10 |
-| Functional SRAM setup slack | 40 ps at SS | +365.8 ps into a macro and +505.1 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R10 |
-| Utilization | 53% lane, 52% statistics, within 1 point | 52.44% lane, 49.88% statistics (miss) | R10 |
-| Outline | lane 25,600, statistics 8,250, top 158,500 um2 | 25,445, 8,232 and 156,891 um2 (684.13 x 229.33 um, 3.0:1) | R07, kept in R08 |
+| Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R11's final netlists every macro passes and one fault in a macro of each type is caught (`make netlist-mbist`) | `cheviot_fht:mbist`, R11 |
+| Flat timing across both levels | met in every mode and corner | setup +4.9 ps at SS (`tx1_tready` into lane 1), hold +6.0 ps at FF (inside `u_stats`); 6 of 6 sessions pass | R11 |
+| Functional SRAM setup slack | 40 ps at SS | +365.8 ps into a macro and +505.1 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R11 |
+| Utilization | 53% lane, 52% statistics, within 1 point | 52.44% lane, 51.31% statistics | R10 (lane), R11 (statistics) |
+| Outline | lane 25,600, statistics 8,250, top 158,500 um2 | 25,445, 8,044 (196 x 41.04 um) and 156,891 um2 (684.13 x 229.33 um, 3.0:1) | R07 (lane, top), R11 (statistics) |
 | Plain channels | 12 um at most | 11.936 um between lanes | R08 |
-| Scan chains | 800 flops at most | 77 chains of at most 695 flops (lane), 654 (statistics) and 708 (top), 53,273 flops in all, shift through R10's assembled netlist | R10 |
-| SLVT share | 35% of cells at most | 0% of 277,518 cells | R10 |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.89% / 0.75%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.98% against 3% | R08 (statistics), R10 (lane, top) |
+| Scan chains | 800 flops at most | 77 chains of at most 695 flops (lane), 654 (statistics) and 708 (top), 53,273 flops in all, shift through R11's assembled netlist | R11 |
+| SLVT share | 35% of cells at most | 0% of 277,530 cells | R11 |
+| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.92% / 0.95%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.99% against 3% | R10 (lane), R11 (statistics, top) |
 | Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 56,181, 15,546 and 9,186 synthesized | R08 |
 
 Figures of run R08 come from the checkouts of commits 0165924 (top
@@ -109,10 +110,12 @@ sign-off), 39f4431 (statistics sign-off) and cd96d21 (lane sign-off), and
 those of R09 from the checkouts of commits ab7632e (the top's ECO round and
 final stage), b298f51 and 7a9299f. Figures of R10 come from the checkouts
 of commits c2bed2d (the lane's ECO round, final stage, views and sign-off)
-and 8e28721 (the top's round 6, final stage, sign-off, flat timing, clock
-report, port budgets, netlist tests and hand-off), whose flow inputs equal
-those of the commits that built each database (run records R08 to R10);
-the README and records were written after them.
+and 8e28721 (the top's round 6). Figures of R11 come from one checkout of
+commit 7938cbe: the statistics partition's build, views and sign-off, the
+top's abstract refresh, final stage and sign-off, flat timing, netlist
+tests, clock report, port budgets and hand-off; commit 59691f9, which adds
+only the sign-off figures, the test table and the emptied pending list,
+made the release runs (run records R08 to R11).
 
 ## Tools
 
@@ -158,7 +161,10 @@ partitions' LEF, GDS and Liberty views, the project's own checks
 section 12), `make test-table` (the netlist runs of the assembled top,
 resets included, and `runs/test_results.rst`) and `tests/guard/collar_guard.sh`, and
 `make handoff`, which writes every hand-off view into `build/handoff` (see the
-Cheviot-FHT Integration Notes, section 2). `make signoff` rebuilds every level
+Cheviot-FHT Integration Notes, section 2). `make top-partition-refresh
+FHT_PARTITION=fht_stats` takes a partition's new abstract into the top's
+routed database when every pin of it is unchanged, and refuses otherwise
+(run record R11); the top's final stage follows it. `make signoff` rebuilds every level
 from a clean checkout to GDS, the two partitions side by side, with each
 level's ECO rounds of record, runs the sign-off command on each and then
 those checks. It took about seven hours on 15 cores in run R07, with two ECO
@@ -185,15 +191,17 @@ not run side by side on a 48 GB machine.
 
 ## Open items
 
-The open sign-off items are listed in `signoff/pending`, each with its figure
-and cause, and run record R10 describes what else stays open. In short:
+Open sign-off items would be listed in `signoff/pending`, each with its
+figure and cause; it lists none after R11. Run record R11 describes what
+else stays open. In short:
 
-- The statistics partition's utilization is 49.88%, below its 51% to 53%
-  band; a die about 190 um wide needs the statistics partition and the top
-  floorplanned again.
 - `make signoff` has not run from a clean checkout as one command. With
   each level's ECO rounds of record (lane 4, top 6) it takes longer than an
-  eight-hour session on this machine.
+  eight-hour session on this machine. R11's top took the new statistics
+  abstract into R10's routed database; it was not floorplanned on it.
+- The statistics partition's utilization (51.31%) is 0.31 point above its
+  band's lower edge, and its VSS drop (0.95%) 0.05 point under its 1%
+  share.
 - The partitions' Liberty views still read setup 22 ps to 103 ps better than
   flat timing (`runs/boundary_timing.rst`): their constraints are scalars at
   an ideal input edge without the partitions' on-chip variation. Flat
