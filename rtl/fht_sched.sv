@@ -54,6 +54,20 @@ module fht_sched
   logic [5:0]         prof_next_q [FLOWS];
   logic [FLOWS-1:0]   computed_q;
   logic [FLOWS-1:0]   pending_q;
+  logic [FLOWS-1:0]   inflight_q;
+
+  // Per-flow write selects (driven in the per-flow register section)
+  logic [FLOWS-1:0]   wb_hit;
+  logic [FLOWS-1:0]   adv_hit;
+  logic [FLOWS-1:0]   nom_hit;
+  logic [FLOWS-1:0]   cfg_hit;
+  logic [FLOWS-1:0]   cfg_sec;
+  logic [FLOWS-1:0]   cfg_ns;
+  logic [FLOWS-1:0]   cfg_seq;
+  logic [FLOWS-1:0]   take_hit;
+  logic [FLOWS-1:0]   seq_hit;
+  logic [FLOWS-1:0]   keep_sec_q;
+  logic [FLOWS-1:0]   keep_ns_q;
   logic [FLOWS-1:0]   match_q;
 
   logic [29:0]        period      [FLOWS];
@@ -79,9 +93,17 @@ module fht_sched
   assign tod_sec = tod_q[63:32];
   assign tod_ns  = tod_q[31:0];
 
+  // E is due when the time of day minus E, taken modulo 2^64 over
+  // {seconds, nanoseconds}, is not negative: the seconds are compared modulo
+  // 2^32, so an E up to 2^31 s behind the time of day is due, across the wrap
+  // of the 32 seconds bits and below second 0 alike, and equal seconds are
+  // settled by the nanoseconds through the borrow.
+  logic [63:0] tod_minus_eff [FLOWS];
+
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin
-      due[f] = {eff_sec_q[f], 2'b00, eff_ns_q[f]} <= {tod_sec, tod_ns};
+      tod_minus_eff[f] = {tod_sec, tod_ns} - {eff_sec_q[f], 2'b00, eff_ns_q[f]};
+      due[f]           = ~tod_minus_eff[f][63];
     end
   end
 
@@ -185,7 +207,10 @@ module fht_sched
   logic [FLOW_W-1:0]       wait_flow;
   logic                    sel_en;
 
-  assign waiting  = pending_q & flow_en & {FLOWS{lane_en}};
+  // A flow whose taken frame has not yet written its nominal time back waits
+  // for it, so that its first effective time after a re-enable starts from
+  // the advanced nominal time.
+  assign waiting  = pending_q & flow_en & {FLOWS{lane_en}} & ~inflight_q;
   assign sel_go   = sel_valid_q & ~take;
   assign sel_load = ~sel_valid_q | sel_go;
 
@@ -248,6 +273,7 @@ module fht_sched
   logic [FLOW_W-1:0]       s1_flow_q;
   logic                    s1_cancel_q;
   logic                    s1_advance_q;
+  logic                    s1_seq_skip_q;
   logic [31:0]             s1_nom_sec_q;
   logic [29:0]             s1_nom_ns_q;
   logic [29:0]             s1_period_q;
@@ -265,6 +291,7 @@ module fht_sched
       s1_flow_q        <= '0;
       s1_cancel_q      <= 1'b0;
       s1_advance_q     <= 1'b0;
+      s1_seq_skip_q    <= 1'b0;
       prof_req_q       <= 1'b0;
       prof_req_flow_q  <= '0;
       prof_req_index_q <= '0;
@@ -273,6 +300,7 @@ module fht_sched
       s1_flow_q        <= entry_flow;
       s1_cancel_q      <= ~entry_en | (~take & sel_cancel_q);
       s1_advance_q     <= take;
+      s1_seq_skip_q    <= |(take_hit & cfg_seq);
       prof_req_q       <= entry_valid & (entry_len != '0);
       prof_req_flow_q  <= entry_flow;
       prof_req_index_q <= entry_prof;
@@ -293,10 +321,13 @@ module fht_sched
   assign prof_req_flow  = prof_req_flow_q;
   assign prof_req_index = prof_req_index_q;
 
-  // Per-stage cancel: a flow disabled while in flight is not written back
+  // Per-stage cancel: a flow disabled while in flight gets no new effective
+  // time; the advance flag marks a take, whose nominal time is written back.
   logic [5:0]              stage_valid;
   logic [FLOW_W-1:0]       stage_flow   [6];
   logic [5:0]              stage_cancel;
+  logic [5:0]              stage_adv;
+  logic [5:1]              tail_adv_q;
   logic [5:0]              stage_en;
   logic [5:1]              tail_valid_q;
   logic [FLOW_W-1:0]       tail_flow_q  [1:5];
@@ -306,7 +337,9 @@ module fht_sched
     stage_valid[0]  = s1_valid_q;
     stage_flow[0]   = s1_flow_q;
     stage_cancel[0] = s1_cancel_q;
+    stage_adv[0]    = s1_advance_q;
     for (int s = 1; s < 6; s++) begin
+      stage_adv[s]    = tail_adv_q[s];
       stage_valid[s]  = tail_valid_q[s];
       stage_flow[s]   = tail_flow_q[s];
       stage_cancel[s] = tail_cancel_q[s];
@@ -323,12 +356,14 @@ module fht_sched
     if (!rst_n) begin
       tail_valid_q  <= '0;
       tail_cancel_q <= '0;
+      tail_adv_q    <= '0;
       for (int s = 1; s < 6; s++) begin
         tail_flow_q[s] <= '0;
       end
     end else begin
       for (int s = 1; s < 6; s++) begin
         tail_valid_q[s]  <= stage_valid[s-1];
+        tail_adv_q[s]    <= stage_adv[s-1];
         tail_flow_q[s]   <= stage_flow[s-1];
         tail_cancel_q[s] <= stage_cancel[s-1] | ~stage_en[s-1];
       end
@@ -456,34 +491,38 @@ module fht_sched
   // Per-flow registers
   // ==========================================================================
 
-  // Configuration writes arrive only while the flow is disabled, and takes
-  // and writebacks only while it is enabled, so they share one write bus.
-  // SEQ_ID advances in the cycle after the take whatever the flow enable,
-  // so a flow disabled right after a launch still counts the frame.
+  // Configuration writes reach a flow only while it is disabled, but the
+  // scheduler's updates of other flows go on beside them, so each flow takes
+  // its data from the write that selects it. A frame that was taken is sent,
+  // so its nominal time is written back and its SEQ_ID advances whatever the
+  // enables; the effective time, the next profile entry and computed_q are
+  // written only while the flow stays enabled. A configuration write to a
+  // flow's nominal time or SEQ_ID after its take wins over that take's own
+  // update, which is still in flight (keep_*).
 
-  logic [31:0]             wr_nom_sec;
-  logic [29:0]             wr_nom_ns;
-  logic [15:0]             wr_seq;
-  logic [FLOWS-1:0]        wb_hit;
-  logic [FLOWS-1:0]        cfg_hit;
-  logic [FLOWS-1:0]        take_hit;
-  logic [FLOWS-1:0]        seq_hit;
+  logic [15:0]             seq_next;
 
-  assign wr_nom_sec = sched_wr ? sched_wdata : s6_nom_sec_q;
-  assign wr_nom_ns  = sched_wr ? sched_wdata[29:0] : s6_nom_ns_q;
-  assign wr_seq     = sched_wr ? sched_wdata[15:0] : s1_seq_q + 16'd1;
+  assign seq_next = s1_seq_q + 16'd1;
 
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin
-      wb_hit[f]  = writeback & (stage_flow[5] == FLOW_W'(f)) & flow_en[f];
-      cfg_hit[f] = sched_wr & (sched_wflow == FLOW_W'(f));
+      wb_hit[f]   = writeback & (stage_flow[5] == FLOW_W'(f)) & flow_en[f];
+      adv_hit[f]  = stage_valid[5] & stage_adv[5] & (stage_flow[5] == FLOW_W'(f));
+      nom_hit[f]  = wb_hit[f] | adv_hit[f];
+      cfg_hit[f]  = sched_wr & (sched_wflow == FLOW_W'(f));
+      cfg_sec[f]  = cfg_hit[f] & (sched_wsel == 2'd0);
+      cfg_ns[f]   = cfg_hit[f] & (sched_wsel == 2'd1);
+      cfg_seq[f]  = cfg_hit[f] & (sched_wsel == 2'd2);
       take_hit[f] = take & (pick_flow_q == FLOW_W'(f));
-      seq_hit[f]  = s1_valid_q & s1_advance_q & (s1_flow_q == FLOW_W'(f));
+      seq_hit[f]  = s1_valid_q & s1_advance_q & ~s1_seq_skip_q & (s1_flow_q == FLOW_W'(f));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      inflight_q <= '0;
+      keep_sec_q <= '0;
+      keep_ns_q  <= '0;
       for (int f = 0; f < FLOWS; f++) begin
         nom_sec_q[f] <= '0;
         nom_ns_q[f]  <= '0;
@@ -491,14 +530,36 @@ module fht_sched
       end
     end else begin
       for (int f = 0; f < FLOWS; f++) begin
-        if (wb_hit[f] || (cfg_hit[f] && sched_wsel == 2'd0)) begin
-          nom_sec_q[f] <= wr_nom_sec;
+        if (take_hit[f]) begin
+          inflight_q[f] <= 1'b1;
+        end else if (adv_hit[f]) begin
+          inflight_q[f] <= 1'b0;
         end
-        if (wb_hit[f] || (cfg_hit[f] && sched_wsel == 2'd1)) begin
-          nom_ns_q[f] <= wr_nom_ns;
+        if (adv_hit[f]) begin
+          keep_sec_q[f] <= 1'b0;
+          keep_ns_q[f]  <= 1'b0;
+        end else begin
+          if (cfg_sec[f] && (inflight_q[f] || take_hit[f])) begin
+            keep_sec_q[f] <= 1'b1;
+          end
+          if (cfg_ns[f] && (inflight_q[f] || take_hit[f])) begin
+            keep_ns_q[f] <= 1'b1;
+          end
         end
-        if (seq_hit[f] || (cfg_hit[f] && sched_wsel == 2'd2)) begin
-          seq_q[f] <= wr_seq;
+        if (cfg_sec[f]) begin
+          nom_sec_q[f] <= sched_wdata;
+        end else if (nom_hit[f] && !keep_sec_q[f]) begin
+          nom_sec_q[f] <= s6_nom_sec_q;
+        end
+        if (cfg_ns[f]) begin
+          nom_ns_q[f] <= sched_wdata[29:0];
+        end else if (nom_hit[f] && !keep_ns_q[f]) begin
+          nom_ns_q[f] <= s6_nom_ns_q;
+        end
+        if (cfg_seq[f]) begin
+          seq_q[f] <= sched_wdata[15:0];
+        end else if (seq_hit[f]) begin
+          seq_q[f] <= seq_next;
         end
       end
     end
