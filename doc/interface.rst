@@ -302,11 +302,12 @@ The lane registers are listed below. Per-flow registers lie at
      - W
      - [8:0] pattern word address. The write stores
        {PAT_DATA3, PAT_DATA2, PAT_DATA1, PAT_DATA0} into the transmit bank and
-       the receive copy at that address
+       the receive copy at that address. A read returns OK with data 0
    * - 0x0005
      - PROF_ADDR
      - W
-     - [5:0] profile entry. The write stores PROF_DATA
+     - [5:0] profile entry. The write stores PROF_DATA. A read returns OK
+       with data 0
    * - 0x0006
      - PROF_DATA
      - RW
@@ -333,7 +334,8 @@ The lane registers are listed below. Per-flow registers lie at
    * - 0x0013
      - RX_ALIGN_ERR
      - RO
-     - matched frames whose received header is shorter than the stored one
+     - frames that would be analyzed but whose received header is shorter
+       than the stored one
    * - 0x0014
      - TX_FRAMES
      - RO
@@ -346,12 +348,13 @@ The lane registers are listed below. Per-flow registers lie at
      - FLOW_CTRL
      - RW
      - [0] enable, [1] format (0 eCPRI, 1 IEEE 1914.3), [2] the stored
-       pattern has one VLAN tag
+       pattern has one VLAN tag. A flow must be enabled only once FLOW_PAT
+       and FLOW_PERIOD hold values in range
    * - r = 1
      - FLOW_PAT
      - RW
      - [8:0] first word, [24:16] length in beats (4 to 511), [31:28] bytes in
-       the last beat minus 1
+       the last beat minus 1. Pattern words wrap from 511 to 0
    * - r = 2
      - FLOW_PERIOD
      - RW
@@ -402,7 +405,8 @@ The lane registers are listed below. Per-flow registers lie at
      - RO
      - [15:0] table tag misses
 
-Every register resets to zero. The following rules give the status of a
+Every register resets to zero. Bits outside the listed fields are ignored on
+write and read as 0. The following rules give the status of a
 request that meets other activity on the same resource.
 
 - A write to a per-flow register other than FLOW_CTRL while that flow is
@@ -412,16 +416,19 @@ request that meets other activity on the same resource.
   otherwise ERROR while the lane is enabled or not drained. The pattern and
   profile memories therefore never see a configuration write and a player,
   comparator or BIST access in one cycle.
-- A LANE_CTRL or FLOW_CTRL write that sets enable returns BUSY while
-  ``lane_lock`` is high, because enabling a flow reads its profile entry.
+- A LANE_CTRL or FLOW_CTRL write with enable 1 returns BUSY while
+  ``lane_lock`` is high, whether or not it is enabled already, because
+  enabling a flow reads its profile entry.
 - Reading FLOW_NOM_SEC, FLOW_NOM_NS or FLOW_SEQ returns the current, advancing
   value. A read of a counter in the cycle of an update returns the value before
   or after the update, and the order is free.
 - When FLOW_CTRL.enable goes from 0 to 1, the flow's receive state (expected
   SEQ_ID, window, loss, duplicate, reorder and tag-miss counts) is cleared.
 
-With LANE_CTRL.enable low, the scheduler launches no new frame (a frame being
-sent completes) and received frames that start are not analyzed.
+With LANE_CTRL.enable or a flow's enable low, the scheduler launches no new
+frame of the lane or the flow. The frame being sent and up to two frames
+launched behind it still leave. With LANE_CTRL.enable low, received frames
+that start are not analyzed.
 Configuration diversion and response frames work regardless of enable. The
 lane is drained when it is disabled and no pattern frame is in the transmit
 pipeline, skid buffer or port register, no analyzed frame is in the receive
@@ -483,11 +490,16 @@ EtherType 0x88B5 is recognized only untagged.
 ----------------------
 
 Schedule times are pairs of 32-bit seconds and 30-bit nanoseconds, compared
-with the lane's registered time of day. Each flow keeps a nominal time
-``N`` and an effective time ``E = N + offset``, where the offset is the
-signed profile entry ``first + (k mod count)`` for the flow's ``k``-th frame
-since it was enabled. After each launch ``N`` advances by the period alone,
-so offsets never accumulate. Both times are normalized, so nanoseconds stay
+with the lane's registered time of day. The seconds are compared modulo
+2^32, so an ``E`` up to 2^31 s behind the time of day is due. Each flow
+keeps a nominal time ``N`` and an effective time ``E = N + offset``, where
+the offset is the signed profile entry ``first + (k mod count)`` for the
+flow's ``k``-th frame since it was enabled. A launch is the player's take of
+a frame from the scheduler, up to two frames ahead of the frame at the port.
+After each launch ``N`` advances by the period alone, so offsets never
+accumulate. The next frame's ``E`` is computed, and its profile entry read,
+right after the previous launch. Frames launched before the time of day
+steps back still leave. Both times are normalized, so nanoseconds stay
 below 10^9. A flow matches when the lane and the flow are enabled and ``E`` is
 not later than the time of day. One matched flow is chosen by round robin. A
 flow is not matched again until its next ``E`` is known.
@@ -510,12 +522,14 @@ other flow due.
    * - transmit latency, T0 to T6
      - 6 cycles
 
-The stamp is the lane's time of day in the cycle in which beat 0 is accepted
+The stamp is the lane's registered time of day, which is ``tod_time`` at the
+block's pins 4 cycles earlier, in the cycle in which beat 0 is accepted
 (``tx_tvalid`` and ``tx_tready`` high), as 16-bit seconds and 32-bit
 nanoseconds. SEQ_ID is the flow's FLOW_SEQ, which then increments by one
 modulo 2^16. The same SEQ_ID and time are written into the transmit-time
 table. Back-to-back frames leave no idle cycle. One flow launches at most once
-every 9 cycles, so line rate with frames shorter than 9 beats needs two or
+every 9 cycles, so a flow's frames that waited can leave closer than 9 cycles
+apart on the wire, and line rate with frames shorter than 9 beats needs two or
 more flows. SEQ_ID advances in the cycle after the pick, and the table write
 follows the acceptance of beat 0 by one cycle. The first effective time of a
 flow enabled while the lane is disabled is computed once the lane is enabled,
@@ -523,6 +537,8 @@ so no profile read can meet BIST.
 
 ``tx_tready`` low holds ``tx_tdata``, ``tx_tkeep``, ``tx_tlast`` and
 ``tx_tvalid`` in the same cycle. No beat is lost, repeated or reordered.
+Inside a pattern frame ``tx_tvalid`` stays high while ``tx_tready`` is high,
+and a response frame has one idle cycle after every 4 beats.
 
 Response frames have priority between pattern frames. While ``rsp_pending`` is
 high at a frame boundary, the player requests beats 0 to ``rsp_beats``-1 with
@@ -597,8 +613,9 @@ delays the word that waits for the next beat, but not the frame's events.
    * - ``err_valid`` and ``lat_valid`` high
      - p + 9
 
-The receive time is the lane's time of day in the cycle in which beat 0 is
-held in R0. SEQ_ID is read from bytes Hr-2 and Hr-1. The table entry for the
+The receive time is the lane's registered time of day, which is ``tod_time``
+at the block's pins 4 cycles earlier, in the cycle in which beat 0 is held in
+R0. SEQ_ID is read from bytes Hr-2 and Hr-1. The table entry for the
 flow and SEQ_ID is a hit when its tag equals SEQ_ID. The latency is
 ``(rx_sec - tx_sec) * 10^9 + rx_ns - tx_ns`` for a seconds difference of 0 or 1
 (modulo 2^16), and a larger difference gives bin 255. The bin is
@@ -722,7 +739,8 @@ The statistics registers are listed below.
    * - 0x0000
      - STATS_CTRL
      - W
-     - [0] clear all eight register files
+     - [0] clear all eight register files. A write with bit 0 clear is OK
+       and has no effect. A read returns OK with data 0
    * - 0x0001
      - STATS_STATUS
      - RO
@@ -734,11 +752,13 @@ The statistics registers are listed below.
    * - 0x2000 + 256n + 2f
      - FLOW_FRAMES
      - RO
-     - frames of flow ``f`` of lane ``n``
+     - frames of flow ``f`` of lane ``n``, ``f`` from 0 to 63. Flows at or
+       above FLOWS read 0
    * - 0x2000 + 256n + 2f + 1
      - FLOW_SAMPLES
      - RO
-     - mismatched samples of flow ``f`` of lane ``n``
+     - mismatched samples of flow ``f`` of lane ``n``, ``f`` from 0 to 63.
+       Flows at or above FLOWS read 0
 
 A latency event adds one to its bin, and an error event adds one to the flow's
 frame count and ``err_count`` to its sample count. Each unit accepts one event
@@ -749,8 +769,8 @@ The following rules give the outcome where requests meet.
   lane and returns a count that includes every event accepted in that cycle
   or earlier. A read that finds no free cycle within 256 cycles returns BUSY.
 - A read during a sweep, or while ``bist_sel`` is high, returns BUSY.
-- A clear is accepted only while ``lanes_idle`` is high and no sweep runs, and
-  returns BUSY otherwise. Events arriving during a sweep are dropped, which
+- A clear is accepted only while ``lanes_idle`` is high and neither a sweep
+  nor BIST runs, and returns BUSY otherwise. Events arriving during a sweep are dropped, which
   cannot happen in operation because lanes cannot be enabled during a sweep.
 - A lane's last events can still be inside the statistics pipeline for up to
   3 cycles after a clear is accepted. The sweep takes the register files'
@@ -825,7 +845,8 @@ buffer.
   nothing and adds one to DEC_BAD_FCS.
 
 The counters are updated as follows. DEC_DROPPED counts at beat 0 of a dropped
-packet, and a dropped packet with a bad FCS counts only as dropped.
+packet, and a dropped packet counts only in DEC_DROPPED, whatever its length
+and FCS.
 DEC_OVERFLOW counts each complete record after the eighth as it arrives, even
 if the packet later fails its FCS. DEC_PACKETS counts at the packet's good last
 beat, so a record that reads it sees its own packet. A record is present when
@@ -920,7 +941,8 @@ The decoder's own registers (target 6) and the BIST controller's registers
      - 0x3
      - MBIST_CYCLES
      - RO
-     - cycles from the accepted start to the end of the last run
+     - cycles from the accepted start to the end of the last run. It restarts
+       at 0 when a start is accepted and counts until the run ends
 
 A start is accepted only once every lane has been idle for 8 cycles in a row,
 while the statistics partition is not sweeping and no run is active, and
