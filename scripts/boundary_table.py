@@ -303,9 +303,10 @@ def write(path, rows, transitions, label):
         "the early path for hold, and drives the first cell inside the partition with the "
         "transition that the top's net delivers, which no scalar margin can follow.")
     lines += paragraph(
-        "The port budgets count from the mean clock arrival at the registers. Flat timing "
-        "averages over every register of the block, and the top's sign-off over the top's own "
-        "registers, since it sees the partitions as macros.")
+        "The port budgets count from the register nearest the mean clock arrival at the top's "
+        "own registers, in the top's sign-off and in flat timing alike. Flat timing takes that "
+        "register from a session of its own on the top's netlist with the partition views, "
+        "since the mean over every register of the flat netlist lies later.")
 
     section = 3
     if transitions:

@@ -18,15 +18,20 @@ if ! command -v sta > /dev/null 2>&1; then
     exit 1
 fi
 mkdir -p "$FHT_OUT"
-rm -f "$FHT_OUT"/*.txt "$FHT_OUT"/*.rpt "$FHT_OUT"/*.log "$FHT_OUT"/*.rc "$FHT_OUT"/*.tsv
+rm -f "$FHT_OUT"/*.txt "$FHT_OUT"/*.rpt "$FHT_OUT"/*.log "$FHT_OUT"/*.rc "$FHT_OUT"/*.tsv "$FHT_OUT"/*.reference
 
 # Sessions
 # Each session loads one corner and one mode, single-threaded, and takes
 # about 4 GB. FHT_PARALLEL sessions run side by side (2 unless set; 1 runs
 # them one after another).
+# Each flat session first has the top's own session pick its port
+# reference register, on the top's netlist with the partition views.
 run_session() {
     local mode=$1
     local corner=$2
+    FHT_TASK=reference FHT_MODE=$mode FHT_CORNER=$corner timeout "$session_limit" \
+        sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+        > "$FHT_OUT/$mode-$corner.reference.log" 2>&1
     FHT_MODE=$mode FHT_CORNER=$corner timeout "$session_limit" \
         sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
         > "$FHT_OUT/$mode-$corner.log" 2>&1

@@ -17,6 +17,8 @@ set out_dir   [expr {[info exists ::env(FHT_OUT)] ? $::env(FHT_OUT) : "build/fla
 set clocks    [expr {[info exists ::env(FHT_CLOCKS)] ? $::env(FHT_CLOCKS) : "propagated"}]
 
 set kit_corner [dict get {slow SS fast FF} $corner]
+set task      [expr {[info exists ::env(FHT_TASK)] ? $::env(FHT_TASK) : "flat"}]
+set views_dir [expr {[info exists ::env(FHT_VIEWS)] ? $::env(FHT_VIEWS) : "build/views"}]
 set sram_target 40.0
 set top cheviot_fht
 set partitions {fht_lane fht_stats}
@@ -114,6 +116,59 @@ foreach macro [lsort -unique $macros] {
 }
 
 # ------------------------------------------------------------------------------
+# Port reference
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the register that the top's own sign-off and
+# hand-off SDC take: the one nearest the mean arrival at the top's own
+# registers, with the partitions as their views. A session of its own finds
+# it on the top's netlist, and the flat session pins it.
+set reference_file $out_dir/$mode-$corner.reference
+if {$task eq "reference" && $clocks ne "propagated"} {
+  set handle [open $reference_file w]
+  puts $handle "- 0.0"
+  close $handle
+  exit 0
+}
+if {$task eq "reference"} {
+  foreach level $partitions {
+    set view $views_dir/${level}_$corner.lib
+    if {![file exists $view]} {
+      puts "flat_timing: view $view is missing"
+      exit 1
+    }
+    read_liberty $view
+  }
+  read_verilog [dict get $netlists $top]
+  link_design -no_black_boxes $top
+  read_spef [dict get $spefs $top]
+  set ::clock_tree_built 1
+  read_sdc constraints/$top/$mode.sdc
+  set chosen [array names ::clock_arrival::chosen]
+  if {[llength $chosen] != 1} {
+    puts "flat_timing: $mode $corner: the top's SDC chose [llength $chosen] reference registers, not 1"
+    exit 1
+  }
+  set clock_name [lindex [split [lindex $chosen 0] ,] 0]
+  set pin [get_pins [lindex [split [lindex $chosen 0] ,] 1]]
+  set handle [open $reference_file w]
+  puts $handle [list [get_full_name $pin] [format %.1f [mean_clock_arrival $clock_name]]]
+  close $handle
+  puts "flat_timing: $mode $corner reference [get_full_name $pin]"
+  exit 0
+}
+if {![file exists $reference_file]} {
+  miss "port reference $reference_file is missing"
+  finish
+}
+set handle [open $reference_file]
+lassign [string trim [read $handle]] ::fht_port_reference top_mean
+close $handle
+if {$::fht_port_reference eq "-"} {
+  unset ::fht_port_reference
+}
+
+# ------------------------------------------------------------------------------
 # Netlist
 # ------------------------------------------------------------------------------
 
@@ -188,18 +243,15 @@ if {$clocks eq "propagated"} {
 }
 read_parasitics
 
-# The port budgets count from the mean clock arrival of every register in
-# the flat netlist, the partitions' included. The top's sign-off sees the
-# partitions as macros and averages over the top's own registers only.
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  foreach key [array names ::clock_arrival::chosen $name,*] {
-    set pin [get_pins [lindex [split $key ,] 1]]
-    record [format "%-6s %-5s %-22s %s at %.1f to %.1f ps, mean of all registers %.1f ps" \
-      $mode $corner "port reference" [get_full_name $pin] \
-      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
-      [mean_clock_arrival $name]]
-  }
+# The reference register's arrival here, beside the mean over the top's own
+# registers that chose it and the mean over every register of the flat
+# netlist, which the top's sign-off does not see.
+foreach clock [expr {[info exists ::fht_port_reference] ? [all_clocks] : {}}] {
+  set pin [get_pins $::fht_port_reference]
+  record [format "%-6s %-5s %-22s %s at %.1f to %.1f ps, mean of the top's registers %.1f ps, of all registers %.1f ps" \
+    $mode $corner "port reference" [get_full_name $pin] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+    $top_mean [mean_clock_arrival [get_name $clock]]]
 }
 
 # ------------------------------------------------------------------------------

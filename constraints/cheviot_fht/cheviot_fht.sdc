@@ -87,7 +87,15 @@ set_max_transition 320 [current_design]
 # ------------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival $clock_name]
+
+# Flat timing names the register that the top's sign-off takes (the one
+# nearest the mean arrival at the top's own registers), because its netlist
+# also holds every partition register, whose later arrivals move the mean.
+if {[info exists ::fht_port_reference]} {
+  set outside [list -clock $clock_name -reference_pin [get_pins $::fht_port_reference]]
+} else {
+  set outside [at_mean_arrival $clock_name]
+}
 
 # In shift every port has the test budget, otherwise each interface has its own.
 proc port_budget {budget} {
