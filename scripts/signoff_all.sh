@@ -6,10 +6,16 @@
 # Each partition runs its own chain (route, ECO, GDS, views) side by side with
 # the other; the top starts when both have written their views, and each
 # partition's sign-off runs beside the top's flow. A step whose database is
-# up to date returns at once, so a rerun redoes only what changed.
+# up to date returns at once, so a rerun redoes only what changed, also in a
+# new checkout of the same commits.
 set -u
 
 cd "$(dirname "$0")/.."
+
+# A build folder kept from an earlier checkout is redone only where the
+# inputs' content changed (commit_times.sh).
+bash scripts/commit_times.sh || exit 1
+
 log_dir=build/signoff-all
 mkdir -p "$log_dir"
 cores=${NUM_CORES:-14}
