@@ -42,16 +42,99 @@ run_step() {
     return 1
 }
 
+# Kept steps
+# ORFS's own stages follow file times, but the ECO, final and view steps run
+# whenever called. Each of these writes a stamp of its inputs' and outputs'
+# content once it passes, and is skipped while both still match, so that a
+# rerun on a kept build folder does not redo a database that is current.
+stamp_dir=$log_dir/stamps
+mkdir -p "$stamp_dir"
+
+fingerprint() {
+    local file
+    for file in "$@"; do
+        if [ -f "$file" ]; then
+            md5sum "$file"
+        else
+            echo "missing $file"
+        fi
+    done | md5sum | cut -d' ' -f1
+}
+
+# kept NAME "INPUTS" "OUTPUTS": true when the step's stamp matches
+kept() {
+    local name=$1 inputs=$2 outputs=$3 file
+    for file in $outputs; do
+        [ -f "$file" ] || return 1
+    done
+    [ -f "$stamp_dir/$name" ] || return 1
+    # shellcheck disable=SC2086
+    [ "$(cat "$stamp_dir/$name")" = "$(fingerprint $inputs) $(fingerprint $outputs)" ] || return 1
+    echo "PASS  $name (kept: inputs and outputs as when it passed)" | tee "$status_dir/$name"
+}
+
+stamp() {
+    local name=$1 inputs=$2 outputs=$3
+    # shellcheck disable=SC2086
+    echo "$(fingerprint $inputs) $(fingerprint $outputs)" > "$stamp_dir/$name"
+}
+
+# ECO rounds of record of one level. A slew miss that the swap cannot mend
+# fails the ECO step but leaves a routed database, which goes on to the GDS
+# and sign-off; such a run is not stamped.
+eco_chain() {
+    local short=$1 level=$2 threads=$3
+    local results=build/$level/results/asap7/$level/base
+    local inputs="$results/5_4_eco.odb flow/*.tcl flow/flow.mk flow/common.mk flow/$level/config.mk
+                  flow/cheviot_fht/*.tcl constraints/$level/*.sdc"
+    local outputs="$results/5_route.odb $results/5_route.sdc"
+    if [ "$short" = top ]; then
+        inputs="$inputs build/views/*"
+    fi
+    kept "$short-eco" "$inputs" "$outputs" && return 0
+    run_step "$short-eco" make "$short-eco" NUM_CORES="$threads"
+    local eco_status=$?
+    run_step "$short-eco-rounds" make "$short-eco-rounds" NUM_CORES="$threads"
+    local rounds_status=$?
+    if [ "$eco_status" -eq 0 ] && [ "$rounds_status" -eq 0 ]; then
+        stamp "$short-eco" "$inputs" "$outputs"
+    fi
+    return 0
+}
+
+# GDS and reports of the ECO's database
+final_step() {
+    local short=$1 level=$2 threads=$3
+    local results=build/$level/results/asap7/$level/base
+    local inputs="$results/5_route.odb $results/5_route.sdc flow/flow.mk flow/common.mk
+                  flow/$level/config.mk flow/cheviot_fht/partition_gds.py"
+    local outputs="$results/6_final.odb $results/6_final.gds $results/6_final.spef"
+    kept "$short-final" "$inputs" "$outputs" && return 0
+    run_step "$short-final" make "$short-final" NUM_CORES="$threads" &&
+    stamp "$short-final" "$inputs" "$outputs"
+}
+
+# Views of a partition, which every stage of the top reads
+views_step() {
+    local short=$1 level=$2
+    local results=build/$level/results/asap7/$level/base
+    local inputs="$results/6_final.odb $results/6_final.spef $results/6_final.gds
+                  flow/cheviot_fht/partition_views.py flow/cheviot_fht/partition_views.tcl
+                  constraints/$level/*.sdc"
+    local outputs="build/views/$level.lef build/views/$level.gds build/views/${level}_slow.lib
+                   build/views/${level}_typical.lib build/views/${level}_fast.lib"
+    kept "$short-views" "$inputs" "$outputs" && return 0
+    run_step "$short-views" make "$short-views" &&
+    stamp "$short-views" "$inputs" "$outputs"
+}
+
 # One partition to its views; later steps need the earlier ones
 partition_chain() {
     local short=$1 level=$2 threads=$3
-    # A slew miss that the swap cannot mend fails the ECO step but leaves a
-    # routed database, which goes on to the GDS and sign-off.
     run_step "$short-finish" make "$short-finish" NUM_CORES="$threads" &&
-    { run_step "$short-eco" make "$short-eco" NUM_CORES="$threads"; true; } &&
-    { run_step "$short-eco-rounds" make "$short-eco-rounds" NUM_CORES="$threads"; true; } &&
-    run_step "$short-final" make "$short-final" NUM_CORES="$threads" &&
-    run_step "$short-views" make "$short-views"
+    eco_chain "$short" "$level" "$threads" &&
+    final_step "$short" "$level" "$threads" &&
+    views_step "$short" "$level"
 }
 
 partition_signoff() {
@@ -74,9 +157,8 @@ lane_signoff_job=$!
 
 if [ "$lane_ok" -eq 0 ] && [ -f "$status_dir/stats-views" ] && grep -q '^PASS' "$status_dir/stats-views"; then
     run_step top-finish make top-finish NUM_CORES="$cores" &&
-    { run_step top-eco make top-eco NUM_CORES="$cores"; true; } &&
-    { run_step top-eco-rounds make top-eco-rounds NUM_CORES="$cores"; true; } &&
-    run_step top-final make top-final NUM_CORES="$cores"
+    eco_chain top cheviot_fht "$cores" &&
+    final_step top cheviot_fht "$cores"
     wait "$lane_signoff_job"
     run_step signoff-cheviot_fht signoff run signoff/cheviot_fht.toml -j "$cores" --out build/signoff/cheviot_fht
 else
