@@ -236,40 +236,59 @@ if { $repair } {
 # Input margins
 # ------------------------------------------------------------------------------
 
-# Reads each named port's late input delay from the constraints file that the
-# session loaded, and sets it again with the margin added. The original
-# commands are kept in ::fht_input_budgets for fht_restore_input_budgets.
-proc fht_apply_input_margins {sdc_path margins} {
+# Sets each port's input delay on one side (max or min) again, with the
+# margin added to a late delay or taken from an early one. A port may be a
+# glob pattern, which must match at least one port of the constraints file
+# that the session loaded. The original commands are kept in
+# ::fht_input_budgets for fht_restore_input_budgets.
+proc fht_apply_input_margins {sdc_path margins side} {
   if {[llength $margins] % 2 != 0} {
-    error "eco: FHT_ECO_INPUT_MARGINS is not a list of port and margin pairs: $margins"
+    error "eco: the $side input margins are not a list of port and margin pairs: $margins"
   }
   set input [open $sdc_path]
   set lines [split [read $input] "\n"]
   close $input
-  foreach {port margin} $margins {
+  foreach {pattern margin} $margins {
     if {![string is double -strict $margin]} {
-      error "eco: input margin $margin of $port is not a number"
+      error "eco: input margin $margin of $pattern is not a number"
     }
     set found {}
     foreach line $lines {
-      if {[string match "set_input_delay *-max *" $line] &&
-          [string first "\[get_ports {$port}\]" $line] >= 0} {
-        lappend found $line
+      if {![string match "set_input_delay *-$side *" $line]} {
+        continue
       }
+      if {![regexp {\[get_ports \{([^\}]+)\}\]} $line - ports]} {
+        continue
+      }
+      set matches {}
+      foreach port $ports {
+        if {[string match $pattern $port]} {
+          lappend matches $port
+        }
+      }
+      if {[llength $matches] == 0} {
+        continue
+      }
+      if {[llength $matches] != [llength $ports]} {
+        error "eco: $pattern matches part of one input delay's ports: $line"
+      }
+      lappend found $line
     }
-    if {[llength $found] != 1} {
-      error "eco: [llength $found] late input delays of $port in $sdc_path, not one"
+    if {[llength $found] == 0} {
+      error "eco: no $side input delay of $pattern in $sdc_path"
     }
-    set line [lindex $found 0]
-    if {![regexp {^set_input_delay (\S+) (.*)$} $line - value rest]} {
-      error "eco: cannot read the input delay of $port: $line"
+    foreach line $found {
+      if {![regexp {^set_input_delay (\S+) (.*)$} $line - value rest]} {
+        error "eco: cannot read the input delay: $line"
+      }
+      # Without -add_delay the command replaces the port's delay on this side.
+      set rest [string map {"-add_delay " ""} $rest]
+      set repaired [expr {$side eq "max" ? $value + $margin : $value - $margin}]
+      lappend ::fht_input_budgets "set_input_delay $value $rest"
+      uplevel #0 "set_input_delay $repaired $rest"
     }
-    # Without -add_delay the command replaces the port's late delay.
-    set rest [string map {"-add_delay " ""} $rest]
-    lappend ::fht_input_budgets "set_input_delay $value $rest"
-    uplevel #0 "set_input_delay [expr {$value + $margin}] $rest"
-    puts [format "eco: input %s repaired against %.1f ps, %.1f ps over its budget of %.1f ps" \
-      $port [expr {$value + $margin}] $margin $value]
+    puts [format "eco: %s input %s repaired against %.1f ps on %d ports, %.1f ps past its budget of %.1f ps" \
+      $side $pattern $repaired [llength $found] $margin $value]
   }
 }
 
@@ -649,11 +668,19 @@ if { $repair } {
   # partition's config.mk gives each figure). The sign-off constraints keep
   # the budget, and the session restores it after the repair, before it
   # writes the database's constraints.
+  # FHT_ECO_INPUT_HOLD_MARGINS does the same for hold: the port's early
+  # delay is taken down by the margin, where the assembled block delivers
+  # data earlier against the partition's clock than its budget of 0.
   set ::fht_input_budgets {}
   if { [info exists ::env(FHT_ECO_INPUT_MARGINS)] } {
-    fht_apply_input_margins [file join $::env(RESULTS_DIR) $sdc_file] $::env(FHT_ECO_INPUT_MARGINS)
+    fht_apply_input_margins [file join $::env(RESULTS_DIR) $sdc_file] $::env(FHT_ECO_INPUT_MARGINS) max
     puts "eco: timing against the input margins"
     report_worst_slack -max -digits 2
+  }
+  if { [info exists ::env(FHT_ECO_INPUT_HOLD_MARGINS)] } {
+    fht_apply_input_margins [file join $::env(RESULTS_DIR) $sdc_file] $::env(FHT_ECO_INPUT_HOLD_MARGINS) min
+    puts "eco: timing against the input hold margins"
+    report_worst_slack -min -digits 2
   }
 
   foreach inst [$block getInsts] {

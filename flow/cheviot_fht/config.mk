@@ -113,6 +113,12 @@ export FHT_ECO_SETUP_MARGIN        = 10
 export FHT_ECO_HOLD_MARGIN         = 15
 export FHT_ECO_HOLD_BUFFER_PERCENT = 2
 export FHT_ECO_PORT_HOLD_MARGIN    = 15
+# The views read the MAC inputs' hold about 19 ps better than flat timing
+# at the same reference register (R11: +11.0 ps on the views, about -7.7 ps
+# flat at FF, an estimate from flat timing's later reference). The repair
+# holds these ports 20 ps under their minimum budget of 0, so that the
+# views' hold margin stands in flat timing too.
+export FHT_ECO_INPUT_HOLD_MARGINS  = rx?_* 20 tx?_tready 20
 # Each partition clock pin is centred on its boundary paths, with setup
 # slack kept this far (ps) above hold slack (partition_clock_balance.tcl).
 # The routed lane clock pins of R08 stood 80 ps apart, and flat timing read

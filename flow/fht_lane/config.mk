@@ -71,6 +71,15 @@ export FHT_ECO_PORT_HOLD_MARGIN    = 3
 # paths at 50 ps or more, 27.5 ps over R09's. The budget stays at 410 ps,
 # as the specification gives it.
 export FHT_ECO_INPUT_MARGINS       = tx_tready 40
+# Hold margins (ps) under the port budgets' minimum of 0, for the repair
+# alone. In the assembled block the MAC inputs reach the lane earlier than
+# its own clock by more than the lane's constraints allow: counted from the
+# top's reference register, flat timing of R11's databases reads the MAC
+# receive hold about -7.7 ps at FF (+12.1 ps from the later flat-netlist
+# mean, 19.8 ps later). The lane's repair therefore holds these paths at
+# 20 ps past the budget, inside the lane where the delay lands next to the
+# port register.
+export FHT_ECO_INPUT_HOLD_MARGINS  = rx_* 20 tx_tready 20
 # The repair's buffer removal crashed the lane's fourth round (SIGSEGV in
 # its slew estimate, R10), so the lane's repair goes without it.
 export FHT_ECO_SKIP_BUFFER_REMOVAL = 1
