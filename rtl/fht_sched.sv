@@ -273,7 +273,6 @@ module fht_sched
   logic [FLOW_W-1:0]       s1_flow_q;
   logic                    s1_cancel_q;
   logic                    s1_advance_q;
-  logic                    s1_seq_skip_q;
   logic [31:0]             s1_nom_sec_q;
   logic [29:0]             s1_nom_ns_q;
   logic [29:0]             s1_period_q;
@@ -291,7 +290,6 @@ module fht_sched
       s1_flow_q        <= '0;
       s1_cancel_q      <= 1'b0;
       s1_advance_q     <= 1'b0;
-      s1_seq_skip_q    <= 1'b0;
       prof_req_q       <= 1'b0;
       prof_req_flow_q  <= '0;
       prof_req_index_q <= '0;
@@ -300,7 +298,6 @@ module fht_sched
       s1_flow_q        <= entry_flow;
       s1_cancel_q      <= ~entry_en | (~take & sel_cancel_q);
       s1_advance_q     <= take;
-      s1_seq_skip_q    <= |(take_hit & cfg_seq);
       prof_req_q       <= entry_valid & (entry_len != '0);
       prof_req_flow_q  <= entry_flow;
       prof_req_index_q <= entry_prof;
@@ -497,8 +494,10 @@ module fht_sched
   // so its nominal time is written back and its SEQ_ID advances whatever the
   // enables; the effective time, the next profile entry and computed_q are
   // written only while the flow stays enabled. A configuration write to a
-  // flow's nominal time or SEQ_ID after its take wins over that take's own
-  // update, which is still in flight (keep_*).
+  // flow's nominal time after its take wins over that take's write-back,
+  // which is still in flight (keep_*). A write needs the flow disabled one
+  // cycle earlier, which withdraws its pick, so no write meets the take
+  // itself.
 
   logic [15:0]             seq_next;
 
@@ -514,7 +513,7 @@ module fht_sched
       cfg_ns[f]   = cfg_hit[f] & (sched_wsel == 2'd1);
       cfg_seq[f]  = cfg_hit[f] & (sched_wsel == 2'd2);
       take_hit[f] = take & (pick_flow_q == FLOW_W'(f));
-      seq_hit[f]  = s1_valid_q & s1_advance_q & ~s1_seq_skip_q & (s1_flow_q == FLOW_W'(f));
+      seq_hit[f]  = s1_valid_q & s1_advance_q & (s1_flow_q == FLOW_W'(f));
     end
   end
 
@@ -539,10 +538,10 @@ module fht_sched
           keep_sec_q[f] <= 1'b0;
           keep_ns_q[f]  <= 1'b0;
         end else begin
-          if (cfg_sec[f] && (inflight_q[f] || take_hit[f])) begin
+          if (cfg_sec[f] && inflight_q[f]) begin
             keep_sec_q[f] <= 1'b1;
           end
-          if (cfg_ns[f] && (inflight_q[f] || take_hit[f])) begin
+          if (cfg_ns[f] && inflight_q[f]) begin
             keep_ns_q[f] <= 1'b1;
           end
         end
