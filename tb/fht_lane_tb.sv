@@ -1475,6 +1475,19 @@ module fht_lane_tb;
     end
   endtask
 
+  task automatic wait_launches(int flow, int first, int count, longint limit, string what);
+    longint deadline;
+    deadline = cycle + limit;
+    while (launches[flow] < first + count && cycle < deadline) @(tick);
+    if (launches[flow] < first + count)
+      fail($sformatf("%s: flow %0d sent %0d frames, expected %0d within %0d cycles", what, flow,
+                     launches[flow] - first, count, limit));
+  endtask
+
+  task automatic disable_all_flows();
+    for (int f = 0; f < FLOWS; f++) if (flow_en_m[f]) disable_flow(f);
+  endtask
+
   task automatic check_flow_state(int flow, string what);
     read_expect(flow_addr(flow, R_EXP_SEQ), {15'h0, seq_synced_m[flow], 16'(seq_exp_m[flow])}, what);
     read_expect(flow_addr(flow, R_LOSS), seq_loss_m[flow], what);
@@ -1817,6 +1830,105 @@ module fht_lane_tb;
     check_counters("latency");
   endtask
 
+  // Flow 0 sends a five-beat pattern every 13 ns from the time of day and is
+  // disabled at 24 successive cycle offsets, more than one launch interval.
+  task automatic test_disable_after_launch();
+    longint nominal;
+    int     seq0;
+    int     sent;
+    string  what;
+
+    disable_all_flows();
+    slot_flow[flow_slot[0]] = -1;
+    flow_slot[0] = 4;
+    slot_flow[4] = 0;
+    load_patterns(4, 4);
+    setup_flow(0, 0, 0, 4, 13, tod_now, 0, 0);
+
+    for (int offset = 100; offset < 124; offset++) begin
+      what    = $sformatf("flow disabled %0d cycles after the lane enable", offset);
+      nominal = tod_now;
+      seq0    = 16'h2000 + 16'h0100 * (offset - 100);
+      write_ok(flow_addr(0, R_NOM_SEC), 32'(nominal / NS));
+      write_ok(flow_addr(0, R_NOM_NS), 32'(nominal % NS));
+      write_ok(flow_addr(0, R_SEQ), seq0);
+      sent = launches[0];
+      enable_flow(0);
+      write_ok(A_LANE_CTRL, 1);
+      wait_cycles(offset);
+      disable_flow(0);
+      wait_tx_idle();
+
+      // Every frame sent advances the nominal time and SEQ_ID
+      sent    = launches[0] - sent;
+      nominal = nominal + 13 * sent;
+      read_expect(A_TX_FRAMES, 32'(tx_frames_m), what);
+      read_expect(flow_addr(0, R_NOM_SEC), 32'(nominal / NS), what);
+      read_expect(flow_addr(0, R_NOM_NS), 32'(nominal % NS), what);
+      read_expect(flow_addr(0, R_SEQ), (seq0 + sent) & 16'hFFFF, what);
+
+      // The time of day is stepped back below the next nominal time, so that
+      // a frame sent again for a nominal time already used leaves early.
+      set_tod(nominal - 60);
+      exact_launch = 1'b1;
+      enable_flow(0);
+      wait_launches(0, launches[0], 1, 120, what);
+      exact_launch = 1'b0;
+      drain_and_disable();
+      disable_flow(0);
+      check_flow_tx_state(0, what);
+    end
+
+    // A nominal time written right after the disable wins over the write-back
+    // of a frame taken just before it, whichever half is written first.
+    for (int half = 0; half < 2; half++) begin
+      for (int offset = 100; offset < 114; offset++) begin
+        what = $sformatf("FLOW_NOM %s written after a disable %0d cycles after the lane enable",
+                         half ? "seconds" : "nanoseconds", offset);
+        write_ok(flow_addr(0, R_NOM_SEC), 32'(tod_now / NS));
+        write_ok(flow_addr(0, R_NOM_NS), 32'(tod_now % NS));
+        enable_flow(0);
+        write_ok(A_LANE_CTRL, 1);
+        wait_cycles(offset);
+        disable_flow(0);
+        if (half) write_ok(flow_addr(0, R_NOM_SEC), 32'h0000_5A5A);
+        else      write_ok(flow_addr(0, R_NOM_NS), 32'd123_456_789);
+        wait_tx_idle();
+        if (half) read_expect(flow_addr(0, R_NOM_SEC), 32'h0000_5A5A, what);
+        else      read_expect(flow_addr(0, R_NOM_NS), 32'd123_456_789, what);
+        drain_and_disable();
+      end
+    end
+
+    // A flow enabled again right after the disable waits for the write-back
+    // of its last frame, so that its nominal time keeps step with its frames.
+    for (int offset = 100; offset < 114; offset++) begin
+      what    = $sformatf("flow enabled again after a disable %0d cycles after the lane enable", offset);
+      nominal = tod_now;
+      write_ok(flow_addr(0, R_NOM_SEC), 32'(nominal / NS));
+      write_ok(flow_addr(0, R_NOM_NS), 32'(nominal % NS));
+      sent = launches[0];
+      enable_flow(0);
+      write_ok(A_LANE_CTRL, 1);
+      wait_cycles(offset);
+      disable_flow(0);
+      enable_flow(0);
+      wait_cycles(40);
+      disable_flow(0);
+      wait_tx_idle();
+      sent    = launches[0] - sent;
+      nominal = nominal + 13 * sent;
+      read_expect(flow_addr(0, R_NOM_SEC), 32'(nominal / NS), what);
+      read_expect(flow_addr(0, R_NOM_NS), 32'(nominal % NS), what);
+      drain_and_disable();
+    end
+
+    slot_flow[4] = 4;
+    flow_slot[0] = 0;
+    slot_flow[0] = 0;
+    check_counters("disable after launch");
+  endtask
+
   function automatic int lat_miss_total();
     int total;
     total = 0;
@@ -1947,6 +2059,72 @@ module fht_lane_tb;
       end
     end
     check_counters("profile");
+  endtask
+
+  // Effective times behind the time of day are due, below second 0 and across
+  // the wrap of the 32 seconds bits alike.
+  task automatic test_due_compare();
+    longint wrap;
+    int     first;
+    longint due_frames;
+
+    disable_all_flows();
+    load_patterns(0, 0);
+
+    // First effective time below second 0
+    set_tod(2_000);
+    write_ok(A_PROF_DATA, 32'(-5_000) & 32'h0FFF_FFFF);
+    write_ok(A_PROF_ADDR, 0);
+    write_ok(A_PROF_DATA, 0);
+    write_ok(A_PROF_ADDR, 1);
+    setup_flow(0, 16'h4000, 0, 4, 3_000, 3_047, 0, 2);
+    enable_flow(0);
+    write_ok(A_LANE_CTRL, 1);
+    first = launches[0];
+    wait_launches(0, first, 1, 40, "effective time below second 0");
+    exact_launch = 1'b1;
+    wait_launches(0, first, 2, 6_047 + 40 - tod_now, "second frame after one below second 0");
+    exact_launch = 1'b0;
+    wait_launches(0, first, 3, 40, "third frame after one below second 0");
+    drain_and_disable();
+    disable_flow(0);
+    check_flow_tx_state(0, "below second 0");
+
+    // Nominal time at second 0 with an offset of -1 ns
+    set_tod(5_000 * NS);
+    write_ok(A_PROF_DATA, 32'h0FFF_FFFF);
+    write_ok(A_PROF_ADDR, 2);
+    write_ok(A_PROF_DATA, 0);
+    write_ok(A_PROF_ADDR, 3);
+    setup_flow(0, 16'h5000, 0, 4, 999_999_999, 0, 2, 2);
+    enable_flow(0);
+    write_ok(A_LANE_CTRL, 1);
+    first = launches[0];
+    wait_launches(0, first, 1, 40, "effective time 5,000 s behind");
+    drain_and_disable();
+    disable_flow(0);
+    check_flow_tx_state(0, "5,000 s behind");
+
+    // Backlog across the wrap of the 32 seconds bits
+    wrap = 64'h2_0000_0000 * NS;
+    set_tod(wrap - 10_000);
+    tready_mode = 3;
+    setup_flow(0, 16'h6000, 0, 4, 100, wrap - 4_000, 0, 0);
+    enable_flow(0);
+    write_ok(A_LANE_CTRL, 1);
+    first = launches[0];
+    while (tod_now < wrap + 2_000) @(tick);
+    tready_mode = 0;
+    wait_cycles(5_000);
+    due_frames = (tod_now - 8 - (wrap - 4_000)) / 100 + 1;
+    $display("seconds wrap: %0d of %0d due frames sent", launches[0] - first, due_frames);
+    if (launches[0] - first + 2 < due_frames)
+      fail($sformatf("flow 0 sent %0d frames across the seconds wrap, %0d were due", launches[0] - first,
+                     due_frames));
+    drain_and_disable();
+    disable_flow(0);
+    check_flow_tx_state(0, "seconds wrap");
+    check_counters("due compare");
   endtask
 
   task automatic test_table();
@@ -2138,6 +2316,48 @@ module fht_lane_tb;
     drain_and_disable();
     check_counters("responses");
     for (int f = 0; f < 4; f++) check_flow_tx_state(f, "responses");
+  endtask
+
+  // Flow 12 is always due and launches every 9 cycles while flow 15, which
+  // is disabled, takes three writes in each phase of that interval.
+  task automatic test_write_collision();
+    longint nominal;
+    int     sent;
+    string  what;
+
+    disable_all_flows();
+    load_patterns(12, 12);
+    setup_flow(12, 0, 0, 4, 7, tod_now, 0, 0);
+
+    for (int offset = 0; offset < 12; offset++) begin
+      what    = $sformatf("flow 15 written %0d cycles after the lane enable", offset);
+      nominal = tod_now;
+      write_ok(flow_addr(12, R_NOM_SEC), 32'(nominal / NS));
+      write_ok(flow_addr(12, R_NOM_NS), 32'(nominal % NS));
+      write_ok(flow_addr(12, R_SEQ), 16'h1000);
+      sent = launches[12];
+      enable_flow(12);
+      write_ok(A_LANE_CTRL, 1);
+      wait_cycles(offset);
+      write_ok(flow_addr(15, R_NOM_SEC), 32'h0001_0000 + offset);
+      write_ok(flow_addr(15, R_NOM_NS), 250_000_000 + offset);
+      write_ok(flow_addr(15, R_SEQ), 16'hC000 + offset);
+      wait_cycles(30);
+      drain_and_disable();
+
+      // Flow 12 keeps its own schedule, and flow 15 holds what was written
+      sent    = launches[12] - sent;
+      nominal = nominal + 7 * sent;
+      if (sent < 5) fail($sformatf("%s: flow 12 sent only %0d frames", what, sent));
+      read_expect(flow_addr(12, R_NOM_SEC), 32'(nominal / NS), what);
+      read_expect(flow_addr(12, R_NOM_NS), 32'(nominal % NS), what);
+      read_expect(flow_addr(12, R_SEQ), 16'h1000 + sent, what);
+      read_expect(flow_addr(15, R_NOM_SEC), 32'h0001_0000 + offset, what);
+      read_expect(flow_addr(15, R_NOM_NS), 250_000_000 + offset, what);
+      read_expect(flow_addr(15, R_SEQ), 16'hC000 + offset, what);
+      disable_flow(12);
+    end
+    check_counters("write collision");
   endtask
 
   task automatic test_reset();
@@ -2372,15 +2592,24 @@ module fht_lane_tb;
 
     case (test_name)
       "workload": test_workload();
-      "latency":  test_latency();
+      "latency": begin
+        test_latency();
+        test_disable_after_launch();
+      end
       "tready":   test_tready();
-      "profile":  test_profile();
+      "profile": begin
+        test_profile();
+        test_due_compare();
+      end
       "sequence": replay_case = "sequence.txt";
       "vlan":     replay_case = "vlan.txt";
       "badfcs":   replay_case = "badfcs.txt";
       "long":     replay_case = "long.txt";
       "table":    test_table();
-      "regs":     test_regs();
+      "regs": begin
+        test_regs();
+        test_write_collision();
+      end
       "reset":    test_reset();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
