@@ -419,6 +419,10 @@ request that meets other activity on the same resource.
 - A LANE_CTRL or FLOW_CTRL write with enable 1 returns BUSY while
   ``lane_lock`` is high, whether or not it is enabled already, because
   enabling a flow reads its profile entry.
+- A frame launched before its flow's enable goes low still advances FLOW_NOM
+  and FLOW_SEQ, within 7 cycles of the launch. A FLOW_NOM_SEC or FLOW_NOM_NS
+  write after the disable takes precedence over that advance, and a flow
+  enabled again computes its next ``E`` only after it.
 - Reading FLOW_NOM_SEC, FLOW_NOM_NS or FLOW_SEQ returns the current, advancing
   value. A read of a counter in the cycle of an update returns the value before
   or after the update, and the order is free.
