@@ -97,8 +97,7 @@ GDS. A manifest gives every file with its size, SHA-256 sum and source.
 The kit's extraction rules hold a single RC corner, so the three SPEF files of
 a level are the same extraction under three names. Each SDC is the mode's
 committed constraint file as OpenSTA writes it back on the routed database, so
-every port budget is resolved to a reference pin (the clock pin of the
-register nearest the mean clock arrival). The Liberty views are written in
+every port budget is resolved to the reference pin of section 4. The Liberty views are written in
 mode func without port drivers, with the clock source latency at zero.
 
 3. Pins
@@ -179,8 +178,7 @@ following table gives the order within one lane, from west to east.
 
 The block's SDC sets the port budgets below. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every port has a 5 fF load. Budgets count from the
-mean clock arrival at the top level's own registers (section 4), and every
-minimum delay is 0.
+reference pin of section 4, and every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -274,10 +272,12 @@ and ± 15.7 ps (fast). The ranges below take the earliest and latest lane pin.
 The lane clock pins are not equal by design. The top's ECO sets each pin
 where the lane's boundary paths have the most setup margin that hold
 allows, so lane 3 stands three delay buffers later than its branch gave it
-(R09). The block's port budgets count from the mean arrival at the top's own
+(R09). The block's port budgets count from one reference pin, the clock
+pin of the top register nearest the mean arrival at the top's own
 registers, which sign-off puts at 611.4 ps (slow) and 343.4 ps (fast),
 midway between early and late arrival with derate (R09; the typical figure
-was not read). The chip's clock tree should therefore deliver ``clk`` so
+was not read). The top's flow and sign-off, the hand-off SDC and flat
+timing all count from that pin. The chip's clock tree should therefore deliver ``clk`` so
 that the block's mean register arrival lines up with the chip's registers
 on the MAC and time-of-day interfaces. Note that the lanes' MAC port
 registers sit up to 110 ps later than the top registers' mean of the clock
