@@ -498,10 +498,17 @@ on the macro models.
 10. Open Items
 ==============
 
-The following items are open in R11, the run of record. Every level gives
-SIGNOFF PASS, and flat timing across both levels passes in every mode and
-corner (worst setup +4.9 ps, worst hold +6.0 ps).
+The views and figures of this document are those of R10's lane and R11's
+statistics partition and top, on the lane RTL before the scheduler mend of
+R12. The block is not signed off on the current RTL, whose layout was not
+complete when this was written (run record R12). The following items are
+open.
 
+- Counted from the reference pin of section 4, the MAC receive and
+  ``txN_tready`` hold at FF is about -7.7 ps on R11's databases (an
+  estimate from flat timing, which read +12.1 ps from a reference 19.8 ps
+  later). R11's hand-off views carry that miss, so the chip must not take
+  the MAC input hold of those views as met.
 - The partitions' Liberty views give scalar setup and hold constraints at an
   ideal input edge, without the partitions' on-chip variation, and no
   ``max_transition`` on their inputs, so a slow edge at a partition pin is

@@ -236,10 +236,29 @@ without the macros.
      - none
      - 0
      - 2,036
+   * - R12
+     - ``fht_stats``
+     - ``make signoff`` of a clean checkout: rebuild from synthesis, two ECO rounds, full sign-off (as R11)
+     - +11.7
+     - 0
+     - +6.0
+     - none
+     - 0
+     - 2,756
+   * - R12
+     - ``fht_lane``
+     - ``make signoff`` of a clean checkout on the mended scheduler: routed, ECO rounds 1 to 3, round 4 stopped (RSZ-0074); ECO's own extraction
+     - -4.3
+     - -7.0
+     - +3.2
+     - not recorded
+     - 0
+     - not recorded
 
 A record of each run lies beside this table under its run number. The
-pictures of the routed lane come from R05, that of the statistics partition
-from R11, that of the top from R06, and the placement picture of the lane
+picture of the routed lane comes from R12 (its final stage on the third ECO
+round's database), that of the statistics partition from R11 (R12 draws
+the same picture), that of the top from R06, and the placement picture of the lane
 from R03, all written by ``scripts/layout_png.py``. The README's picture of
 the merged top GDS comes from R11 and is written by ``scripts/gds_png.py``.
 

@@ -28,39 +28,42 @@ region.
 
 ## Status
 
-Every level is signed off, the project's own checks pass, and flat timing
-across both levels passes in every mode and corner. Run R11 gives SIGNOFF
-PASS for the statistics partition `fht_stats` and the top `cheviot_fht`,
-with R10's lane `fht_lane` (SIGNOFF PASS in R10). R11 built the statistics
-partition again on a die cut from 196 x 42 um to 196 x 41.04 um, which puts
-its utilization at 51.31% (R07's outline gave 49.88%, under its 51% to 53%
-band), and took its new abstract into R10's routed top with
-`make top-partition-refresh`: the width, every signal pin and every supply
-pin stayed where they were, so the top's wiring ends on the same shapes.
-Flat timing reads setup +4.9 ps (`tx1_tready` into lane 1) and hold +6.0 ps
-(inside `u_stats`), 6 of 6 sessions without a miss. Run records R08 to R11
-give each decision with the tool's figures, failed attempts included.
-`signoff/pending` lists no item.
+The block is not signed off on its current RTL. Run R12 mended three faults
+of the lane scheduler `fht_sched` (a configuration write to a disabled flow
+landing in a running one, effective times before second 0 or across the wrap
+of the 32 seconds bits never due, and FLOW_NOM one period short after a
+disable), each with a lane testbench test that fails on the old scheduler,
+and moved flat timing to the port reference register that the top's sign-off
+and the hand-off SDC use. A new layout of every level is needed, and R12 is
+the first `make signoff` of a clean checkout on an empty build folder,
+started on the mended RTL (commit 3eabd49, run record R12). When this state
+was recorded it had given SIGNOFF PASS for the statistics partition
+`fht_stats` (29 checks; setup +11.7 ps, hold +6.0 ps, drop 0.95%, as in
+R11), and the lane had been routed and taken through three ECO rounds; its
+fourth round stopped in the repair with RSZ-0074 (a net whose incremental
+global route reached one of its seven pins), so its final stage went on from
+round 3's database, with -4.3 ps of setup in the ECO's own extraction. The
+top had not been built, so the lane and the top have no sign-off and flat
+timing has not run on the current RTL. `signoff/pending` lists the MAC
+receive and `txN_tready` hold at the top's reference register, about -7.7 ps
+at FF on R11's databases (an estimate), until flat timing at that reference
+has run on a layout.
 
-`make signoff` has not run as one command from a clean checkout: R08 to R11
-ran their stages by hand in checkouts that share one build folder, as their
-records list, and with each level's ECO rounds of record it takes longer
-than one eight-hour session on this machine. R11's top is R10's routed top
-with the new statistics abstract, not a top floorplanned on it; a floorplan
-of the top on R11's views places the partition where R10 has it.
+The figures of the table below are those of the last signed-off layout,
+R10's lane and R11's statistics partition and top, on the lane RTL before
+R12. The machine that held their databases was replaced before R12; they
+rebuild from commit 59691f9 (R11), whose `make top-partition-refresh`
+(`flow/cheviot_fht/partition_refresh.py`) took the statistics abstract into
+the routed top. `make signoff` does not use that step, and it stays in the
+tree for that commit only. Release 1.0 stands on those databases and that
+RTL (the lane's release run at commit c2bed2d, the statistics partition's
+and the top's at 59691f9, each SIGNOFF PASS under `--release`); the
+current RTL has no release.
 
-Release 1.0 was first recorded on R09's databases and then on R10's. It now
-stands on R11's statistics partition and top, whose databases ran under the
-release bars in the checkout that made their sign-off runs, each first with
-`--record` (figures in `runs/signoff.csv`) and then with `--release`, since
-the sign-off command refuses both in one run: `fht_stats` gives SIGNOFF
-PASS under them from commit 59691f9 (29 checks, 701 s), and the top
-`cheviot_fht` from the same commit (30 checks, 4,372 s). The lane keeps
-its R10 release run (commit c2bed2d, 29 checks). None of them comes from
-one `make signoff` of a clean checkout.
-
-RTL freeze is declared at commit 5d11c83. Five RTL changes followed, each
-with its reason and test: the collar select held two cycles in reset (review
+RTL freeze is declared at commit 5d11c83. Six RTL changes followed, each
+with its reason and test: the scheduler mend of R12 (three faults found on
+legal input, `fht_lane:regs`, `fht_lane:profile` and `fht_lane:latency`,
+which fail on the old scheduler), the collar select held two cycles in reset (review
 finding DR-19, `cheviot_fht:bistreset` and `tests/guard/collar_guard.sh`), the
 top's band data registers without reset (R06's worst setup path), the scan
 outputs gated by `dft_test_mode` in the stitching (DR-18,
@@ -95,7 +98,7 @@ abstract (typical-only) timing views, so it is an estimate.
 | Receive latency | 8 cycles or fewer | 7 | `fht_lane:latency` |
 | Histogram updates | 1 per lane per cycle | 1.0 | `fht_stats:workload` |
 | Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R11's final netlists every macro passes and one fault in a macro of each type is caught (`make netlist-mbist`) | `cheviot_fht:mbist`, R11 |
-| Flat timing across both levels | met in every mode and corner | setup +4.9 ps at SS (`tx1_tready` into lane 1), hold +6.0 ps at FF (inside `u_stats`); 6 of 6 sessions pass | R11 |
+| Flat timing across both levels | met in every mode and corner | setup +4.9 ps at SS (`tx1_tready` into lane 1), hold +6.0 ps at FF (inside `u_stats`), 6 of 6 sessions, counted from the flat netlist's mean arrival; from the top's own reference register the MAC receive and `txN_tready` hold is about -7.7 ps at FF (estimate, `signoff/pending`) | R11 |
 | Functional SRAM setup slack | 40 ps at SS | +365.8 ps into a macro and +505.1 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R11 |
 | Utilization | 53% lane, 52% statistics, within 1 point | 52.44% lane, 51.31% statistics | R10 (lane), R11 (statistics) |
 | Outline | lane 25,600, statistics 8,250, top 158,500 um2 | 25,445, 8,044 (196 x 41.04 um) and 156,891 um2 (684.13 x 229.33 um, 3.0:1) | R07 (lane, top), R11 (statistics) |
@@ -163,14 +166,20 @@ resets included, and `runs/test_results.rst`) and `tests/guard/collar_guard.sh`,
 `make handoff`, which writes every hand-off view into `build/handoff` (see the
 Cheviot-FHT Integration Notes, section 2). `make top-partition-refresh
 FHT_PARTITION=fht_stats` takes a partition's new abstract into the top's
-routed database when every pin of it is unchanged, and refuses otherwise
-(run record R11); the top's final stage follows it. `make signoff` rebuilds every level
+routed database when every pin of it is unchanged, and refuses otherwise;
+it ran at commit 59691f9 (run record R11), and neither `make signoff` nor
+CI uses it. `make signoff` rebuilds every level
 from a clean checkout to GDS, the two partitions side by side, with each
 level's ECO rounds of record, runs the sign-off command on each and then
-those checks. It took about seven hours on 15 cores in run R07, with two ECO
-rounds at each level; each further round takes 20 minutes (top) to 35
-minutes (lane) on 8 to 10 threads (run R10), so it no longer fits an
-eight-hour session. One lane detailed route needs about 25 GB, so two must
+those checks. It first sets every tracked file's time to its last commit
+(`scripts/commit_times.sh`) and keeps an ECO, final or view step whose
+inputs and outputs are unchanged since it passed, so a rerun on a kept
+build folder redoes only what changed. In R12, on 14 threads, the
+statistics partition took 74 minutes from global routing to its sign-off
+(4 threads), the lane 118 minutes from synthesis to its first GDS (10
+threads) and 38 to 50 minutes for each ECO round; with the
+lane's four rounds and the top's six it does not fit an eight-hour
+session. One lane detailed route needs about 25 GB, so two must
 not run side by side on a 48 GB machine.
 
 ## Layout
@@ -191,14 +200,18 @@ not run side by side on a 48 GB machine.
 
 ## Open items
 
-Open sign-off items would be listed in `signoff/pending`, each with its
-figure and cause; it lists none after R11. Run record R11 describes what
-else stays open. In short:
+Open sign-off items are listed in `signoff/pending`, each with its figure
+and cause: the MAC receive and `txN_tready` hold at the top's reference
+register. Run record R12 describes what else stays open. In short:
 
-- `make signoff` has not run from a clean checkout as one command. With
-  each level's ECO rounds of record (lane 4, top 6) it takes longer than an
-  eight-hour session on this machine. R11's top took the new statistics
-  abstract into R10's routed database; it was not floorplanned on it.
+- The lane and the top are not signed off on the current RTL. `make
+  signoff` of a clean checkout has not run to its end: the lane's fourth
+  ECO round stopped with RSZ-0074 (R12), and with each level's ECO rounds
+  of record (lane 4, top 6) it takes longer than an eight-hour session on
+  this machine.
+- The lane's ECO rounds do not converge on setup: each repair reaches its
+  10 ps margin without the new wires, and the routed result reads -4.3 to
+  -17.6 ps in the ECO's own extraction (R12).
 - The statistics partition's utilization (51.31%) is 0.31 point above its
   band's lower edge, and its VSS drop (0.95%) 0.05 point under its 1%
   share.
