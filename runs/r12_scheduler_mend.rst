@@ -230,8 +230,27 @@ legalization put it back each time.
 Not run
 -------
 
-When this record was written, the lane's final stage was running on round
-3's database. Its views, its sign-off, the whole top, flat timing at the
+The lane's final stage and views (247 s and 103 s) followed on round 3's
+database, and its sign-off (4 threads, beside the top's build) gives
+SIGNOFF FAIL, 27 of 29 checks passed:
+
+.. code-block:: text
+
+   FAIL  slack        52 of 54 items passed, 709 s
+   setup/func/SS: -0.004304 ns (at least 0), u_compare.cmp_miss[6]$_SDFF_PN0_/QN
+     to u_compare.frame_sum_q[15]$_SDFFE_PN0P_/D; 2 of 24494 endpoints miss,
+     by 0.007003 ns in all
+   FAIL  record       17 of 18 items passed, 0 s
+   wire_length_um: 4.6099e+05, recorded as 4.4654e+05 (within 8.93e+03)
+
+The worst path starts at ``u_compare.cmp_miss[6]``, whose output net is
+``_02388_``, the net that stopped round 4, so the repair never reached it.
+Hold reads +3.3 ps, the drop 0.95% and the cell area 9,690.8 um2 (R10:
+9,510.1 um2), and the sign-off extraction gives the ECO's setup figure to
+0.01 ps. The record check compares with R10's figures, which belong to the
+lane RTL before the mend. Both misses stand in ``signoff/pending``.
+
+When this record was written, the top's build was running. The whole top, flat timing at the
 new reference, the scan shift, the target checks, the clock report, the
 test table and the collar guard had not run, and ``make signoff`` went on
 in the background. The next steps, in order: an ECO round that survives

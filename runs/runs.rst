@@ -247,13 +247,13 @@ without the macros.
      - 2,756
    * - R12
      - ``fht_lane``
-     - ``make signoff`` of a clean checkout on the mended scheduler: routed, ECO rounds 1 to 3, round 4 stopped (RSZ-0074); ECO's own extraction
+     - ``make signoff`` of a clean checkout on the mended scheduler: routed, ECO rounds 1 to 3, round 4 stopped (RSZ-0074), full sign-off (FAIL: slack, record)
      - -4.3
      - -7.0
-     - +3.2
+     - +3.3
      - not recorded
      - 0
-     - not recorded
+     - 9,691
 
 A record of each run lies beside this table under its run number. The
 picture of the routed lane comes from R12 (its final stage on the third ECO

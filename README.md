@@ -42,12 +42,16 @@ was recorded it had given SIGNOFF PASS for the statistics partition
 R11), and the lane had been routed and taken through three ECO rounds; its
 fourth round stopped in the repair with RSZ-0074 (a net whose incremental
 global route reached one of its seven pins), so its final stage went on from
-round 3's database, with -4.3 ps of setup in the ECO's own extraction. The
-top had not been built, so the lane and the top have no sign-off and flat
-timing has not run on the current RTL. `signoff/pending` lists the MAC
-receive and `txN_tready` hold at the top's reference register, about -7.7 ps
-at FF on R11's databases (an estimate), until flat timing at that reference
-has run on a layout.
+round 3's database. The lane's sign-off on it gives SIGNOFF FAIL: setup
+-4.3 ps at SS on 2 endpoints (`u_compare.cmp_miss[6]` to
+`u_compare.frame_sum_q[15]`, whose startpoint's net is the one that stopped
+round 4) and its wire length 3.2% over the figure of record, R10's; hold
++3.3 ps, drop 0.95%, 27 of 29 checks pass. The top was being built, so it
+has no sign-off and flat timing has not run on the current RTL.
+`signoff/pending` lists the lane's two misses and the MAC receive and
+`txN_tready` hold at the top's reference register, about -7.7 ps at FF on
+R11's databases (an estimate), until flat timing at that reference has run
+on a layout.
 
 The figures of the table below are those of the last signed-off layout,
 R10's lane and R11's statistics partition and top, on the lane RTL before
@@ -201,8 +205,9 @@ not run side by side on a 48 GB machine.
 ## Open items
 
 Open sign-off items are listed in `signoff/pending`, each with its figure
-and cause: the MAC receive and `txN_tready` hold at the top's reference
-register. Run record R12 describes what else stays open. In short:
+and cause: the lane's setup (-4.3 ps) and wire length on R12's layout, and
+the MAC receive and `txN_tready` hold at the top's reference register. Run
+record R12 describes what else stays open. In short:
 
 - The lane and the top are not signed off on the current RTL. `make
   signoff` of a clean checkout has not run to its end: the lane's fourth
