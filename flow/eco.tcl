@@ -10,9 +10,10 @@ set route_args {-droute_end_iter 64 -verbose 1}
 
 # Round 1 starts from the routed database. Round 2 starts from round 1's
 # output after its slew swap, and times it with a fresh extraction: round 1
-# times the nets that it changes without their wires, so some of its hold
-# margin was gone once they were routed (R07: hold -9.2 ps at FF on six scan
-# inputs, and a hold delay cell driving a long wire to 0.423 ns of slew).
+# times the nets that it changes on estimates, not on their routes, so some
+# of its margin can be gone once they are routed (R07: hold -9.2 ps at FF on
+# six scan inputs, and a hold delay cell driving a long wire to 0.423 ns of
+# slew, when changed nets were timed on their pin loads alone).
 # A later round N starts in the same way from round N-1's output.
 set round [expr { [info exists ::env(FHT_ECO_ROUND)] ? $::env(FHT_ECO_ROUND) : 1 }]
 if { ![string is integer -strict $round] || $round < 1 } {
@@ -692,16 +693,32 @@ if { $repair } {
     }
   }
 
+  # Parasitics of the nets that the repair changes
+  # On a routed database repair_timing takes its parasitics source as
+  # detailed routing. It then times a net that it changes on its pin loads
+  # alone (EST-0027), and builds a rebuffering tree from the net's global
+  # route, which the saved guides of a net routed again by an earlier round
+  # need not connect (RSZ-0074 on net _02388_, the lane's fourth round,
+  # R12). Each round's repair so reached its margin and its routed result
+  # missed setup again: in R12 the lane's frame_sum_q[15] path stood at
+  # +8.9 ps after round 2's repair and at -17.6 ps once routed, and at
+  # +10.5 ps after round 3's pin swaps and at -4.3 ps once routed.
+  # With the source set to placement for the repair, every net keeps its
+  # extracted parasitics until the repair changes it, and a changed net is
+  # timed on a Steiner tree with the platform's wire resistance and
+  # capacitance, as in the flow's stages before routing. repair_timing
+  # asks design_is_routed for the source, so that answers no while the
+  # repair runs.
+  est::set_parasitics_src placement
+  rename ::design_is_routed ::fht_design_is_routed
+  proc ::design_is_routed { args } { return 0 }
+
   # The stage's own session sets no don't-use list, so it sets the flow's
   # list for every repair (repair_design drove long band nets with HB1xp67
   # delay cells without it). Hold repair frees the hold delay cells alone,
   # as in every other stage (hold_cells.tcl).
-  # repair_timing and repair_design time the nets that they change on pin
-  # loads alone (EST-0027) and every other net on its SPEF. Placement
-  # estimates for the changed nets stopped the incremental global route
-  # (GRT-0703 in repair_timing), so the setup margin covers their wires,
-  # and repair_design gets no BUFx2: one that it put on a band net drove
-  # its wire to 0.332 ns of slew once routed (R06).
+  # repair_design gets no BUFx2: one that it put on a band net drove its
+  # wire to 0.332 ns of slew once routed (R06).
   source $::env(FHT_FLOW_DIR)/hold_cells.tcl
   set_dont_use $::env(DONT_USE_CELLS)
   set_dont_use {BUFx2_ASAP7_75t_*}
@@ -748,11 +765,13 @@ if { $repair } {
       $::env(FHT_ECO_PIN_DRIVE_EDGE_MAX) $::env(FHT_ECO_HOLD_MARGIN) $::env(FHT_ECO_SETUP_MARGIN)
   }
 
-  puts "eco: timing after the repair, changed nets without wires"
+  puts "eco: timing after the repair, changed nets on Steiner trees"
   report_worst_slack -max -digits 2
   report_worst_slack -min -digits 2
   report_tns -digits 2
   fht_restore_input_budgets
+  rename ::design_is_routed {}
+  rename ::fht_design_is_routed ::design_is_routed
 
   # Changed cells and nets
   # A resized cell has other pin shapes, so its nets are routed again too.

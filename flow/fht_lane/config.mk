@@ -40,8 +40,8 @@ export FHT_ECO_SPEF                = slow $(RESULTS_DIR)/5_4_before_eco.SS.spef 
                                      fast $(RESULTS_DIR)/5_4_before_eco.FF.spef
 
 # The global route read the worst path 19 ps better than the sign-off
-# extraction did, and the repair times the nets that it changes without
-# their wires.
+# extraction did, and the ECO's repair times the nets that it changes on
+# Steiner trees, not on their routes.
 export FHT_ECO_SETUP_MARGIN        = 10
 
 # Flat timing read hold in the lane up to 18 ps below the lane's own figure
