@@ -79,6 +79,31 @@ stamp() {
     echo "$(fingerprint $inputs) $(fingerprint $outputs)" > "$stamp_dir/$name"
 }
 
+# The ECO rounds after the second, up to the level's count in flow.mk, as
+# 'make LEVEL-eco-rounds' runs them. A round that changed nothing leaves its
+# database as it was, so every later round would take the same database and
+# change nothing again: the rounds end there.
+eco_rounds() {
+    local short=$1 level=$2 threads=$3 last round log
+    last=$(sed -n "s/^FHT_ECO_ROUNDS_$short *= *\([0-9][0-9]*\) *$/\1/p" flow/flow.mk)
+    if [ -z "$last" ]; then
+        echo "FAIL  $short-eco-rounds (no FHT_ECO_ROUNDS_$short in flow/flow.mk)" | tee "$status_dir/$short-eco-rounds"
+        return 1
+    fi
+    for round in $(seq 2 "$last"); do
+        log=build/$level/logs/asap7/$level/base/5_6_eco$round.log
+        if [ "$round" -gt 2 ]; then
+            run_step "$short-eco-round$round" make "$short-eco-round" FHT_ECO_ROUND="$round" NUM_CORES="$threads" || return 1
+        fi
+        if grep -q "^eco: round $round changed nothing" "$log" 2>/dev/null; then
+            echo "PASS  $short-eco-rounds (round $round changed nothing, so the rounds up to $last end there)" |
+                tee "$status_dir/$short-eco-rounds"
+            return 0
+        fi
+    done
+    echo "PASS  $short-eco-rounds (rounds 3 to $last)" | tee "$status_dir/$short-eco-rounds"
+}
+
 # ECO rounds of record of one level. A slew miss that the swap cannot mend
 # fails the ECO step but leaves a routed database, which goes on to the GDS
 # and sign-off; such a run is not stamped.
@@ -94,7 +119,7 @@ eco_chain() {
     kept "$short-eco" "$inputs" "$outputs" && return 0
     run_step "$short-eco" make "$short-eco" NUM_CORES="$threads"
     local eco_status=$?
-    run_step "$short-eco-rounds" make "$short-eco-rounds" NUM_CORES="$threads"
+    eco_rounds "$short" "$level" "$threads"
     local rounds_status=$?
     if [ "$eco_status" -eq 0 ] && [ "$rounds_status" -eq 0 ]; then
         stamp "$short-eco" "$inputs" "$outputs"
