@@ -101,7 +101,11 @@ eco_rounds() {
             return 0
         fi
     done
-    echo "PASS  $short-eco-rounds (rounds 3 to $last)" | tee "$status_dir/$short-eco-rounds"
+    if [ "$last" -gt 2 ]; then
+        echo "PASS  $short-eco-rounds (rounds 3 to $last)" | tee "$status_dir/$short-eco-rounds"
+    else
+        echo "PASS  $short-eco-rounds (the level has no round after the second)" | tee "$status_dir/$short-eco-rounds"
+    fi
 }
 
 # ECO rounds of record of one level. A slew miss that the swap cannot mend
