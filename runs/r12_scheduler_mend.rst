@@ -204,10 +204,13 @@ slow, typical and fast corners; worst setup and hold in ps):
      - none
 
 Each round's repair reaches its 10 ps setup margin without the new wires,
-and the routed result falls back to between -4.3 and -17.6 ps: the ECO's
-detailed route works through the whole partition again each round, so
-paths that the round did not touch move too. The hold margin of the MAC
-inputs held from round 1 on (the ECO's hold figures include it).
+and the routed result falls back to between -4.3 and -17.6 ps. Run record
+R13 compares the worst path before and after round 3: only the stages on
+nets that the round changed (six pin swaps) moved, so the fall is those
+nets' wires, which the repair did not see. (This record first put it down
+to the detailed route working through the whole partition; that was not
+read.) The hold margin of the MAC inputs held from round 1 on (the ECO's
+hold figures include it).
 
 Round 4 stopped in its setup repair:
 

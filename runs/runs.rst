@@ -265,6 +265,9 @@ the merged top GDS comes from R11 and is written by ``scripts/gds_png.py``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5d11c83, the last commit that changed ``rtl/``,
-after the first full pass (R05). From then on an RTL change needs a reason
-from a report, a review finding or a failing test.
+The RTL was frozen at commit 5d11c83, after the first full pass (R05).
+From then on an RTL change needs a reason from a report, a review finding
+or a failing test. The changes since then, each with its reason in its
+commit message: 1853b90 (R07) and 39f4431 (R08), the collar select, scan
+output gating and BIST start, and 1702cf7 and 7e89c51 (R12), the
+scheduler's three faults.
