@@ -184,23 +184,41 @@ wait "$stats_job"
 partition_signoff fht_lane 4 &
 lane_signoff_job=$!
 
+# A step that needs the top's final database does not run on an older one
+# when the top's build stops: it is written down as failed, not run.
+top_ok=1
 if [ "$lane_ok" -eq 0 ] && [ -f "$status_dir/stats-views" ] && grep -q '^PASS' "$status_dir/stats-views"; then
-    run_step top-finish make top-finish NUM_CORES="$cores" &&
-    eco_chain top cheviot_fht "$cores" &&
-    final_step top cheviot_fht "$cores"
-    wait "$lane_signoff_job"
-    run_step signoff-cheviot_fht signoff run signoff/cheviot_fht.toml -j "$cores" --out build/signoff/cheviot_fht
+    if run_step top-finish make top-finish NUM_CORES="$cores" &&
+       eco_chain top cheviot_fht "$cores" &&
+       final_step top cheviot_fht "$cores"; then
+        wait "$lane_signoff_job"
+        run_step signoff-cheviot_fht signoff run signoff/cheviot_fht.toml -j "$cores" --out build/signoff/cheviot_fht
+    else
+        top_ok=0
+        wait "$lane_signoff_job"
+    fi
 else
     echo "FAIL  top (a partition did not reach its views)" | tee "$status_dir/top"
+    top_ok=0
     wait "$lane_signoff_job"
 fi
 
+not_run() {
+    echo "FAIL  $1 (not run: the top's build did not reach its final database)" | tee "$status_dir/$1"
+}
+
 # Checks of the project's own
-run_step flat-timing env FHT_INPUT=build/signoff FHT_OUT=build/flat_timing bash scripts/flat_timing.sh
-run_step scan-shift make scan-shift
-run_step targets make check-targets
-run_step clock-report make clock-report
-run_step test-table make test-table
+if [ "$top_ok" -eq 1 ]; then
+    run_step flat-timing env FHT_INPUT=build/signoff FHT_OUT=build/flat_timing bash scripts/flat_timing.sh
+    run_step scan-shift make scan-shift
+    run_step targets make check-targets
+    run_step clock-report make clock-report
+    run_step test-table make test-table
+else
+    for step in signoff-cheviot_fht flat-timing scan-shift targets clock-report test-table; do
+        not_run "$step"
+    done
+fi
 run_step collar-guard bash tests/guard/collar_guard.sh build/collar_guard
 
 # Summary

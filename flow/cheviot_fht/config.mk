@@ -57,6 +57,8 @@ export PLACE_DENSITY     = 0.50
 export MAX_ROUTING_LAYER = M7
 
 export POST_GLOBAL_PLACE_TCL = $(FHT_TOP_DIR)/place_tod_register.tcl
+# The top's own hook before global routing (hooks/pre_global_route.tcl)
+export PRE_GLOBAL_ROUTE_TCL  = $(FHT_TOP_DIR)/hooks/pre_global_route.tcl
 export PRE_RESIZE_TCL        = $(FHT_TOP_DIR)/scan_enable_tree.tcl
 
 # ------------------------------------------------------------------------------
