@@ -500,9 +500,10 @@ on the macro models.
 
 The views and figures of this document are those of R10's lane and R11's
 statistics partition and top, on the lane RTL before the scheduler mend of
-R12. The block is not signed off on the current RTL, whose layout was not
-complete when this was written (run record R12). The following items are
-open.
+R12. The block is not signed off on the current RTL: its lane (R13) and
+statistics partition are, its top had not been routed again when this was
+written (run record R13), and the hand-off views have not been written from
+it. The following items are open.
 
 - Counted from the reference pin of section 4, the MAC receive and
   ``txN_tready`` hold at FF is about -7.7 ps on R11's databases (an

@@ -254,9 +254,27 @@ without the macros.
      - not recorded
      - 0
      - 9,691
+   * - R13
+     - ``fht_stats``
+     - R12's routed database, ECO rounds again under the new ECO script (no timing repair at this level), full sign-off, the figures of R11
+     - +11.7
+     - 0
+     - +6.0
+     - none
+     - 0
+     - 2,756
+   * - R13
+     - ``fht_lane``
+     - R12's routed database, four ECO rounds again with changed nets timed on Steiner trees, full sign-off (SIGNOFF PASS, figures recorded)
+     - +2.1
+     - 0
+     - +2.5
+     - none
+     - 0
+     - 9,693
 
 A record of each run lies beside this table under its run number. The
-picture of the routed lane comes from R12 (its final stage on the third ECO
+picture of the routed lane comes from R13 (its final stage on the fourth ECO
 round's database), that of the statistics partition from R11 (R12 draws
 the same picture), that of the top from R06, and the placement picture of the lane
 from R03, all written by ``scripts/layout_png.py``. The README's picture of

@@ -18,18 +18,18 @@ fht_lane,bench_rx_beats_per_cycle,1
 fht_lane,bench_rx_latency_cycles,7
 fht_lane,bench_tx_beats_per_cycle,1
 fht_lane,bench_tx_latency_cycles,6
-fht_lane,cell_area_um2,9510.07
+fht_lane,cell_area_um2,9692.51
 fht_lane,core_area_um2,24752.2
 fht_lane,die_area_um2,25444.8
 fht_lane,excepted_endpoints,51
 fht_lane,exceptions,9
-fht_lane,hold_slack_ns,0.002672
+fht_lane,hold_slack_ns,0.00253
 fht_lane,period_ns,0.941
-fht_lane,power_mw,58.5468
-fht_lane,setup_slack_ns,0.009527
-fht_lane,synth_cells,56181
-fht_lane,timed_endpoints,86276
-fht_lane,wire_length_um,446541
+fht_lane,power_mw,58.6804
+fht_lane,setup_slack_ns,0.002146
+fht_lane,synth_cells,57127
+fht_lane,timed_endpoints,86647
+fht_lane,wire_length_um,461002
 fht_stats,bench_hist_updates_per_cycle,1
 fht_stats,cell_area_um2,2755.98
 fht_stats,core_area_um2,7535.18

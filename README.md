@@ -28,34 +28,39 @@ region.
 
 ## Status
 
-The block is not signed off on its current RTL. Run R12 mended three faults
-of the lane scheduler `fht_sched` (a configuration write to a disabled flow
-landing in a running one, effective times before second 0 or across the wrap
-of the 32 seconds bits never due, and FLOW_NOM one period short after a
-disable), each with a lane testbench test that fails on the old scheduler,
-and moved flat timing to the port reference register that the top's sign-off
-and the hand-off SDC use. A new layout of every level is needed, and R12 is
-the first `make signoff` of a clean checkout on an empty build folder,
-started on the mended RTL (commit 3eabd49, run record R12). When this state
-was recorded it had given SIGNOFF PASS for the statistics partition
-`fht_stats` (29 checks; setup +11.7 ps, hold +6.0 ps, drop 0.95%, as in
-R11), and the lane had been routed and taken through three ECO rounds; its
-fourth round stopped in the repair with RSZ-0074 (a net whose incremental
-global route reached one of its seven pins), so its final stage went on from
-round 3's database. The lane's sign-off on it gives SIGNOFF FAIL: setup
--4.3 ps at SS on 2 endpoints (`u_compare.cmp_miss[6]` to
-`u_compare.frame_sum_q[15]`, whose startpoint's net is the one that stopped
-round 4) and its wire length 3.2% over the figure of record, R10's; hold
-+3.3 ps, drop 0.95%, 27 of 29 checks pass. The top was being built, so it
-has no sign-off and flat timing has not run on the current RTL.
-`signoff/pending` lists the lane's two misses and the MAC receive and
-`txN_tready` hold at the top's reference register, about -7.7 ps at FF on
-R11's databases (an estimate), until flat timing at that reference has run
-on a layout.
+The block is not signed off on its current RTL: its lane and statistics
+partitions are, its top is not. Run R12 mended three faults of the lane
+scheduler `fht_sched` (a configuration write to a disabled flow landing in a
+running one, effective times before second 0 or across the wrap of the 32
+seconds bits never due, and FLOW_NOM one period short after a disable), each
+with a lane testbench test that fails on the old scheduler, and moved flat
+timing to the port reference register that the top's sign-off and the
+hand-off SDC use; a new layout of every level is needed. R12 was the first
+`make signoff` of a clean checkout on an empty build folder (commit
+3eabd49), and its lane ECO rounds did not converge on setup. Run R13 found
+why: on a routed database `repair_timing` takes its parasitics from detailed
+routing and timed every net that it changed on its pin loads alone. The ECO
+now times those nets on Steiner trees, and R13 ran the lane's four ECO rounds
+again on R12's routed lane, in the same build folder, with `make signoff`
+(commit f817dca). The lane gives SIGNOFF PASS (29 checks; setup +2.1 ps at
+SS, hold +2.5 ps at FF, drop 0.95%), its figures recorded in
+`runs/signoff.csv`, and the statistics partition SIGNOFF PASS with R11's
+figures (setup +11.7 ps, hold +6.0 ps). The top's build on the new lane
+stopped in its global route stage (DPL-0036: a repair buffer on a scan input
+over the statistics partition, where the floorplan keeps no rows); with the
+top's own hook that gives legalization a longer reach the stage passed
+(worst setup -40.0 ps at that stage, on scan-enable pins of `u_tod`), and the
+top's routing, ECO rounds and sign-off had not run when this state was
+recorded. Flat timing has not run on the current RTL. `signoff/pending`
+lists the MAC receive and `txN_tready` hold at the top's reference register,
+about -7.7 ps at FF on R11's databases (an estimate), until flat timing at
+that reference has run on a layout.
 
-The figures of the table below are those of the last signed-off layout,
-R10's lane and R11's statistics partition and top, on the lane RTL before
-R12. The machine that held their databases was replaced before R12; they
+The figures of the table below are those of the last signed-off layout of
+each level: R13's lane on the current RTL, and R11's statistics partition
+(R13 reads the same) and top, the top on the lane RTL before R12. Lane
+figures of R10 that the table no longer gives were on that older RTL. The
+machine that held R10's and R11's databases was replaced before R12; they
 rebuild from commit 59691f9 (R11), whose `make top-partition-refresh`
 (`flow/cheviot_fht/partition_refresh.py`) took the statistics abstract into
 the routed top. `make signoff` does not use that step, and it stays in the
@@ -92,10 +97,10 @@ abstract (typical-only) timing views, so it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, lane | 941 ps | setup +9.5 ps, hold +2.7 ps (FF) | R10 |
-| Core clock at SS, statistics | 941 ps | setup +11.7 ps, hold +6.0 ps (FF) | R11 |
+| Core clock at SS, lane | 941 ps | setup +2.1 ps (`u_compare.frame_sum_q[15]`), hold +2.5 ps (FF, `u_regs.wdata_a[9]`) | R13 |
+| Core clock at SS, statistics | 941 ps | setup +11.7 ps, hold +6.0 ps (FF) | R11, R13 |
 | Core clock at SS, top's own logic | 941 ps | setup +15.5 ps (`u_cfg.cfg_addr[5]`); hold +11.0 ps at FF (`rx0_tdata[16]`) | R11 (R10's figures, unchanged) |
-| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R10 (lane), R11 (statistics, top) |
+| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R13 (lane), R11 (statistics, top) |
 | Transmit throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Receive throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Transmit latency | 7 cycles or fewer | 6 | `fht_lane:latency` |
@@ -104,12 +109,12 @@ abstract (typical-only) timing views, so it is an estimate.
 | Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R11's final netlists every macro passes and one fault in a macro of each type is caught (`make netlist-mbist`) | `cheviot_fht:mbist`, R11 |
 | Flat timing across both levels | met in every mode and corner | setup +4.9 ps at SS (`tx1_tready` into lane 1), hold +6.0 ps at FF (inside `u_stats`), 6 of 6 sessions, counted from the flat netlist's mean arrival; from the top's own reference register the MAC receive and `txN_tready` hold is about -7.7 ps at FF (estimate, `signoff/pending`) | R11 |
 | Functional SRAM setup slack | 40 ps at SS | +365.8 ps into a macro and +505.1 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R11 |
-| Utilization | 53% lane, 52% statistics, within 1 point | 52.44% lane, 51.31% statistics | R10 (lane), R11 (statistics) |
+| Utilization | 53% lane, 52% statistics, within 1 point | 53.44% lane, 51.31% statistics | R13 (lane), R11 (statistics) |
 | Outline | lane 25,600, statistics 8,250, top 158,500 um2 | 25,445, 8,044 (196 x 41.04 um) and 156,891 um2 (684.13 x 229.33 um, 3.0:1) | R07 (lane, top), R11 (statistics) |
 | Plain channels | 12 um at most | 11.936 um between lanes | R08 |
 | Scan chains | 800 flops at most | 77 chains of at most 695 flops (lane), 654 (statistics) and 708 (top), 53,273 flops in all, shift through R11's assembled netlist | R11 |
 | SLVT share | 35% of cells at most | 0% of 277,530 cells | R11 |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.92% / 0.95%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.99% against 3% | R10 (lane), R11 (statistics, top) |
+| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.92% / 0.95%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.99% against 3% | R13 (lane), R11 (statistics, top) |
 | Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 56,181, 15,546 and 9,186 synthesized | R08 |
 
 Figures of run R08 come from the checkouts of commits 0165924 (top
@@ -122,7 +127,12 @@ commit 7938cbe: the statistics partition's build, views and sign-off, the
 top's abstract refresh, final stage and sign-off, flat timing, netlist
 tests, clock report, port budgets and hand-off; commit 59691f9, which adds
 only the sign-off figures, the test table and the emptied pending list,
-made the release runs (run records R08 to R11).
+made the release runs (run records R08 to R11). Figures of R13 come from
+one clone whose checkout was at commit f817dca when `make signoff` ran the
+lane's ECO rounds, final stage, views and sign-off and the statistics
+partition's ECO, final stage, views and sign-off; the lane's sign-off with
+`--record`, which wrote its figures of record, ran there with the pending
+list of commit 23a83de, which has no lane row.
 
 ## Tools
 
@@ -178,13 +188,18 @@ level's ECO rounds of record, runs the sign-off command on each and then
 those checks. It first sets every tracked file's time to its last commit
 (`scripts/commit_times.sh`) and keeps an ECO, final or view step whose
 inputs and outputs are unchanged since it passed, so a rerun on a kept
-build folder redoes only what changed. In R12, on 14 threads, the
-statistics partition took 74 minutes from global routing to its sign-off
-(4 threads), the lane 118 minutes from synthesis to its first GDS (10
-threads) and 38 to 50 minutes for each ECO round; with the
-lane's four rounds and the top's six it does not fit an eight-hour
-session. One lane detailed route needs about 25 GB, so two must
-not run side by side on a 48 GB machine.
+build folder redoes only what changed. A level's ECO rounds end at the
+first round that changed nothing, since every later round would take the
+same database. A step that needs the top's final database is written
+down as failed, not run, when the top's build stops before it. In R12, on
+14 threads, the statistics partition took 74 minutes from global routing
+to its sign-off (4 threads), the lane 118 minutes from synthesis to its
+first GDS (10 threads); in R13 the lane's four ECO rounds took 40 to 50
+minutes each (4,720 s for rounds 1 and 2, 2,971 s and 2,374 s for rounds 3
+and 4). With the lane's four
+rounds and the top's it does not fit an eight-hour session. One lane
+detailed route needs about 27 GB, so it must not run beside another
+detailed route on a 48 GB machine.
 
 ## Layout
 
@@ -205,25 +220,28 @@ not run side by side on a 48 GB machine.
 ## Open items
 
 Open sign-off items are listed in `signoff/pending`, each with its figure
-and cause: the lane's setup (-4.3 ps) and wire length on R12's layout, and
-the MAC receive and `txN_tready` hold at the top's reference register. Run
-record R12 describes what else stays open. In short:
+and cause: the MAC receive and `txN_tready` hold at the top's reference
+register. Run record R13 describes what else stays open. In short:
 
-- The lane and the top are not signed off on the current RTL. `make
-  signoff` of a clean checkout has not run to its end: the lane's fourth
-  ECO round stopped with RSZ-0074 (R12), and with each level's ECO rounds
-  of record (lane 4, top 6) it takes longer than an eight-hour session on
-  this machine.
-- The lane's ECO rounds do not converge on setup: each repair reaches its
-  10 ps margin without the new wires, and the routed result reads -4.3 to
-  -17.6 ps in the ECO's own extraction (R12).
+- The top is not signed off on the current RTL, and flat timing, the scan
+  shift through the assembled netlist, the target checks, the clock report
+  and the netlist test table have not run on it. `make signoff` of a clean
+  checkout has not run to its end: with the lane's four ECO rounds and the
+  top's it takes longer than an eight-hour session on this machine.
+- The lane's ECO repair no longer reaches its 10 ps setup margin: its worst
+  endpoint, `u_compare.frame_sum_q[15]`, stays at +1.4 to +1.5 ps on the
+  repair's estimate in every round, and the layout signs off at +2.1 ps.
+  A lane round always moves the macro clock buffer `clkbuf_macro_4` off its
+  rail end and legalization puts it back, so a lane round never changes
+  nothing.
 - The statistics partition's utilization (51.31%) is 0.31 point above its
   band's lower edge, and its VSS drop (0.95%) 0.05 point under its 1%
   share.
 - The partitions' Liberty views still read setup 22 ps to 103 ps better than
   flat timing (`runs/boundary_timing.rst`): their constraints are scalars at
   an ideal input edge without the partitions' on-chip variation. Flat
-  timing passes, and it, not the views, is what closes the block.
+  timing passed on R11's layout, and it, not the views, is what closes the
+  block.
 
 The clock and reset pins stand in the gap east of the statistics partition
 instead of at the centre of the north edge, because the global router took
