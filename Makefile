@@ -68,3 +68,13 @@ clean-ci:
 # project's own checks. It takes hours and runs outside CI.
 signoff:
 	bash scripts/signoff_all.sh
+
+# The ORFS stages of one level up to its routed database, with which make
+# signoff starts each level; its own final step writes the GDS from the ECO's
+# database. ORFS's finish target merges the GDS again on every call (its
+# merge depends on a phony check), over the copy whose via cells the final
+# step renamed, so that every later step would run again.
+.PHONY: lane-routed stats-routed top-routed
+
+lane-routed stats-routed top-routed:
+	$(call fht_orfs,$(FHT_LEVEL_$(@:-routed=))) route

@@ -157,10 +157,12 @@ views_step() {
     stamp "$short-views" "$inputs" "$outputs"
 }
 
-# One partition to its views; later steps need the earlier ones
+# One partition to its views; later steps need the earlier ones. The chain
+# starts with the ORFS stages up to the routed database (make LEVEL-routed),
+# which return at once where that database is newer than its inputs.
 partition_chain() {
     local short=$1 level=$2 threads=$3
-    run_step "$short-finish" make "$short-finish" NUM_CORES="$threads" &&
+    run_step "$short-routed" make "$short-routed" NUM_CORES="$threads" &&
     eco_chain "$short" "$level" "$threads" &&
     final_step "$short" "$level" "$threads" &&
     views_step "$short" "$level"
@@ -188,7 +190,7 @@ lane_signoff_job=$!
 # when the top's build stops: it is written down as failed, not run.
 top_ok=1
 if [ "$lane_ok" -eq 0 ] && [ -f "$status_dir/stats-views" ] && grep -q '^PASS' "$status_dir/stats-views"; then
-    if run_step top-finish make top-finish NUM_CORES="$cores" &&
+    if run_step top-routed make top-routed NUM_CORES="$cores" &&
        eco_chain top cheviot_fht "$cores" &&
        final_step top cheviot_fht "$cores"; then
         wait "$lane_signoff_job"

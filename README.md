@@ -168,7 +168,8 @@ Other targets: `make bench-LEVEL` and `make function-LEVEL` for one level,
 `lane-route`, `lane-eco` (two ECO rounds), `lane-eco-rounds` (the further
 rounds that the level's database of record took: lane 4, statistics 2, top
 6 in all), `lane-eco-round FHT_ECO_ROUND=N` (one more round on the last
-one's output), `lane-final`, `lane-finish` (and
+one's output), `lane-final`, `lane-finish`, `lane-routed` (the ORFS stages
+up to the routed database, with which `make signoff` starts a level) (and
 the same for
 `stats` and `top`), `make lane-views` and `make stats-views` for the
 partitions' LEF, GDS and Liberty views, the project's own checks
