@@ -954,8 +954,8 @@ returns BUSY otherwise. The 8 cycles let a lane's last event reach its
 statistics register file (6 cycles from the lane's output) before the collar
 select changes. While a run
 is active every lane sees ``lane_lock`` high, from the cycle after the start
-is accepted. Reading MBIST_CTRL gives ERROR, and writing 0 to it is OK and has
-no effect. The done and fail bits and MBIST_FAIL keep the last run's values
+is accepted. Reading MBIST_CTRL gives ERROR, and a write with bit 0 clear is
+OK and has no effect. Bits 31 to 1 are ignored on write. The done and fail bits and MBIST_FAIL keep the last run's values
 until the next run ends. A run takes exactly 2,580 cycles (one clear cycle, two
 guard cycles, 2,560 operations and 17 drain cycles), and MBIST_CYCLES is a
 16-bit count read as 32 bits.
