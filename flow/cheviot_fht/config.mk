@@ -133,6 +133,12 @@ export FHT_ECO_CLOCK_SETUP_BIAS    = 16
 export FHT_ECO_TOD_BYPASS          = 1
 # Output port nets longer than this (um) get repeaters (eco.tcl)
 export FHT_ECO_PORT_WIRE_UM        = 90
+# The repair removes no buffers, as in the lane. On the top's routed
+# database, with incremental global routing started, the first setup move
+# (a buffer removal, which merges the two nets' global routes) stopped the
+# round with GRT-0703, no route segment at a pin position, on the path into
+# u_tod.tod_pin_q[5] (R14).
+export FHT_ECO_SKIP_BUFFER_REMOVAL = 1
 # Weak drivers of partition input pins under this setup slack (ps) on the
 # views, whose edge at the pin is more than FHT_ECO_PIN_DRIVE_EDGE (ps)
 # slower than a BUFx4f's, are sized up (partition_pin_drive.tcl). R09's
