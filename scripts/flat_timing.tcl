@@ -238,6 +238,14 @@ if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/$top/$mode.sdc
+# The SDC's input and output delays count from the pinned reference
+# register (-reference_pin). With no timing between the SDC and the second
+# read of the parasitics, the first timing after it stopped sta with
+# SIGSEGV in all six sessions (R14); the SDC's own search for the reference
+# register, which the top's sign-off runs, times the design at this point.
+sta::redirect_string_begin
+report_worst_slack -max
+sta::redirect_string_end
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
