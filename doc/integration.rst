@@ -274,10 +274,11 @@ where the lane's boundary paths have the most setup margin that hold
 allows, so lane 3 stands three delay buffers later than its branch gave it
 (R09). The block's port budgets count from one reference pin, the clock
 pin of the top register nearest the mean arrival at the top's own
-registers, which sign-off puts at 611.4 ps (slow) and 343.4 ps (fast),
-midway between early and late arrival with derate (R09; the typical figure
-was not read). The top's flow and sign-off, the hand-off SDC and flat
-timing all count from that pin. The chip's clock tree should therefore deliver ``clk`` so
+registers, midway between early and late arrival with derate. On R14's
+top that mean lies at 619.0 ps (slow) and 347.3 ps (fast), at
+``u_cfg.record_q[1][25]`` and ``u_cfg.header_tag_q[8]``; the typical
+figure was not read. The top's flow and sign-off, the hand-off SDC and
+flat timing all count from that pin. The chip's clock tree should therefore deliver ``clk`` so
 that the block's mean register arrival lines up with the chip's registers
 on the MAC and time-of-day interfaces. Note that the lanes' MAC port
 registers sit up to 110 ps later than the top registers' mean of the clock
@@ -486,8 +487,8 @@ views rest on them and are therefore estimates:
 - Every Liberty view, of the partitions and of the block, at every corner.
   Each corner uses the typical macro timing, derated by 10% in the SDC.
 - Every timing figure that involves a macro pin, such as the functional SRAM
-  setup slack of +365.8 ps into a macro and +505.1 ps out of one in each lane
-  (R11, flat timing).
+  setup slack of +391.2 ps into a macro and +483.3 ps out of one in each lane
+  (R14, flat timing).
 - The power and drop figures, which use the specification's estimated macro
   powers.
 
@@ -500,21 +501,25 @@ on the macro models.
 
 The views and figures of this document are those of R10's lane and R11's
 statistics partition and top, on the lane RTL before the scheduler mend of
-R12. The block is not signed off on the current RTL: its lane (R13) and
-statistics partition are, its top had not been routed again when this was
-written (run record R13), and the hand-off views have not been written from
-it. The following items are open.
+R12, wherever a figure names no later run. On the current RTL the lane
+(R13) and the statistics partition are signed off; the top (R14) is not,
+and the hand-off views have not been written from R14's databases. The
+following items are open.
 
-- Counted from the reference pin of section 4, the MAC receive and
-  ``txN_tready`` hold at FF is about -7.7 ps on R11's databases (an
-  estimate from flat timing, which read +12.1 ps from a reference 19.8 ps
-  later). R11's hand-off views carry that miss, so the chip must not take
-  the MAC input hold of those views as met.
+- R14's top fails sign-off on the port skew of its time-of-day port
+  registers ``u_tod.tod_pin_q[*]``: they arrive 67.5 ps before the top's
+  mean clock arrival at SS and 54.7 ps at TT, against 47.05 ps: they capture ``tod_time`` up to that much before
+  the reference pin from which its budget counts.
+- Counted from the reference pin of section 4, flat timing on R14's
+  layout meets the MAC receive and ``txN_tready`` hold at FF with +12.2 ps,
+  and the block's own views read +24.0 ps. R11's hand-off views carry
+  about -7.7 ps there (an estimate from R11's flat timing), so the chip must
+  not take the MAC input hold of those views as met.
 - The partitions' Liberty views give scalar setup and hold constraints at an
   ideal input edge, without the partitions' on-chip variation, and no
   ``max_transition`` on their inputs, so a slow edge at a partition pin is
-  neither timed nor flagged at the top. They read setup 22 ps to 103 ps
-  better than flat timing (``runs/boundary_timing.rst``). The block's own
+  neither timed nor flagged at the top. They read setup 11.5 ps to 85.2 ps
+  better than flat timing on R14's layout (``runs/boundary_timing.rst``). The block's own
   Liberty views (section 2) are written from the top with the partitions'
   views, so their arcs to and from ports whose paths end inside a
   partition, such as the MAC ports, carry the same optimism: close the

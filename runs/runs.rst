@@ -272,13 +272,31 @@ without the macros.
      - none
      - 0
      - 9,693
+   * - R14
+     - ``fht_lane``, ``fht_stats``
+     - ``make signoff`` on R13's build folder: every partition step kept by its stamp, sign-off compared with the figures of record (SIGNOFF PASS at both)
+     - +2.1, +11.7
+     - 0
+     - +2.5, +6.0
+     - none
+     - 0
+     - 9,693, 2,756
+   * - R14
+     - ``cheviot_fht``
+     - routed on R13's lane views, ECO rounds 1 to 4 (round 1 stopped once with GRT-0703, buffer removal then left out), final stage, full sign-off with ``--record`` (FAIL: clocks, port skew 67.5 ps); flat timing from the top's reference, 6 of 6 sessions
+     - +17.3
+     - 0
+     - +16.0
+     - not recorded
+     - 0
+     - 1,997
 
 A record of each run lies beside this table under its run number. The
 picture of the routed lane comes from R13 (its final stage on the fourth ECO
 round's database), that of the statistics partition from R11 (R12 draws
-the same picture), that of the top from R06, and the placement picture of the lane
+the same picture), that of the top from R14, and the placement picture of the lane
 from R03, all written by ``scripts/layout_png.py``. The README's picture of
-the merged top GDS comes from R11 and is written by ``scripts/gds_png.py``.
+the merged top GDS comes from R14 and is written by ``scripts/gds_png.py``.
 
 RTL freeze
 ----------

@@ -9,7 +9,7 @@
 Test results
 ============
 
-The following table gives the results of run R11 on its assembled final
+The following table gives the results of run R14 on its assembled final
 netlists, in which the top's netlist
 (``build/cheviot_fht/results/asap7/cheviot_fht/base/6_final.v``) is linked with
 those of the routed lane
@@ -18,15 +18,15 @@ those of the routed lane
 SRAM macros are their behavioural models, and the simulations are functional,
 without delays.
 
-* ``make netlist-mbist FHT_NETLIST_RUN=R11`` ran the top bench's March C- run
+* ``make netlist-mbist FHT_NETLIST_RUN=R14`` ran the top bench's March C- run
   once without a fault, which took 2580 cycles, and once with a fault in one
   macro of each type.
-* ``make netlist-idle FHT_NETLIST_RUN=R11`` ran the top bench's workload and
+* ``make netlist-idle FHT_NETLIST_RUN=R14`` ran the top bench's workload and
   mbist runs and checked every scan output against 0 in each cycle after the
   first reset.
-* ``make netlist-scan FHT_NETLIST_RUN=R11`` traced and shifted every scan chain
+* ``make netlist-scan FHT_NETLIST_RUN=R14`` traced and shifted every scan chain
   of the top with its partitions.
-* ``make netlist-reset FHT_NETLIST_RUN=R11`` ran the top bench's reset tests,
+* ``make netlist-reset FHT_NETLIST_RUN=R14`` ran the top bench's reset tests,
   each from a random start state at every seed.
 
 1. Macros and scan chains
@@ -173,276 +173,276 @@ idle results of every scan chain.
      - March C- pass
    * - ``dft_scan_out[0]``
      - ``u_lane0`` chain 0
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[1]``
      - ``u_lane0`` chain 1
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[2]``
      - ``u_lane0`` chain 2
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[3]``
      - ``u_lane0`` chain 3
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[4]``
      - ``u_lane0`` chain 4
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[5]``
      - ``u_lane0`` chain 5
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[6]``
      - ``u_lane0`` chain 6
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[7]``
      - ``u_lane0`` chain 7
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[8]``
      - ``u_lane0`` chain 8
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[9]``
      - ``u_lane0`` chain 9
-     - 694 flops
+     - 698 flops
      - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[10]``
      - ``u_lane0`` chain 10
-     - 694 flops
+     - 698 flops
      - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[11]``
      - ``u_lane0`` chain 11
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[12]``
      - ``u_lane0`` chain 12
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[13]``
      - ``u_lane0`` chain 13
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[14]``
      - ``u_lane0`` chain 14
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[15]``
      - ``u_lane0`` chain 15
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[16]``
      - ``u_lane0`` chain 16
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[17]``
      - ``u_lane1`` chain 0
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[18]``
      - ``u_lane1`` chain 1
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[19]``
      - ``u_lane1`` chain 2
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[20]``
      - ``u_lane1`` chain 3
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[21]``
      - ``u_lane1`` chain 4
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[22]``
      - ``u_lane1`` chain 5
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[23]``
      - ``u_lane1`` chain 6
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[24]``
      - ``u_lane1`` chain 7
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[25]``
      - ``u_lane1`` chain 8
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[26]``
      - ``u_lane1`` chain 9
-     - 694 flops
+     - 698 flops
      - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[27]``
      - ``u_lane1`` chain 10
-     - 694 flops
+     - 698 flops
      - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[28]``
      - ``u_lane1`` chain 11
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[29]``
      - ``u_lane1`` chain 12
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[30]``
      - ``u_lane1`` chain 13
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[31]``
      - ``u_lane1`` chain 14
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[32]``
      - ``u_lane1`` chain 15
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[33]``
      - ``u_lane1`` chain 16
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[34]``
      - ``u_lane2`` chain 0
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[35]``
      - ``u_lane2`` chain 1
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[36]``
      - ``u_lane2`` chain 2
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[37]``
      - ``u_lane2`` chain 3
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[38]``
      - ``u_lane2`` chain 4
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[39]``
      - ``u_lane2`` chain 5
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[40]``
      - ``u_lane2`` chain 6
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[41]``
      - ``u_lane2`` chain 7
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[42]``
      - ``u_lane2`` chain 8
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[43]``
      - ``u_lane2`` chain 9
-     - 694 flops
+     - 698 flops
      - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[44]``
      - ``u_lane2`` chain 10
-     - 694 flops
+     - 698 flops
      - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[45]``
      - ``u_lane2`` chain 11
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[46]``
      - ``u_lane2`` chain 12
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[47]``
      - ``u_lane2`` chain 13
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[48]``
      - ``u_lane2`` chain 14
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[49]``
      - ``u_lane2`` chain 15
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[50]``
      - ``u_lane2`` chain 16
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[51]``
      - ``u_lane3`` chain 0
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[52]``
      - ``u_lane3`` chain 1
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[53]``
      - ``u_lane3`` chain 2
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[54]``
      - ``u_lane3`` chain 3
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[55]``
      - ``u_lane3`` chain 4
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[56]``
      - ``u_lane3`` chain 5
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[57]``
      - ``u_lane3`` chain 6
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[58]``
      - ``u_lane3`` chain 7
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[59]``
      - ``u_lane3`` chain 8
-     - 695 flops
-     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 698 flops
+     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[60]``
      - ``u_lane3`` chain 9
-     - 694 flops
+     - 698 flops
      - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[61]``
      - ``u_lane3`` chain 10
-     - 694 flops
+     - 698 flops
      - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[62]``
      - ``u_lane3`` chain 11
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[63]``
      - ``u_lane3`` chain 12
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[64]``
      - ``u_lane3`` chain 13
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[65]``
      - ``u_lane3`` chain 14
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[66]``
      - ``u_lane3`` chain 15
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[67]``
      - ``u_lane3`` chain 16
-     - 694 flops
-     - shift pass, true output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
+     - 697 flops
+     - shift pass, inverted output, 0 in workload (50152 cycles), 0 in mbist (10519 cycles)
    * - ``dft_scan_out[68]``
      - ``u_stats`` chain 0
      - 654 flops

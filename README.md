@@ -19,7 +19,7 @@ OpenROAD-flow-scripts, as three levels: `fht_lane` (placed four times),
 
 ![Assembled top](runs/cheviot_fht_gds.png)
 
-The picture shows the merged GDS of the top of run R11 (684.13 x 229.33 um),
+The picture shows the merged GDS of the top of run R14 (684.13 x 229.33 um),
 drawn by `scripts/gds_png.py` with M4 and the cell outlines only: the four
 lanes along the south edge with their six SRAM macros each (the narrow
 columns), the statistics partition with its eight register files north of
@@ -28,46 +28,47 @@ region.
 
 ## Status
 
-The block is not signed off on its current RTL: its lane and statistics
-partitions are, its top is not. Run R12 mended three faults of the lane
-scheduler `fht_sched` (a configuration write to a disabled flow landing in a
-running one, effective times before second 0 or across the wrap of the 32
-seconds bits never due, and FLOW_NOM one period short after a disable), each
-with a lane testbench test that fails on the old scheduler, and moved flat
-timing to the port reference register that the top's sign-off and the
-hand-off SDC use; a new layout of every level is needed. R12 was the first
-`make signoff` of a clean checkout on an empty build folder (commit
-3eabd49), and its lane ECO rounds did not converge on setup. Run R13 found
-why: on a routed database `repair_timing` takes its parasitics from detailed
-routing and timed every net that it changed on its pin loads alone. The ECO
-now times those nets on Steiner trees, and R13 ran the lane's four ECO rounds
-again on R12's routed lane, in the same build folder, with `make signoff`
-(commit f817dca). The lane gives SIGNOFF PASS (29 checks; setup +2.1 ps at
-SS, hold +2.5 ps at FF, drop 0.95%), its figures recorded in
-`runs/signoff.csv`, and the statistics partition SIGNOFF PASS with R11's
-figures (setup +11.7 ps, hold +6.0 ps). The top's build on the new lane
-stopped in its global route stage (DPL-0036: a repair buffer on a scan input
-over the statistics partition, where the floorplan keeps no rows); with the
-top's own hook that gives legalization a longer reach the stage passed
-(worst setup -40.0 ps at that stage, on scan-enable pins of `u_tod`), and the
-top's routing, ECO rounds and sign-off had not run when this state was
-recorded. Flat timing has not run on the current RTL. `signoff/pending`
-lists the MAC receive and `txN_tready` hold at the top's reference register,
-about -7.7 ps at FF on R11's databases (an estimate), until flat timing at
-that reference has run on a layout.
+The lane and the statistics partition are signed off on the current RTL;
+the top is not: its sign-off fails one check, the port skew of its
+time-of-day port registers. Run R12 mended three faults of the lane
+scheduler `fht_sched` (a configuration write to a disabled flow landing in
+a running one, effective times before second 0 or across the wrap of the
+32 seconds bits never due, and FLOW_NOM one period short after a disable),
+each with a lane testbench test that fails on the old scheduler, and moved
+flat timing to the port reference register that the top's sign-off and
+the hand-off SDC use. Run R13 ran the lane's four ECO rounds again with
+the nets that the repair changes timed on Steiner trees: the lane gives
+SIGNOFF PASS (setup +2.1 ps at SS, hold +2.5 ps at FF, drop 0.95%), and
+the statistics partition SIGNOFF PASS with R11's figures (setup +11.7 ps,
+hold +6.0 ps). Run R14 routed the top on R13's lane views and ran its ECO
+rounds (the fourth changed nothing), final stage and sign-off: setup
++17.3 ps at SS, hold +16.0 ps at FF, drop 1.04%, LVS and DRC clean, figures
+recorded in `runs/signoff.csv`, and SIGNOFF FAIL on the clocks check: the
+80 time-of-day port registers arrive 67.5 ps before the mean clock arrival
+at SS and 54.7 ps at TT, against 47.05 ps. Their tap's long branch to the
+pocket south of the lanes came out 55 ps faster when routed than the tree
+stage estimated; `signoff/pending` lists it. Flat timing, counted from the
+top's own port reference register, passes in all six sessions (setup
++2.1 ps at SS inside lane 0, hold +5.6 ps at FF from the band into lane 0),
+and the MAC receive and `txN_tready` hold at FF reads +12.2 ps there.
 
-The figures of the table below are those of the last signed-off layout of
-each level: R13's lane on the current RTL, and R11's statistics partition
-(R13 reads the same) and top, the top on the lane RTL before R12. Lane
-figures of R10 that the table no longer gives were on that older RTL. The
-machine that held R10's and R11's databases was replaced before R12; they
-rebuild from commit 59691f9 (R11), whose `make top-partition-refresh`
-(`flow/cheviot_fht/partition_refresh.py`) took the statistics abstract into
-the routed top. `make signoff` does not use that step, and it stays in the
-tree for that commit only. Release 1.0 stands on those databases and that
-RTL (the lane's release run at commit c2bed2d, the statistics partition's
-and the top's at 59691f9, each SIGNOFF PASS under `--release`); the
-current RTL has no release.
+R14 ran `make signoff` on the build folder of R12 and R13, in which the
+partitions' ECO, final and view steps were kept by their stamps; the
+partitions' sign-off compared their recorded figures (SIGNOFF PASS at
+both), and the top's routing, ECO rounds and final stage ran in it. The
+top's sign-off with `--record`, flat timing, the scan shift, the clock
+report, the target checks, the port budgets, the boundary table and the
+netlist test table then ran by hand on the same databases, in the same
+checkout (run record R14). `make signoff` of a clean checkout on an empty
+build folder has not run to its end on this RTL: R12 started one, and R13
+redid the lane's ECO rounds on R12's routed lane. The current RTL has no
+release: release 1.0 stands on R10's and R11's databases of the lane RTL
+before R12 (the lane's release run at commit c2bed2d, the statistics
+partition's and the top's at 59691f9, each SIGNOFF PASS under
+`--release`); those databases rebuild from commit 59691f9, whose `make
+top-partition-refresh` (`flow/cheviot_fht/partition_refresh.py`) took the
+statistics abstract into the routed top. `make signoff` does not use that
+step, and it stays in the tree for that commit only.
 
 RTL freeze is declared at commit 5d11c83. Six RTL changes followed, each
 with its reason and test: the scheduler mend of R12 (three faults found on
@@ -99,22 +100,22 @@ abstract (typical-only) timing views, so it is an estimate.
 |---|---|---|---|
 | Core clock at SS, lane | 941 ps | setup +2.1 ps (`u_compare.frame_sum_q[15]`), hold +2.5 ps (FF, `u_regs.wdata_a[9]`) | R13 |
 | Core clock at SS, statistics | 941 ps | setup +11.7 ps, hold +6.0 ps (FF) | R11, R13 |
-| Core clock at SS, top's own logic | 941 ps | setup +15.5 ps (`u_cfg.cfg_addr[5]`); hold +11.0 ps at FF (`rx0_tdata[16]`) | R11 (R10's figures, unchanged) |
-| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R13 (lane), R11 (statistics, top) |
+| Core clock at SS, top's own logic | 941 ps | setup +17.3 ps (into `u_cfg.timer_q[2]`); hold +16.0 ps at FF (`band_rsp_data[43]` into lane 0); port skew of the time-of-day port registers 67.5 ps at SS and 54.7 ps at TT against 47.05 ps (miss, `signoff/pending`) | R14 |
+| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R13 (lane), R11 (statistics), R14 (top) |
 | Transmit throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Receive throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Transmit latency | 7 cycles or fewer | 6 | `fht_lane:latency` |
 | Receive latency | 8 cycles or fewer | 7 | `fht_lane:latency` |
 | Histogram updates | 1 per lane per cycle | 1.0 | `fht_stats:workload` |
-| Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R11's final netlists every macro passes and one fault in a macro of each type is caught (`make netlist-mbist`) | `cheviot_fht:mbist`, R11 |
-| Flat timing across both levels | met in every mode and corner | setup +4.9 ps at SS (`tx1_tready` into lane 1), hold +6.0 ps at FF (inside `u_stats`), 6 of 6 sessions, counted from the flat netlist's mean arrival; from the top's own reference register the MAC receive and `txN_tready` hold is about -7.7 ps at FF (estimate, `signoff/pending`) | R11 |
-| Functional SRAM setup slack | 40 ps at SS | +365.8 ps into a macro and +505.1 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R11 |
-| Utilization | 53% lane, 52% statistics, within 1 point | 53.44% lane, 51.31% statistics | R13 (lane), R11 (statistics) |
+| Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R14's final netlists every macro passes and one fault in a macro of each type is caught (`make test-table`) | `cheviot_fht:mbist`, R14 |
+| Flat timing across both levels | met in every mode and corner | setup +2.1 ps at SS (inside lane 0), hold +5.6 ps at FF (`band_rsp_data[43]` into lane 0), 6 of 6 sessions, counted from the top's own port reference register; MAC receive and `txN_tready` hold +12.2 ps at FF | R14 |
+| Functional SRAM setup slack | 40 ps at SS | +391.2 ps into a macro and +483.3 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R14 |
+| Utilization | 53% lane, 52% statistics, within 1 point | 53.44% lane, 51.31% statistics | R14 (`make check-targets`) |
 | Outline | lane 25,600, statistics 8,250, top 158,500 um2 | 25,445, 8,044 (196 x 41.04 um) and 156,891 um2 (684.13 x 229.33 um, 3.0:1) | R07 (lane, top), R11 (statistics) |
-| Plain channels | 12 um at most | 11.936 um between lanes | R08 |
-| Scan chains | 800 flops at most | 77 chains of at most 695 flops (lane), 654 (statistics) and 708 (top), 53,273 flops in all, shift through R11's assembled netlist | R11 |
-| SLVT share | 35% of cells at most | 0% of 277,530 cells | R11 |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.92% / 0.95%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.99% against 3% | R13 (lane), R11 (statistics, top) |
+| Plain channels | 12 um at most | 11.936 um between lanes | R14 |
+| Scan chains | 800 flops at most | 77 chains of at most 698 flops (lane), 654 (statistics) and 708 (top), 53,485 flops in all, shift through R14's assembled netlist | R14 |
+| SLVT share | 35% of cells at most | 0% of 281,720 cells | R14 |
+| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.92% / 0.95%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.99% against 3% | R13 (lane), R11 (statistics), R14 (top) |
 | Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 56,181, 15,546 and 9,186 synthesized | R08 |
 
 Figures of run R08 come from the checkouts of commits 0165924 (top
@@ -133,6 +134,13 @@ lane's ECO rounds, final stage, views and sign-off and the statistics
 partition's ECO, final stage, views and sign-off; the lane's sign-off with
 `--record`, which wrote its figures of record, ran there with the pending
 list of commit 23a83de, which has no lane row.
+Figures of R14 come from the same clone: its checkout was at commit
+834a300 when `make signoff` ran the top's routing, ECO rounds and final
+stage and the partitions' sign-off, and when the top's sign-off ran with
+`--record`; flat timing, the boundary table and the flat excerpts ran at
+commit f9d69ef, which changes only the flat timing script, and the scan
+shift, clock report, port budgets, target checks and netlist test table
+on the same databases.
 
 ## Tools
 
@@ -197,7 +205,9 @@ down as failed, not run, when the top's build stops before it. In R12, on
 to its sign-off (4 threads), the lane 118 minutes from synthesis to its
 first GDS (10 threads); in R13 the lane's four ECO rounds took 40 to 50
 minutes each (4,720 s for rounds 1 and 2, 2,971 s and 2,374 s for rounds 3
-and 4). With the lane's four
+and 4). In R14 the top took 943 s to route, 3,551 s for its four ECO
+rounds and 378 s for its final stage, and its sign-off 2,768 s (14
+threads). With the lane's four
 rounds and the top's it does not fit an eight-hour session. One lane
 detailed route needs about 27 GB, so it must not run beside another
 detailed route on a 48 GB machine.
@@ -221,14 +231,18 @@ detailed route on a 48 GB machine.
 ## Open items
 
 Open sign-off items are listed in `signoff/pending`, each with its figure
-and cause: the MAC receive and `txN_tready` hold at the top's reference
-register. Run record R13 describes what else stays open. In short:
+and cause: the port skew of the top's time-of-day port registers. Run
+record R14 describes what else stays open. In short:
 
-- The top is not signed off on the current RTL, and flat timing, the scan
-  shift through the assembled netlist, the target checks, the clock report
-  and the netlist test table have not run on it. `make signoff` of a clean
-  checkout has not run to its end: with the lane's four ECO rounds and the
-  top's it takes longer than an eight-hour session on this machine.
+- The top's sign-off fails its clocks check on the port skew of
+  `u_tod.tod_pin_q[*]` (67.5 ps at SS, 54.7 ps at TT, limit 47.05 ps). Paths
+  from those registers have 511.9 ps of setup slack, so their tap's branch
+  can take delay buffers; the time-of-day inputs' hold at FF (+8.5 ps flat)
+  then needs delay cells on their branches. Neither is done.
+- `make signoff` of a clean checkout has not run to its end on the current
+  RTL: with the lane's four ECO rounds and the top's it takes longer than an
+  eight-hour session on this machine. The hand-off views (`make handoff`)
+  have not been written from R14's databases.
 - The lane's ECO repair no longer reaches its 10 ps setup margin: its worst
   endpoint, `u_compare.frame_sum_q[15]`, stays at +1.4 to +1.5 ps on the
   repair's estimate in every round, and the layout signs off at +2.1 ps.
@@ -238,11 +252,14 @@ register. Run record R13 describes what else stays open. In short:
 - The statistics partition's utilization (51.31%) is 0.31 point above its
   band's lower edge, and its VSS drop (0.95%) 0.05 point under its 1%
   share.
-- The partitions' Liberty views still read setup 22 ps to 103 ps better than
+- The partitions' Liberty views still read setup 11.5 ps to 85.2 ps better than
   flat timing (`runs/boundary_timing.rst`): their constraints are scalars at
   an ideal input edge without the partitions' on-chip variation. Flat
-  timing passed on R11's layout, and it, not the views, is what closes the
+  timing passed on R14's layout, and it, not the views, is what closes the
   block.
+- The partition port budgets of the specification's section 12 give R11's
+  measured figures; `make port-budgets` ran on R14's databases, and its
+  figures were not yet carried into that section.
 
 The clock and reset pins stand in the gap east of the statistics partition
 instead of at the centre of the north edge, because the global router took
