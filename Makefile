@@ -74,7 +74,19 @@ signoff:
 # database. ORFS's finish target merges the GDS again on every call (its
 # merge depends on a phony check), over the copy whose via cells the final
 # step renamed, so that every later step would run again.
-.PHONY: lane-routed stats-routed top-routed
+.PHONY: lane-routed stats-routed top-routed top-tap-delay
 
 lane-routed stats-routed top-routed:
 	$(call fht_orfs,$(FHT_LEVEL_$(@:-routed=))) route
+
+# Delay buffers at the head of one register tap's clock branch of the routed
+# top, after its ECO rounds (flow/cheviot_fht/eco/tap_delay.tcl):
+#   make top-tap-delay FHT_TAP=clkbuf_tap_7 FHT_TAP_BUFFERS=3
+# then make top-eco-round FHT_ECO_ROUND=N (the next round) for the hold that
+# the later clock moves, and make top-final. make signoff does not run it.
+FHT_TAP         ?=
+FHT_TAP_BUFFERS ?=
+
+top-tap-delay:
+	$(call fht_orfs,cheviot_fht) run RUN_SCRIPT=$(CURDIR)/flow/cheviot_fht/eco/tap_delay.tcl \
+	  RUN_LOG_NAME_STEM=5_8_tap_delay FHT_TAP=$(FHT_TAP) FHT_TAP_BUFFERS=$(FHT_TAP_BUFFERS)
