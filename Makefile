@@ -80,12 +80,14 @@ lane-routed stats-routed top-routed:
 	$(call fht_orfs,$(FHT_LEVEL_$(@:-routed=))) route
 
 # Delay buffers at the head of one register tap's clock branch of the routed
-# top, after its ECO rounds (flow/cheviot_fht/eco/tap_delay.tcl):
-#   make top-tap-delay FHT_TAP=clkbuf_tap_7 FHT_TAP_BUFFERS=3
-# then make top-eco-round FHT_ECO_ROUND=N (the next round) for the hold that
-# the later clock moves, and make top-final. make signoff does not run it.
-FHT_TAP         ?=
-FHT_TAP_BUFFERS ?=
+# top, after its ECO rounds (flow/cheviot_fht/eco/tap_delay.tcl), then
+# make top-eco-round FHT_ECO_ROUND=N (the next round) for the hold that the
+# later clock moves, and make top-final; make signoff runs both after the
+# top's rounds. The time-of-day port registers' tap came out 67.6 ps before
+# the top registers' mean at SS once routed (R14), and each BUFx4f delay
+# buffer adds about 21.6 ps there, so it takes three (R15).
+FHT_TAP         ?= clkbuf_tap_7
+FHT_TAP_BUFFERS ?= 3
 
 top-tap-delay:
 	$(call fht_orfs,cheviot_fht) run RUN_SCRIPT=$(CURDIR)/flow/cheviot_fht/eco/tap_delay.tcl \

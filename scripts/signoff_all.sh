@@ -108,6 +108,22 @@ eco_rounds() {
     fi
 }
 
+# The top's time-of-day port registers hang on a tap whose routed branch came
+# out 55 ps faster than the tree stage estimated (R14), so after the top's
+# rounds the branch gets delay buffers at its head (make top-tap-delay, with
+# the tap and count that the Makefile gives) and one more round repairs the
+# hold that the later clock moves (R15).
+tap_delay_round() {
+    local threads=$1 last
+    last=$(cat build/cheviot_fht/results/asap7/cheviot_fht/base/5_4_eco.round 2>/dev/null)
+    if ! [[ "$last" =~ ^[0-9]+$ ]]; then
+        echo "FAIL  top-tap-delay (no ECO round file)" | tee "$status_dir/top-tap-delay"
+        return 1
+    fi
+    run_step top-tap-delay make top-tap-delay NUM_CORES="$threads" &&
+    run_step "top-eco-round$((last + 1))" make top-eco-round FHT_ECO_ROUND="$((last + 1))" NUM_CORES="$threads"
+}
+
 # ECO rounds of record of one level. A slew miss that the swap cannot mend
 # fails the ECO step but leaves a routed database, which goes on to the GDS
 # and sign-off; such a run is not stamped.
@@ -125,6 +141,10 @@ eco_chain() {
     local eco_status=$?
     eco_rounds "$short" "$level" "$threads"
     local rounds_status=$?
+    if [ "$short" = top ] && [ "$eco_status" -eq 0 ] && [ "$rounds_status" -eq 0 ]; then
+        tap_delay_round "$threads"
+        rounds_status=$?
+    fi
     if [ "$eco_status" -eq 0 ] && [ "$rounds_status" -eq 0 ]; then
         stamp "$short-eco" "$inputs" "$outputs"
     fi
