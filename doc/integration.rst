@@ -274,10 +274,10 @@ where the lane's boundary paths have the most setup margin that hold
 allows, so lane 3 stands three delay buffers later than its branch gave it
 (R09). The block's port budgets count from one reference pin, the clock
 pin of the top register nearest the mean arrival at the top's own
-registers, midway between early and late arrival with derate. On R14's
-top that mean lies at 619.0 ps (slow) and 347.3 ps (fast), at
-``u_cfg.record_q[1][25]`` and ``u_cfg.header_tag_q[8]``; the typical
-figure was not read. The top's flow and sign-off, the hand-off SDC and
+registers, midway between early and late arrival with derate. On R15's
+top that mean lies at 622.0 ps (slow) and 349.4 ps (fast), at
+``band_rsp_data[112]`` and ``u_cfg.header_mac_q[28]``; the typical figure
+was not read. The top's flow and sign-off, the hand-off SDC and
 flat timing all count from that pin. The chip's clock tree should therefore deliver ``clk`` so
 that the block's mean register arrival lines up with the chip's registers
 on the MAC and time-of-day interfaces. Note that the lanes' MAC port
@@ -488,7 +488,7 @@ views rest on them and are therefore estimates:
   Each corner uses the typical macro timing, derated by 10% in the SDC.
 - Every timing figure that involves a macro pin, such as the functional SRAM
   setup slack of +391.2 ps into a macro and +483.3 ps out of one in each lane
-  (R14, flat timing).
+  (R15, flat timing).
 - The power and drop figures, which use the specification's estimated macro
   powers.
 
@@ -501,25 +501,22 @@ on the macro models.
 
 The views and figures of this document are those of R10's lane and R11's
 statistics partition and top, on the lane RTL before the scheduler mend of
-R12, wherever a figure names no later run. On the current RTL the lane
-(R13) and the statistics partition are signed off; the top (R14) is not,
-and the hand-off views have not been written from R14's databases. The
+R12, wherever a figure names no later run. On the current RTL every level
+is signed off: the lane and the statistics partition (R14, against their
+recorded figures) and the top (R15).
+The hand-off views have not been written from R15's databases. The
 following items are open.
 
-- R14's top fails sign-off on the port skew of its time-of-day port
-  registers ``u_tod.tod_pin_q[*]``: they arrive 67.5 ps before the top's
-  mean clock arrival at SS and 54.7 ps at TT, against 47.05 ps: they capture ``tod_time`` up to that much before
-  the reference pin from which its budget counts.
-- Counted from the reference pin of section 4, flat timing on R14's
-  layout meets the MAC receive and ``txN_tready`` hold at FF with +12.2 ps,
-  and the block's own views read +24.0 ps. R11's hand-off views carry
+- Counted from the reference pin of section 4, flat timing on R15's
+  layout meets the MAC receive and ``txN_tready`` hold at FF with +14.1 ps,
+  and the block's own views read +26.0 ps. R11's hand-off views carry
   about -7.7 ps there (an estimate from R11's flat timing), so the chip must
   not take the MAC input hold of those views as met.
 - The partitions' Liberty views give scalar setup and hold constraints at an
   ideal input edge, without the partitions' on-chip variation, and no
   ``max_transition`` on their inputs, so a slow edge at a partition pin is
-  neither timed nor flagged at the top. They read setup 11.5 ps to 85.2 ps
-  better than flat timing on R14's layout (``runs/boundary_timing.rst``). The block's own
+  neither timed nor flagged at the top. They read setup 11.5 ps to 85.1 ps
+  better than flat timing on R15's layout (``runs/boundary_timing.rst``). The block's own
   Liberty views (section 2) are written from the top with the partitions'
   views, so their arcs to and from ports whose paths end inside a
   partition, such as the MAC ports, carry the same optimism: close the

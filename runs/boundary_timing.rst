@@ -4,9 +4,9 @@
 .. ============================================================================
 
 .. Written by scripts/boundary_table.py from the top's sign-off timing tables and
-.. the flat timing results of run R14. Do not edit.
+.. the flat timing results of run R15. Do not edit.
 
-Boundary timing, views against flat (R14)
+Boundary timing, views against flat (R15)
 =========================================
 
 1. Comparison
@@ -15,7 +15,7 @@ Boundary timing, views against flat (R14)
 The top's sign-off times each partition through its Liberty view, and flat
 timing (``scripts/flat_timing.sh``) times the same netlists with every level's
 extracted parasitics. Both sets of figures are taken on the databases of run
-R14. For each interface class the view-based figure is the worst endpoint
+R15. For each interface class the view-based figure is the worst endpoint
 slack that the sign-off's timing table lists on a partition pin of the class,
 and the flat figure is the worst path through those pins. Lane to band holds
 the lanes' outputs to the band registers, and statistics events the band
@@ -23,7 +23,7 @@ registers' outputs to the statistics partition. The mode is the one in which
 the class carries traffic. A difference over 5 ps carries its cause. Slacks
 are in ps, and the difference is flat minus view.
 
-The following table gives both figures of run R14 for every class and corner.
+The following table gives both figures of run R15 for every class and corner.
 
 .. list-table::
    :header-rows: 1
@@ -42,59 +42,59 @@ The following table gives both figures of run R14 for every class and corner.
    * - MAC receive and tx_tready
      - func
      - SS
-     - +42.2
-     - +8.3
-     - -33.9
-     - +80.8
-     - +60.7
+     - +38.5
+     - +4.7
+     - -33.8
+     - +82.7
+     - +62.6
      - -20.1
      - setup: scalar margin in the view at an ideal transition and without derate, 143 ps transition at u_lane0/input450/A. hold: scalar margin in the view at an ideal transition and without derate, 74 ps transition at u_lane2/input450/A
    * - MAC receive and tx_tready
      - func
      - FF
-     - +253.0
-     - +234.7
-     - -18.3
-     - +24.0
-     - +12.2
-     - -11.8
+     - +251.3
+     - +232.9
+     - -18.4
+     - +26.0
+     - +14.1
+     - -11.9
      - setup: scalar margin in the view at an ideal transition and without derate, 65 ps transition at u_lane2/input450/A. hold: scalar margin in the view at an ideal transition and without derate, 77 ps transition at u_lane0/input450/A
    * - MAC transmit
      - func
      - SS
-     - +218.0
-     - +206.5
+     - +220.6
+     - +209.1
      - -11.5
-     - +162.8
-     - +137.6
-     - -25.2
+     - +160.8
+     - +135.5
+     - -25.3
      - setup: the view's output arc is the late path without derate, scaled by 1.05. hold: the view's output arc is the late path, scaled by 0.95
    * - MAC transmit
      - func
      - FF
-     - +379.9
-     - +367.7
-     - -12.2
-     - +81.3
-     - +65.9
-     - -15.4
+     - +382.4
+     - +370.3
+     - -12.1
+     - +80.2
+     - +64.7
+     - -15.5
      - setup: the view's output arc is the late path without derate, scaled by 1.05. hold: the view's output arc is the late path, scaled by 0.95
    * - Time of day
      - func
      - SS
-     - +261.7
-     - +215.2
+     - +260.4
+     - +213.9
      - -46.5
-     - +114.9
-     - +96.9
-     - -18.0
+     - +114.7
+     - +96.6
+     - -18.1
      - setup: scalar margin in the view at an ideal transition and without derate, 92 ps transition at u_lane0/hold15066/A. hold: scalar margin in the view at an ideal transition and without derate, 17 ps transition at u_lane1/hold13990/A
    * - Time of day
      - func
      - FF
-     - +629.9
-     - +601.7
-     - -28.2
+     - +628.7
+     - +600.4
+     - -28.3
      - +18.8
      - +8.5
      - -10.3
@@ -102,41 +102,41 @@ The following table gives both figures of run R14 for every class and corner.
    * - Lane to band
      - func
      - SS
-     - +113.3
-     - +98.3
+     - +112.7
+     - +97.7
      - -15.0
-     - +51.9
-     - +23.2
+     - +51.6
+     - +22.9
      - -28.7
      - setup: the view's output arc is the late path without derate, scaled by 1.05. hold: the view's output arc is the late path, scaled by 0.95
    * - Lane to band
      - func
      - FF
-     - +459.6
-     - +443.2
+     - +459.2
+     - +442.8
      - -16.4
-     - +44.1
-     - +26.7
-     - -17.4
-     - setup: the view's output arc is the late path without derate, scaled by 1.05. hold: the view's output arc is the late path, scaled by 0.95
+     - +43.5
+     - +26.4
+     - -17.1
+     - setup: the view's output arc is the late path without derate, scaled by 1.05. hold: worst paths cross at u_lane0/err_count[1] (view) and u_lane1/err_count[0] (flat); the view's output arc is the late path, scaled by 0.95
    * - Band to lane
      - func
      - SS
-     - +386.0
-     - +355.1
+     - +385.3
+     - +354.4
      - -30.9
-     - +100.2
-     - +89.2
+     - +100.7
+     - +89.7
      - -11.0
      - setup: scalar margin in the view at an ideal transition and without derate, 45 ps transition at u_lane3/hold13953/A. hold: scalar margin in the view at an ideal transition and without derate, 52 ps transition at u_lane0/hold16462/A
    * - Band to lane
      - func
      - FF
-     - +696.3
-     - +676.2
+     - +695.8
+     - +675.7
      - -20.1
-     - +16.0
-     - +5.6
+     - +16.6
+     - +6.2
      - -10.4
      - setup: scalar margin in the view at an ideal transition and without derate, 25 ps transition at u_lane3/hold13953/A. hold: scalar margin in the view at an ideal transition and without derate, 11 ps transition at u_lane0/hold13941/A
    * - Statistics events
@@ -145,119 +145,119 @@ The following table gives both figures of run R14 for every class and corner.
      - +180.0
      - +142.5
      - -37.5
-     - +176.3
-     - +164.1
-     - -12.2
+     - +175.9
+     - +163.6
+     - -12.3
      - setup: worst paths cross at u_stats/lat_bin[30] (view) and u_stats/err_flow[21] (flat); scalar margin in the view at an ideal transition and without derate, 100 ps transition at u_stats/hold3604/A. hold: scalar margin in the view at an ideal transition and without derate, 22 ps transition at u_stats/hold3725/A
    * - Statistics events
      - func
      - FF
-     - +530.4
+     - +530.3
      - +506.2
-     - -24.2
-     - +71.3
-     - +63.0
+     - -24.1
+     - +71.1
+     - +62.8
      - -8.3
      - setup: scalar margin in the view at an ideal transition and without derate, 55 ps transition at u_stats/hold3604/A. hold: scalar margin in the view at an ideal transition and without derate, 12 ps transition at u_stats/hold3687/A
    * - Configuration
      - func
      - SS
-     - +117.6
-     - +32.8
-     - -84.8
-     - +60.9
-     - +33.1
+     - +117.1
+     - +32.9
+     - -84.2
+     - +60.4
+     - +32.6
      - -27.8
      - setup: worst paths cross at u_lane3/cfg_wdata[0] (view) and u_lane3/cfg_addr[9] (flat); scalar margin in the view at an ideal transition and without derate, 172 ps transition at u_lane3/hold14383/A. hold: the view's output arc is the late path, scaled by 0.95
    * - Configuration
      - func
      - FF
-     - +460.6
-     - +402.6
+     - +460.5
+     - +402.5
      - -58.0
-     - +25.2
-     - +8.9
+     - +24.8
+     - +8.5
      - -16.3
      - setup: scalar margin in the view at an ideal transition and without derate, 144 ps transition at u_lane3/hold13867/A. hold: the view's output arc is the late path, scaled by 0.95
    * - BIST bus and collar select
      - mbist
      - SS
-     - +109.2
-     - +40.2
+     - +108.7
+     - +39.7
      - -69.0
-     - +76.5
-     - +49.8
+     - +76.0
+     - +49.3
      - -26.7
      - setup: worst paths cross at u_lane3/bist_addr[6] (view) and u_lane3/bist_we (flat); scalar margin in the view at an ideal transition and without derate, 201 ps transition at u_lane3/hold16493/A. hold: the view's output arc is the late path, scaled by 0.95
    * - BIST bus and collar select
      - mbist
      - FF
-     - +474.2
-     - +432.8
+     - +473.8
+     - +432.4
      - -41.4
-     - +25.2
-     - +17.5
-     - -7.7
+     - +24.9
+     - +17.1
+     - -7.8
      - setup: worst paths cross at u_lane3/bist_addr[6] (view) and u_lane3/bist_we (flat); scalar margin in the view at an ideal transition and without derate, 142 ps transition at u_lane3/hold16493/A. hold: worst paths cross at u_lane3/bist_sel (view) and u_lane1/bist_fail[1] (flat); the view's output arc is the late path, scaled by 0.95
    * - Reset
      - func
      - SS
-     - +193.1
-     - +112.9
-     - -80.2
-     - +201.9
-     - +213.4
+     - +192.7
+     - +112.6
+     - -80.1
+     - +201.3
+     - +212.8
      - +11.5
      - setup: scalar margin in the view at an ideal transition and without derate, 159 ps transition at u_lane3/hold14010/A. hold: scalar margin in the view at an ideal transition and without derate, 100 ps transition at u_lane1/hold14010/A
    * - Reset
      - func
      - FF
-     - +576.4
-     - +529.3
+     - +576.0
+     - +528.9
      - -47.1
-     - +65.7
-     - +75.6
+     - +65.3
+     - +75.2
      - +9.9
      - setup: scalar margin in the view at an ideal transition and without derate, 109 ps transition at u_lane3/hold14010/A. hold: scalar margin in the view at an ideal transition and without derate, 75 ps transition at u_lane1/hold14010/A
    * - Scan enable
      - shift
      - SS
-     - +1105.9
-     - +1062.4
-     - -43.5
-     - +217.4
-     - +195.5
+     - +1103.0
+     - +1059.4
+     - -43.6
+     - +220.1
+     - +198.2
      - -21.9
      - setup: scalar margin in the view at an ideal transition and without derate, 16 ps transition at u_lane3/input84/A. hold: scalar margin in the view at an ideal transition and without derate, 12 ps transition at u_lane0/input84/A
    * - Scan enable
      - shift
      - FF
-     - +1575.0
-     - +1545.0
-     - -30.0
-     - +62.8
-     - +51.1
-     - -11.7
+     - +1573.5
+     - +1543.3
+     - -30.2
+     - +64.7
+     - +53.1
+     - -11.6
      - setup: scalar margin in the view at an ideal transition and without derate, 9 ps transition at u_lane3/input84/A. hold: scalar margin in the view at an ideal transition and without derate, 6 ps transition at u_lane0/input84/A
    * - Scan chain and test mode
      - shift
      - SS
-     - +1010.3
-     - +925.1
-     - -85.2
-     - +115.1
-     - +96.4
+     - +1007.3
+     - +922.2
+     - -85.1
+     - +117.9
+     - +99.2
      - -18.7
      - setup: scalar margin in the view at an ideal transition and without derate, 168 ps transition at u_lane3/input85/A. hold: scalar margin in the view at an ideal transition and without derate, 22 ps transition at u_lane0/eco_scan_in_buffer_517131/A
    * - Scan chain and test mode
      - shift
      - FF
-     - +1679.2
-     - +1622.4
-     - -56.8
-     - +30.9
-     - +17.1
-     - -13.8
+     - +1677.7
+     - +1620.7
+     - -57.0
+     - +32.8
+     - +19.1
+     - -13.7
      - setup: scalar margin in the view at an ideal transition and without derate, 111 ps transition at u_lane3/input85/A. hold: scalar margin in the view at an ideal transition and without derate, 8 ps transition at u_lane0/eco_scan_in_buffer_1117137/A
 
 2. Causes

@@ -163,10 +163,7 @@ taps in the band came out at 607.6 to 635 ps: the branch to the pocket came
 out 55 ps faster than estimated. R09's tree read these registers 45.0 ps
 from the mean, inside the limit. The check stays open in
 ``signoff/pending``. Paths from these registers have 511.9 ps of setup
-slack at SS, and the time-of-day inputs 215.2 ps (flat), so the branch can
-take two or three more delay buffers; their hold at FF, +8.5 ps flat, then
-needs delay cells on the inputs' branches, which the ECO's port-branch
-repair places. That is not done here.
+slack at SS, so the branch can take more delay buffers (run record R15).
 
 Flat timing at the top's reference
 ----------------------------------
@@ -232,14 +229,14 @@ On the same databases, in the same checkout:
 - ``tests/guard/collar_guard.sh``: PASS (``bistreset`` and ``bistidle``: 32
   collars armed, no select change next to an access).
 
-The layout picture ``runs/cheviot_fht_final.png`` is R14's final top
-(``scripts/layout_png.py``).
+The pictures of the top in ``runs/`` are R15's, which differs from R14's
+by three delay buffers and ten hold buffers.
 
 Not done
 --------
 
-The port skew of the time-of-day port registers is not mended, and the
-top is not signed off. ``make signoff`` did not run to its end: its top
+The port skew of the time-of-day port registers is not mended here, and
+the top is not signed off in this run; run record R15 mends it. ``make signoff`` did not run to its end: its top
 sign-off was stopped for the run with ``--record``, and the checks after it
 ran by hand. The specification's section 12 still gives R11's port budget
 figures; R14's are in ``build/port_budgets/R14.txt`` of that build and were

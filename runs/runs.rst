@@ -290,13 +290,22 @@ without the macros.
      - not recorded
      - 0
      - 1,997
+   * - R15
+     - ``cheviot_fht``
+     - R14's routed top: three delay buffers on the time-of-day tap's branch (``make top-tap-delay``), ECO round 5, final stage, full sign-off with ``--record`` (SIGNOFF PASS); flat timing 6 of 6 sessions
+     - +17.4
+     - 0
+     - +12.9
+     - not recorded
+     - 0
+     - 1,998
 
 A record of each run lies beside this table under its run number. The
 picture of the routed lane comes from R13 (its final stage on the fourth ECO
 round's database), that of the statistics partition from R11 (R12 draws
-the same picture), that of the top from R14, and the placement picture of the lane
+the same picture), that of the top from R15, and the placement picture of the lane
 from R03, all written by ``scripts/layout_png.py``. The README's picture of
-the merged top GDS comes from R14 and is written by ``scripts/gds_png.py``.
+the merged top GDS comes from R15 and is written by ``scripts/gds_png.py``.
 
 RTL freeze
 ----------

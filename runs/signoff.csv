@@ -2,18 +2,18 @@ name,figure,value
 cheviot_fht,bench_mbist_cycles,2580
 cheviot_fht,bench_rx_beats_per_cycle,1
 cheviot_fht,bench_tx_beats_per_cycle,1
-cheviot_fht,cell_area_um2,1996.88
+cheviot_fht,cell_area_um2,1998.25
 cheviot_fht,core_area_um2,154854
 cheviot_fht,die_area_um2,156892
 cheviot_fht,excepted_endpoints,231
 cheviot_fht,exceptions,8
-cheviot_fht,hold_slack_ns,0.016023
+cheviot_fht,hold_slack_ns,0.012874
 cheviot_fht,period_ns,0.941
-cheviot_fht,power_mw,314.764
-cheviot_fht,setup_slack_ns,0.017335
+cheviot_fht,power_mw,314.772
+cheviot_fht,setup_slack_ns,0.017433
 cheviot_fht,synth_cells,9186
 cheviot_fht,timed_endpoints,20984
-cheviot_fht,wire_length_um,262668
+cheviot_fht,wire_length_um,262760
 fht_lane,bench_rx_beats_per_cycle,1
 fht_lane,bench_rx_latency_cycles,7
 fht_lane,bench_tx_beats_per_cycle,1

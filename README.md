@@ -19,7 +19,7 @@ OpenROAD-flow-scripts, as three levels: `fht_lane` (placed four times),
 
 ![Assembled top](runs/cheviot_fht_gds.png)
 
-The picture shows the merged GDS of the top of run R14 (684.13 x 229.33 um),
+The picture shows the merged GDS of the top of run R15 (684.13 x 229.33 um),
 drawn by `scripts/gds_png.py` with M4 and the cell outlines only: the four
 lanes along the south edge with their six SRAM macros each (the narrow
 columns), the statistics partition with its eight register files north of
@@ -28,38 +28,40 @@ region.
 
 ## Status
 
-The lane and the statistics partition are signed off on the current RTL;
-the top is not: its sign-off fails one check, the port skew of its
-time-of-day port registers. Run R12 mended three faults of the lane
-scheduler `fht_sched` (a configuration write to a disabled flow landing in
-a running one, effective times before second 0 or across the wrap of the
-32 seconds bits never due, and FLOW_NOM one period short after a disable),
-each with a lane testbench test that fails on the old scheduler, and moved
-flat timing to the port reference register that the top's sign-off and
-the hand-off SDC use. Run R13 ran the lane's four ECO rounds again with
-the nets that the repair changes timed on Steiner trees: the lane gives
-SIGNOFF PASS (setup +2.1 ps at SS, hold +2.5 ps at FF, drop 0.95%), and
-the statistics partition SIGNOFF PASS with R11's figures (setup +11.7 ps,
-hold +6.0 ps). Run R14 routed the top on R13's lane views and ran its ECO
-rounds (the fourth changed nothing), final stage and sign-off: setup
-+17.3 ps at SS, hold +16.0 ps at FF, drop 1.04%, LVS and DRC clean, figures
-recorded in `runs/signoff.csv`, and SIGNOFF FAIL on the clocks check: the
-80 time-of-day port registers arrive 67.5 ps before the mean clock arrival
-at SS and 54.7 ps at TT, against 47.05 ps. Their tap's long branch to the
-pocket south of the lanes came out 55 ps faster when routed than the tree
-stage estimated; `signoff/pending` lists it. Flat timing, counted from the
-top's own port reference register, passes in all six sessions (setup
-+2.1 ps at SS inside lane 0, hold +5.6 ps at FF from the band into lane 0),
-and the MAC receive and `txN_tready` hold at FF reads +12.2 ps there.
+Every level is signed off on the current RTL. Run R12 mended three faults
+of the lane scheduler `fht_sched` (a configuration write to a disabled flow
+landing in a running one, effective times before second 0 or across the
+wrap of the 32 seconds bits never due, and FLOW_NOM one period short after
+a disable), each with a lane testbench test that fails on the old
+scheduler, and moved flat timing to the port reference register that the
+top's sign-off and the hand-off SDC use. Run R13 ran the lane's four ECO
+rounds again with the nets that the repair changes timed on Steiner trees:
+the lane gives SIGNOFF PASS (setup +2.1 ps at SS, hold +2.5 ps at FF,
+drop 0.95%), and the statistics partition SIGNOFF PASS with R11's figures
+(setup +11.7 ps, hold +6.0 ps). Run R14 routed the top on R13's lane views
+and ran its ECO rounds, final stage and sign-off, which failed one check:
+the 80 time-of-day port registers arrived 67.5 ps before the mean clock
+arrival at SS, against 47.05 ps, since their tap's long branch came out
+55 ps faster when routed than the tree stage estimated. Run R15 put three
+delay buffers at the head of that branch, ran one more ECO round and the
+final stage, and the top gives SIGNOFF PASS (setup +17.4 ps at SS, hold
++12.9 ps at FF, port skew at most 15.5 ps against 47.05 ps, drop 1.04%), its figures recorded in
+`runs/signoff.csv`. Flat timing, counted from the top's own port reference
+register, passes in all six sessions (setup +2.1 ps at SS inside lane 3,
+hold +6.0 ps at FF inside the statistics partition), and the MAC receive
+and `txN_tready` hold at FF reads +14.1 ps there. `signoff/pending` lists
+nothing.
 
 R14 ran `make signoff` on the build folder of R12 and R13, in which the
 partitions' ECO, final and view steps were kept by their stamps; the
 partitions' sign-off compared their recorded figures (SIGNOFF PASS at
-both), and the top's routing, ECO rounds and final stage ran in it. The
-top's sign-off with `--record`, flat timing, the scan shift, the clock
-report, the target checks, the port budgets, the boundary table and the
-netlist test table then ran by hand on the same databases, in the same
-checkout (run record R14). `make signoff` of a clean checkout on an empty
+both), and the top's routing, ECO rounds and final stage ran in it. R15's
+tap delay, ECO round and final stage, the top's sign-off with `--record`,
+flat timing, the scan shift, the clock report, the target checks, the port
+budgets, the boundary table and the netlist test table then ran by hand on
+the same databases, in the same checkout (run records R14 and R15);
+`make signoff` now runs the tap delay and that round after the top's
+rounds, which has not yet run in it. `make signoff` of a clean checkout on an empty
 build folder has not run to its end on this RTL: R12 started one, and R13
 redid the lane's ECO rounds on R12's routed lane. The current RTL has no
 release: release 1.0 stands on R10's and R11's databases of the lane RTL
@@ -100,22 +102,22 @@ abstract (typical-only) timing views, so it is an estimate.
 |---|---|---|---|
 | Core clock at SS, lane | 941 ps | setup +2.1 ps (`u_compare.frame_sum_q[15]`), hold +2.5 ps (FF, `u_regs.wdata_a[9]`) | R13 |
 | Core clock at SS, statistics | 941 ps | setup +11.7 ps, hold +6.0 ps (FF) | R11, R13 |
-| Core clock at SS, top's own logic | 941 ps | setup +17.3 ps (into `u_cfg.timer_q[2]`); hold +16.0 ps at FF (`band_rsp_data[43]` into lane 0); port skew of the time-of-day port registers 67.5 ps at SS and 54.7 ps at TT against 47.05 ps (miss, `signoff/pending`) | R14 |
-| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R13 (lane), R11 (statistics), R14 (top) |
+| Core clock at SS, top's own logic | 941 ps | setup +17.4 ps (into `u_cfg.timer_q[2]`); hold +12.9 ps at FF (`tod_time[70]` into `u_tod.tod_pin_q[70]`) | R15 |
+| Scan shift | 200 MHz | setup met in mode shift at every level; hold as at the core clock | R13 (lane), R11 (statistics), R15 (top) |
 | Transmit throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Receive throughput | 1 beat per cycle | 1.0 lane and top | `fht_lane:workload`, `cheviot_fht:workload` |
 | Transmit latency | 7 cycles or fewer | 6 | `fht_lane:latency` |
 | Receive latency | 8 cycles or fewer | 7 | `fht_lane:latency` |
 | Histogram updates | 1 per lane per cycle | 1.0 | `fht_stats:workload` |
-| Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R14's final netlists every macro passes and one fault in a macro of each type is caught (`make test-table`) | `cheviot_fht:mbist`, R14 |
-| Flat timing across both levels | met in every mode and corner | setup +2.1 ps at SS (inside lane 0), hold +5.6 ps at FF (`band_rsp_data[43]` into lane 0), 6 of 6 sessions, counted from the top's own port reference register; MAC receive and `txN_tready` hold +12.2 ps at FF | R14 |
-| Functional SRAM setup slack | 40 ps at SS | +391.2 ps into a macro and +483.3 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R14 |
-| Utilization | 53% lane, 52% statistics, within 1 point | 53.44% lane, 51.31% statistics | R14 (`make check-targets`) |
+| Memory BIST, March C- on 32 macros | 30,000 cycles | 2,580; on R15's final netlists every macro passes and one fault in a macro of each type is caught (`make test-table`) | `cheviot_fht:mbist`, R15 |
+| Flat timing across both levels | met in every mode and corner | setup +2.1 ps at SS (inside lane 3), hold +6.0 ps at FF (inside `u_stats`), 6 of 6 sessions, counted from the top's own port reference register; MAC receive and `txN_tready` hold +14.1 ps at FF | R15 |
+| Functional SRAM setup slack | 40 ps at SS | +391.2 ps into a macro and +483.3 ps out of one in each of `u_lane0` to `u_lane3`, flat timing (estimate) | R15 |
+| Utilization | 53% lane, 52% statistics, within 1 point | 53.44% lane, 51.31% statistics | R15 (`make check-targets`) |
 | Outline | lane 25,600, statistics 8,250, top 158,500 um2 | 25,445, 8,044 (196 x 41.04 um) and 156,891 um2 (684.13 x 229.33 um, 3.0:1) | R07 (lane, top), R11 (statistics) |
-| Plain channels | 12 um at most | 11.936 um between lanes | R14 |
-| Scan chains | 800 flops at most | 77 chains of at most 698 flops (lane), 654 (statistics) and 708 (top), 53,485 flops in all, shift through R14's assembled netlist | R14 |
-| SLVT share | 35% of cells at most | 0% of 281,720 cells | R14 |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.92% / 0.95%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.99% against 3% | R13 (lane), R11 (statistics), R14 (top) |
+| Plain channels | 12 um at most | 11.936 um between lanes | R15 |
+| Scan chains | 800 flops at most | 77 chains of at most 698 flops (lane), 654 (statistics) and 708 (top), 53,485 flops in all, shift through R15's assembled netlist | R15 |
+| SLVT share | 35% of cells at most | 0% of 281,733 cells | R15 |
+| Static IR drop | 3% per rail (top 2%, partitions 1%) | lane 0.95% / 0.94%, statistics 0.92% / 0.95%, top 1.04% / 1.04% at the statistics partition; the levels' drops sum to 1.99% / 1.99% against 3% | R13 (lane), R11 (statistics), R15 (top) |
 | Cells | lane 24,000, statistics 20,000, top 9,000 (estimates) | 56,181, 15,546 and 9,186 synthesized | R08 |
 
 Figures of run R08 come from the checkouts of commits 0165924 (top
@@ -140,7 +142,10 @@ stage and the partitions' sign-off, and when the top's sign-off ran with
 `--record`; flat timing, the boundary table and the flat excerpts ran at
 commit f9d69ef, which changes only the flat timing script, and the scan
 shift, clock report, port budgets, target checks and netlist test table
-on the same databases.
+on the same databases. Figures of R15 come from the same clone: `make
+top-tap-delay` ran at commit 1129568, the top's fifth ECO round, final stage
+and sign-off with `--record` at commit e549cc5 (which empties the pending
+list), and flat timing and the checks after it on the same databases.
 
 ## Tools
 
@@ -199,7 +204,10 @@ those checks. It first sets every tracked file's time to its last commit
 inputs and outputs are unchanged since it passed, so a rerun on a kept
 build folder redoes only what changed. A level's ECO rounds end at the
 first round that changed nothing, since every later round would take the
-same database. A step that needs the top's final database is written
+same database. After the top's rounds it puts three delay buffers at the
+head of the time-of-day tap's clock branch (`make top-tap-delay`) and runs
+one more round for the hold that this moves. A step that needs the top's
+final database is written
 down as failed, not run, when the top's build stops before it. In R12, on
 14 threads, the statistics partition took 74 minutes from global routing
 to its sign-off (4 threads), the lane 118 minutes from synthesis to its
@@ -230,19 +238,19 @@ detailed route on a 48 GB machine.
 
 ## Open items
 
-Open sign-off items are listed in `signoff/pending`, each with its figure
-and cause: the port skew of the top's time-of-day port registers. Run
-record R14 describes what else stays open. In short:
+`signoff/pending` lists no open sign-off item. Run records R14 and R15
+describe what stays open. In short:
 
-- The top's sign-off fails its clocks check on the port skew of
-  `u_tod.tod_pin_q[*]` (67.5 ps at SS, 54.7 ps at TT, limit 47.05 ps). Paths
-  from those registers have 511.9 ps of setup slack, so their tap's branch
-  can take delay buffers; the time-of-day inputs' hold at FF (+8.5 ps flat)
-  then needs delay cells on their branches. Neither is done.
+- `make signoff` runs the top's tap delay and the round after it since
+  commit d9d31c1, and has not yet run with them: R15 ran them by hand. In
+  the kept build folder the top's ECO stamp no longer matches the routed
+  top, so the next `make signoff` there runs the top's ECO rounds, the tap
+  delay and its round again (R15's tap delay ran at 10 threads, the chain
+  runs it at 14).
 - `make signoff` of a clean checkout has not run to its end on the current
   RTL: with the lane's four ECO rounds and the top's it takes longer than an
-  eight-hour session on this machine. The hand-off views (`make handoff`)
-  have not been written from R14's databases.
+  eight-hour session on this machine. `make handoff` wrote every hand-off
+  view from R14's databases (before the tap delay), not from R15's.
 - The lane's ECO repair no longer reaches its 10 ps setup margin: its worst
   endpoint, `u_compare.frame_sum_q[15]`, stays at +1.4 to +1.5 ps on the
   repair's estimate in every round, and the layout signs off at +2.1 ps.
@@ -252,14 +260,18 @@ record R14 describes what else stays open. In short:
 - The statistics partition's utilization (51.31%) is 0.31 point above its
   band's lower edge, and its VSS drop (0.95%) 0.05 point under its 1%
   share.
-- The partitions' Liberty views still read setup 11.5 ps to 85.2 ps better than
+- The partitions' Liberty views still read setup 11.5 ps to 85.1 ps better than
   flat timing (`runs/boundary_timing.rst`): their constraints are scalars at
   an ideal input edge without the partitions' on-chip variation. Flat
-  timing passed on R14's layout, and it, not the views, is what closes the
+  timing passed on R15's layout, and it, not the views, is what closes the
   block.
+- The top's hold repair of input port branches tries `tx0_tready` into
+  lane 0 in every round and leaves it, since a delay cell there would leave
+  under 5 ps of setup. Flat timing reads the MAC inputs' hold at +14.1 ps
+  and their setup at +4.7 ps.
 - The partition port budgets of the specification's section 12 give R11's
-  measured figures; `make port-budgets` ran on R14's databases, and its
-  figures were not yet carried into that section.
+  measured figures; `make port-budgets` ran on R14's and R15's databases,
+  and its figures were not carried into that section.
 
 The clock and reset pins stand in the gap east of the statistics partition
 instead of at the centre of the north edge, because the global router took
