@@ -133,3 +133,7 @@ On the same databases, in the same checkout:
   53.44% lane and 51.31% statistics, channels 11.936 um, drop 1.99% and
   1.99% summed over the levels).
 - ``make clock-report`` and ``make port-budgets FHT_RUN=R15`` ran.
+- ``make test-table FHT_RUN=R15``: March C- on all 32 macros of the
+  assembled final netlist passes, one fault in a macro of each type is
+  caught, scan outputs idle, four reset runs, 0 failing items
+  (``runs/test_results.rst``).

@@ -9,7 +9,7 @@
 Test results
 ============
 
-The following table gives the results of run R14 on its assembled final
+The following table gives the results of run R15 on its assembled final
 netlists, in which the top's netlist
 (``build/cheviot_fht/results/asap7/cheviot_fht/base/6_final.v``) is linked with
 those of the routed lane
@@ -18,15 +18,15 @@ those of the routed lane
 SRAM macros are their behavioural models, and the simulations are functional,
 without delays.
 
-* ``make netlist-mbist FHT_NETLIST_RUN=R14`` ran the top bench's March C- run
+* ``make netlist-mbist FHT_NETLIST_RUN=R15`` ran the top bench's March C- run
   once without a fault, which took 2580 cycles, and once with a fault in one
   macro of each type.
-* ``make netlist-idle FHT_NETLIST_RUN=R14`` ran the top bench's workload and
+* ``make netlist-idle FHT_NETLIST_RUN=R15`` ran the top bench's workload and
   mbist runs and checked every scan output against 0 in each cycle after the
   first reset.
-* ``make netlist-scan FHT_NETLIST_RUN=R14`` traced and shifted every scan chain
+* ``make netlist-scan FHT_NETLIST_RUN=R15`` traced and shifted every scan chain
   of the top with its partitions.
-* ``make netlist-reset FHT_NETLIST_RUN=R14`` ran the top bench's reset tests,
+* ``make netlist-reset FHT_NETLIST_RUN=R15`` ran the top bench's reset tests,
   each from a random start state at every seed.
 
 1. Macros and scan chains
