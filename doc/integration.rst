@@ -504,8 +504,9 @@ statistics partition and top, on the lane RTL before the scheduler mend of
 R12, wherever a figure names no later run. On the current RTL every level
 is signed off: the lane and the statistics partition (R14, against their
 recorded figures) and the top (R15).
-The hand-off views have not been written from R15's databases. The
-following items are open.
+``make handoff`` wrote the hand-off views from R15's databases; the tables
+of this document that name an earlier run were not measured again on them.
+The following items are open.
 
 - Counted from the reference pin of section 4, flat timing on R15's
   layout meets the MAC receive and ``txN_tready`` hold at FF with +14.1 ps,

@@ -425,8 +425,7 @@ at the utilization targets.
      - 196 x 41.04
      - 243.648, 183.33
    * - Top region, north-west
-     - 235.3 x 42 in the routed top of record (R09's floorplan); 41.04
-       high from a new floorplan
+     - 235.3 x 41.04
      - 4.32, 183.33
 
 The lane outline follows from its routed standard-cell area with taps in run
@@ -445,9 +444,10 @@ is a lane, the band and the 42 um north row, which the 34 um register files
 set (156,891 um2, limit 158,500 um2). The statistics partition now leaves
 4.96 um north of it instead of 4 um, within the 1 um that the top's
 floorplan allows between the die and the partitions' need, so the top's die
-is unchanged. The routed top of record took the new statistics outline
-without a new floorplan (``make top-partition-refresh``, run record R11),
-since its wiring ends on the same pin shapes.
+is unchanged. The top of record (R15) is floorplanned with this outline;
+R11's top took it into R10's routed database without a new floorplan
+(``make top-partition-refresh``), since its wiring ends on the same pin
+shapes.
 
 The lane places its pattern macros in two facing pairs that stand on a 14 um
 south band, the transmit pair in the west half and the receive pair in the
@@ -540,26 +540,26 @@ insertion delay. For an output it is the top's wire and the capture
 register's setup, plus the partition's mean arrival, less the capture clock
 arrival. For the MAC and scan ports the block's own budget, counted from the
 top's reference register, takes the place of the top register. The figures
-below were measured on the routed top of R11 (``make port-budgets``) with its
+below were measured on the routed top of R15 (``make port-budgets``) with its
 sign-off parasitics and the partitions' hand-off Liberty views, as late and
 early arrivals without derate or clock uncertainty, with the partition's
 clock pin at its late arrival in both cases. Each is read from the
 worst timed path of each edge at the pin, in the mode that carries the
 interface (func, mbist for the BIST bus and shift for the scan ports). The
-partition means are those of the partitions' clock report (lane 370.3 ps
-slow and 210.3 ps fast, statistics 231.9 ps and 127.5 ps). The lane means
-therefore lie 53 ps to 91 ps after the top's reference register
-(``u_tod.tod_branch_q[1][40]``, 627.1 ps) at the slow corner, and the statistics
-mean 14 ps before it.
+partition means are those of the partitions' clock report (lane 363.1 ps
+slow and 206.8 ps fast, statistics 231.9 ps and 127.5 ps). The lane means
+therefore lie 46 ps to 66 ps after the top's reference register
+(``u_cfg.record_q[2][39]``, 637.0 ps) at the slow corner, and the statistics
+mean 6 ps before it.
 
-Pins without a timed path at the top are left out. These are the
-configuration receive and response pins of lanes 1 to 3 and 40 of lane 0's,
-``divert_en``, bits 64 to 79 of the time of day, the upper two ``err_flow``
-bits of each lane and 31 of the 32 ``cfg_wdata`` bits of the statistics
-partition. No path measured here reaches an SRAM macro, so none of the
-figures is an estimate.
+Pins without a timed path at the top are left out: 463 of the lanes'
+configuration and response inputs and 490 of their outputs, 64 time-of-day
+inputs (bits 64 to 79 of each lane), 8 ``err_flow`` outputs, and the
+statistics partition's 8 matching event inputs and 31 of its configuration
+inputs. No path measured here reaches an SRAM macro, so none of the figures
+is an estimate.
 
-The flat slack is the worst that R11's flat timing reports for the
+The flat slack is the worst that R15's flat timing reports for the
 interface's class, of setup at the slow corner and hold at the fast corner.
 Flat timing reports one worst path per class and check, and a class can span
 several interfaces. Where the worst path crosses another interface's pins,
@@ -585,182 +585,174 @@ delay at the slow corner, the earliest at either corner and the flat slack.
      - MAC receive (``rx_*``)
      - in
      - 410
-     - 548.8
-     - -72.0
-     - at least +4.9
+     - 490.1
+     - -53.3
+     - at least +4.7
    * - Lane
      - ``tx_tready``
      - in
      - 410
-     - 384.1
-     - -70.6
-     - +4.9
+     - 413.9
+     - -29.4
+     - +4.7
    * - Lane
      - MAC transmit (``tx_*``)
      - out
      - 360
-     - 494.1
-     - +58.8
-     - +50.2
+     - 471.7
+     - +57.0
+     - +64.7
    * - Lane
      - Time of day
      - in
      - 611.65
-     - 226.2
-     - -20.2
-     - +8.4
+     - 310.0
+     - -13.2
+     - +8.5
    * - Lane
      - Reset
      - in
      - 611.65
-     - 500.3
-     - +8.1
-     - +40.1
+     - 439.0
+     - +30.7
+     - +75.2
    * - Lane
      - Configuration and response beats
      - in
      - 611.65
-     - 514.9
-     - -33.4
-     - +6.1
+     - 514.0
+     - -15.6
+     - +6.2
    * - Lane
      - Configuration, diverted frames, response requests
      - out
      - 611.65
-     - 515.4
-     - +34.3
-     - +13.8 to +18.7
+     - 511.5
+     - +9.3
+     - +8.5
    * - Lane
      - Collar select and BIST bus
      - in
      - 611.65
-     - 459.9
-     - +1.7
-     - +31.7
+     - 498.4
+     - -4.1
+     - +17.1 to +39.7
    * - Lane
      - BIST fail flags
      - out
      - 611.65
-     - 396.5
-     - +39.7
-     - at least +31.7
+     - 319.1
+     - +22.4
+     - +17.1
    * - Lane
      - Events to statistics
      - out
      - 611.65
-     - 346.8
-     - +37.3
-     - +32.0
+     - 331.6
+     - +25.3
+     - +26.4
    * - Lane
      - Scan (mode shift)
      - in
      - 2,500
-     - 2,973.1
-     - -60.0
-     - +18.6
+     - 3,042.0
+     - -28.4
+     - +19.1
    * - Lane
      - Scan (mode shift)
      - out
      - 2,500
-     - 3,029.0
-     - +100.6
-     - at least +18.6
+     - 3,151.7
+     - +82.1
+     - at least +19.1
    * - Statistics
      - Events from the lanes
      - in
      - 611.65
-     - 401.4
-     - +44.8
-     - +71.6
+     - 420.4
+     - +36.0
+     - +62.8
    * - Statistics
      - Reset
      - in
      - 611.65
-     - 342.9
-     - +153.7
-     - at least +40.1
+     - 187.7
+     - +65.9
+     - at least +75.2
    * - Statistics
      - Configuration
      - in
      - 611.65
-     - 452.9
-     - +50.7
-     - at least +13.8
+     - 430.4
+     - +52.0
+     - at least +8.5
    * - Statistics
      - Configuration
      - out
      - 611.65
-     - 245.0
-     - +47.5
-     - at least +13.8
+     - 160.4
+     - +27.5
+     - at least +8.5
    * - Statistics
      - Collar select and BIST bus
      - in
      - 611.65
-     - 394.6
-     - +44.2
-     - at least +31.7
+     - 446.7
+     - +39.2
+     - at least +17.1
    * - Statistics
      - BIST fail flags
      - out
      - 611.65
-     - 197.4
-     - +55.7
-     - at least +31.7
+     - 134.2
+     - +25.5
+     - at least +17.1
    * - Statistics
      - Scan (mode shift)
      - in
      - 2,500
-     - 2,919.7
-     - +167.0
-     - at least +18.6
+     - 3,005.9
+     - +166.2
+     - at least +19.1
    * - Statistics
      - Scan (mode shift)
      - out
      - 2,500
-     - 2,842.4
-     - +147.6
-     - at least +18.6
+     - 2,849.5
+     - +166.3
+     - at least +19.1
 
 The budgets and the measurement disagree as follows:
 
-- The lane's MAC receive inputs see up to 548.8 ps (``u_lane0/rx_tdata[20]``)
+- The lane's MAC receive inputs see up to 490.1 ps (``u_lane0/rx_tkeep[0]``)
   against 410 ps. The top's stub on those pins is an input buffer and hold
-  delay cells, not 30 ps, and lane 0's mean arrival 91 ps after the top's
-  reference register takes back only part of it. R10's ECO made 13 of those
-  hold cells on lane 0's receive inputs smaller where hold had room
-  (run record R10).
-- ``tx_tready`` stays within its budget (384.1 ps). Flat timing missed setup
-  on it by 30.9 ps at SS in R09, where a ``BUFx2`` hold cell drove lane 0's
-  pin and its edge reached the lane's input buffer at 176 ps, against the
-  ``BUFx4_ASAP7_75t_R`` that the lane's budget assumes. In R10 the top sizes
-  such drivers (a ``BUFx4f`` there), and the lane's ECO repairs its
-  ``tx_tready`` paths against 40 ps more than the budget, which the lane's
-  constraints keep at 410 ps; flat timing reads +6.7 ps (``tx1_tready``) in
-  R10 and +4.9 ps in R11, where only the port reference register moved.
-- The lane's MAC transmit outputs need up to 494.1 ps (``u_lane0/tx_tlast``)
-  against 360 ps. The top's output buffer takes 74 ps, and lane 0's mean
-  arrival lies 91 ps after the top's reference register.
+  delay cells, not 30 ps, and the lane means lie 46 ps to 66 ps after the
+  top's reference register. Flat timing meets their setup with at least
+  +4.7 ps.
+- ``tx_tready`` sees up to 413.9 ps (``u_lane0/tx_tready``) against 410 ps.
+  The lane's ECO repairs its ``tx_tready`` paths against 40 ps more than
+  the budget, which the lane's constraints keep at 410 ps, and the top sizes
+  weak drivers of partition pins; flat timing reads +4.7 ps of setup
+  (``tx0_tready``).
+- The lane's MAC transmit outputs need up to 471.7 ps (``u_lane3/tx_tvalid``)
+  against 360 ps: the top's output buffer, and the lane means after the
+  top's reference register.
 - The scan budgets leave nothing for the top's test nets. The lane's scan
-  inputs see up to 2,973.1 ps (``u_lane3/dft_scan_in[12]``, 554 ps of
-  buffered net from ``dft_scan_in[63]``) and its outputs 3,029.0 ps against
-  2,500 ps, and the statistics partition's 2,919.7 ps and 2,842.4 ps. Flat
-  timing meets these ports in shift with at least 1,236 ps of setup slack.
+  inputs see up to 3,042.0 ps (``u_lane3/dft_test_mode``) and its outputs
+  3,151.7 ps against 2,500 ps, and the statistics partition's 3,005.9 ps and
+  2,849.5 ps. Flat timing meets these ports in shift with at least 922 ps of
+  setup slack.
 - Data reaches the lane before its mean clock arrival, against a minimum of
-  0, on the MAC receive inputs (-72.0 ps at SS), ``tx_tready`` (-70.6 ps at
-  SS), the scan inputs (-60.0 ps at FF, ``dft_test_mode``), the response
-  beats (-33.4 ps at FF, ``u_lane0/rsp_data[34]``) and the time of day
-  (-20.2 ps at FF). The MAC minimum counts from the top's reference register,
-  and the lane means lie up to 91 ps after it. The lane's own hold figures
-  therefore do not hold in the block. Flat timing meets hold on these
-  classes, with 6.1 ps on the response data (``u_lane0/rsp_data[66]``) and
-  8.4 ps on the time of day at FF.
-- The lane's configuration inputs stay within their budget (514.9 ps at
-  ``u_lane3/cfg_addr[15]``). Flat timing missed setup on
-  ``u_lane3/cfg_addr[4]`` by less than 0.1 ps at SS in R09, where a
-  ``BUFx3`` brought a 219 ps edge to the lane's first cell, which the view's
-  scalar setup margin does not follow; with a ``BUFx4f`` there it reads
-  +13.9 ps in R10 and +13.8 ps in R11.
-- The time of day (226.2 ps) and the statistics partition's configuration
-  and BIST outputs (at most 245.0 ps) use less than 41% of their 611.65 ps,
+  0, on the MAC receive inputs (-53.3 ps at SS), ``tx_tready`` (-29.4 ps at
+  SS), the scan inputs (-28.4 ps at FF, ``dft_test_mode``), the response
+  beats (-15.6 ps at FF, ``u_lane0/rsp_data[9]``), the time of day
+  (-13.2 ps at FF) and the collar select (-4.1 ps at FF). The MAC minimum
+  counts from the top's reference register, and the lane means lie up to
+  66 ps after it. The lane's own hold figures therefore do not hold in the
+  block. Flat timing meets hold on these classes, with 6.2 ps on the band to
+  lane class and 8.5 ps on the time of day at FF.
+- The lane's configuration inputs stay within their budget (514.0 ps at
+  ``u_lane3/cfg_addr[13]``).
+- The time of day (310.0 ps) and the statistics partition's configuration
+  and BIST outputs (at most 160.4 ps) use at most 51% of their 611.65 ps,
   so those budgets are conservative.

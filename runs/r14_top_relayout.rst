@@ -238,6 +238,5 @@ Not done
 The port skew of the time-of-day port registers is not mended here, and
 the top is not signed off in this run; run record R15 mends it. ``make signoff`` did not run to its end: its top
 sign-off was stopped for the run with ``--record``, and the checks after it
-ran by hand. The specification's section 12 still gives R11's port budget
-figures; R14's are in ``build/port_budgets/R14.txt`` of that build and were
-not carried into it.
+ran by hand. R14's port budgets were not carried into the specification's
+section 12; R15's were.

@@ -132,8 +132,16 @@ On the same databases, in the same checkout:
 - ``make check-targets``: PASS (SLVT 0% of 281,733 cells, utilization
   53.44% lane and 51.31% statistics, channels 11.936 um, drop 1.99% and
   1.99% summed over the levels).
-- ``make clock-report`` and ``make port-budgets FHT_RUN=R15`` ran.
+- ``make clock-report`` and ``make port-budgets FHT_RUN=R15`` ran; the
+  specification's section 12 gives R15's port budget figures.
 - ``make test-table FHT_RUN=R15``: March C- on all 32 macros of the
   assembled final netlist passes, one fault in a macro of each type is
   caught, scan outputs idle, four reset runs, 0 failing items
   (``runs/test_results.rst``).
+- ``make handoff``: PASS, every hand-off view written from R15's databases.
+
+``make signoff`` did not run the steps of this record: the tap delay, round
+5, the final stage and every check above ran by hand in the checkout of
+R14. The top's ECO stamp of this build folder no longer matches its routed
+database, so the next ``make signoff`` there runs the top's rounds, the tap
+delay and the round after it again.

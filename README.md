@@ -250,7 +250,7 @@ describe what stays open. In short:
 - `make signoff` of a clean checkout has not run to its end on the current
   RTL: with the lane's four ECO rounds and the top's it takes longer than an
   eight-hour session on this machine. `make handoff` wrote every hand-off
-  view from R14's databases (before the tap delay), not from R15's.
+  view from R15's databases (by hand, in the same checkout).
 - The lane's ECO repair no longer reaches its 10 ps setup margin: its worst
   endpoint, `u_compare.frame_sum_q[15]`, stays at +1.4 to +1.5 ps on the
   repair's estimate in every round, and the layout signs off at +2.1 ps.
@@ -269,9 +269,6 @@ describe what stays open. In short:
   lane 0 in every round and leaves it, since a delay cell there would leave
   under 5 ps of setup. Flat timing reads the MAC inputs' hold at +14.1 ps
   and their setup at +4.7 ps.
-- The partition port budgets of the specification's section 12 give R11's
-  measured figures; `make port-budgets` ran on R14's and R15's databases,
-  and its figures were not carried into that section.
 
 The clock and reset pins stand in the gap east of the statistics partition
 instead of at the centre of the north edge, because the global router took
