@@ -160,7 +160,7 @@ estimate, against a target of 629.9 ps, with 12 delay buffers at the head
 of the branch. On the routed database with the sign-off parasitics they
 arrive at 565.1 to 569.1 ps at SS, late and without derate, while the
 taps in the band came out at 607.6 to 635 ps: the branch to the pocket came
-out 55 ps faster than estimated. R09's tree read these registers 45.0 ps
+out about 53 ps faster than estimated. R09's tree read these registers 45.0 ps
 from the mean, inside the limit. The check stays open in
 ``signoff/pending``. Paths from these registers have 511.9 ps of setup
 slack at SS, so the branch can take more delay buffers (run record R15).

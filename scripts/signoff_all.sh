@@ -109,7 +109,7 @@ eco_rounds() {
 }
 
 # The top's time-of-day port registers hang on a tap whose routed branch came
-# out 55 ps faster than the tree stage estimated (R14), so after the top's
+# out about 53 ps faster than the tree stage estimated (R14), so after the top's
 # rounds the branch gets delay buffers at its head (make top-tap-delay, with
 # the tap and count that the Makefile gives) and one more round repairs the
 # hold that the later clock moves (R15).

@@ -42,7 +42,7 @@ drop 0.95%), and the statistics partition SIGNOFF PASS with R11's figures
 and ran its ECO rounds, final stage and sign-off, which failed one check:
 the 80 time-of-day port registers arrived 67.5 ps before the mean clock
 arrival at SS, against 47.05 ps, since their tap's long branch came out
-55 ps faster when routed than the tree stage estimated. Run R15 put three
+about 53 ps faster when routed than the tree stage estimated. Run R15 put three
 delay buffers at the head of that branch, ran one more ECO round and the
 final stage, and the top gives SIGNOFF PASS (setup +17.4 ps at SS, hold
 +12.9 ps at FF, port skew at most 15.5 ps against 47.05 ps, drop 1.04%), its figures recorded in
@@ -143,9 +143,10 @@ stage and the partitions' sign-off, and when the top's sign-off ran with
 commit f9d69ef, which changes only the flat timing script, and the scan
 shift, clock report, port budgets, target checks and netlist test table
 on the same databases. Figures of R15 come from the same clone: `make
-top-tap-delay` ran at commit 1129568, the top's fifth ECO round, final stage
-and sign-off with `--record` at commit e549cc5 (which empties the pending
-list), and flat timing and the checks after it on the same databases.
+top-tap-delay`, the top's fifth ECO round and its final stage ran at commit
+1129568, the top's sign-off with `--record` at commit e549cc5 (which empties
+the pending list), and flat timing, the checks after it and `make handoff`
+on the same databases.
 
 ## Tools
 
