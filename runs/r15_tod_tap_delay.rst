@@ -45,8 +45,8 @@ bring the tap to the mean:
    tap_delay: clkbuf_tapdelay_010312 at (438.59, 180.90)
    [INFO DRT-0199]   Number of violations = 0.
 
-The stage took 19 minutes at 10 threads (detailed route 17 minutes, since
-the build's hand-off step ran beside it). ECO round 5 then ran on it
+The stage took 19 minutes at 10 threads (detailed route 17 minutes), with
+``make handoff`` and a CI run of the project beside it. ECO round 5 then ran on it
 (``make top-eco-round FHT_ECO_ROUND=5``, 14 threads, 16 minutes), and the
 final stage (``make top-final``, 14 threads, 8 minutes). Round 5, in the
 ECO's own extraction (worst setup and hold in ps):
@@ -68,11 +68,11 @@ ECO's own extraction (worst setup and hold in ps):
 Top sign-off
 ------------
 
-The first sign-off of this database, with ``--record``, failed only the
-pending list: with the port skew met, nothing failed under the row
-``cheviot_fht:clocks``. It was stopped after 4 minutes, the row removed
-(commit e549cc5), and the sign-off ran again with ``--record`` (14 threads,
-2,783 s to its last check):
+The first sign-off of this database, with ``--record``, reported 4
+minutes in that nothing failed under the pending row ``cheviot_fht:clocks``
+(the port skew met), which fails the clocks check. It was stopped there, the
+row removed (commit e549cc5), and the sign-off ran again with ``--record``
+(14 threads, 2,783 s to its last check):
 
 .. code-block:: text
 
