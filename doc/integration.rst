@@ -501,9 +501,16 @@ on the macro models.
 
 The views and figures of this document are those of R10's lane and R11's
 statistics partition and top, on the lane RTL before the scheduler mend of
-R12, wherever a figure names no later run. On the current RTL every level
-is signed off: the lane and the statistics partition (R14, against their
-recorded figures) and the top (R15).
+R12, wherever a figure names no later run.
+
+The block is not signed off: ``make signoff`` of a clean checkout has not
+run to its end on the current RTL, and the block counts as signed off only
+when one such run gives SIGNOFF PASS at every level and the project's own
+sign-off scripts pass. On the current RTL each level's sign-off command
+gives SIGNOFF PASS on the databases of one build folder: the lane against
+its figures of record from R13, the statistics partition against R11's (both
+compared again in R14), and the top in R15, whose tap delay, last ECO round,
+final stage and sign-off ran by hand, not in ``make signoff``.
 ``make handoff`` wrote the hand-off views from R15's databases; the tables
 of this document that name an earlier run were not measured again on them.
 The following items are open.

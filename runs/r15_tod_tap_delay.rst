@@ -1,6 +1,6 @@
 .. ============================================================================
 .. r15_tod_tap_delay.rst
-.. Run record: the time-of-day tap's branch delayed, the top signed off
+.. Run record: the time-of-day tap's branch delayed, the top's sign-off passes
 .. ============================================================================
 
 R15 Time-of-Day Tap Delayed
@@ -8,7 +8,7 @@ R15 Time-of-Day Tap Delayed
 
 This pass mended the one check that R14's top sign-off failed, the port
 skew of the time-of-day port registers, on R14's routed top in the same
-build folder and checkout, and signed the top off again. Every figure that
+build folder and checkout, and the top's sign-off command passed again. Every figure that
 involves the SRAM macros rests on their abstract, typical-only timing
 views, so it is an estimate.
 

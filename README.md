@@ -28,49 +28,46 @@ region.
 
 ## Status
 
-Every level is signed off on the current RTL. Run R12 mended three faults
-of the lane scheduler `fht_sched` (a configuration write to a disabled flow
-landing in a running one, effective times before second 0 or across the
-wrap of the 32 seconds bits never due, and FLOW_NOM one period short after
-a disable), each with a lane testbench test that fails on the old
-scheduler, and moved flat timing to the port reference register that the
-top's sign-off and the hand-off SDC use. Run R13 ran the lane's four ECO
-rounds again with the nets that the repair changes timed on Steiner trees:
-the lane gives SIGNOFF PASS (setup +2.1 ps at SS, hold +2.5 ps at FF,
-drop 0.95%), and the statistics partition SIGNOFF PASS with R11's figures
-(setup +11.7 ps, hold +6.0 ps). Run R14 routed the top on R13's lane views
-and ran its ECO rounds, final stage and sign-off, which failed one check:
-the 80 time-of-day port registers arrived 67.5 ps before the mean clock
-arrival at SS, against 47.05 ps, since their tap's long branch came out
-about 53 ps faster when routed than the tree stage estimated. Run R15 put three
-delay buffers at the head of that branch, ran one more ECO round and the
-final stage, and the top gives SIGNOFF PASS (setup +17.4 ps at SS, hold
-+12.9 ps at FF, port skew at most 15.5 ps against 47.05 ps, drop 1.04%), its figures recorded in
-`runs/signoff.csv`. Flat timing, counted from the top's own port reference
-register, passes in all six sessions (setup +2.1 ps at SS inside lane 3,
-hold +6.0 ps at FF inside the statistics partition), and the MAC receive
-and `txN_tready` hold at FF reads +14.1 ps there. `signoff/pending` lists
-nothing.
+The block is not signed off. It is signed off when one `make signoff` of a
+clean checkout gives SIGNOFF PASS at every level and the project's own
+sign-off scripts pass, and on the current RTL no such run has reached its
+end: with the lane's four ECO rounds and the top's rounds it takes longer
+than an eight-hour session on this machine.
 
-R14 ran `make signoff` on the build folder of R12 and R13, in which the
-partitions' ECO, final and view steps were kept by their stamps; the
-partitions' sign-off compared their recorded figures (SIGNOFF PASS at
-both), and the top's routing, ECO rounds and final stage ran in it. R15's
-tap delay, ECO round and final stage, the top's sign-off with `--record`,
-flat timing, the scan shift, the clock report, the target checks, the port
-budgets, the boundary table and the netlist test table then ran by hand on
-the same databases, in the same checkout (run records R14 and R15);
-`make signoff` now runs the tap delay and that round after the top's
-rounds, which has not yet run in it. `make signoff` of a clean checkout on an empty
-build folder has not run to its end on this RTL: R12 started one, and R13
-redid the lane's ECO rounds on R12's routed lane. The current RTL has no
-release: release 1.0 stands on R10's and R11's databases of the lane RTL
-before R12 (the lane's release run at commit c2bed2d, the statistics
-partition's and the top's at 59691f9, each SIGNOFF PASS under
-`--release`); those databases rebuild from commit 59691f9, whose `make
-top-partition-refresh` (`flow/cheviot_fht/partition_refresh.py`) took the
-statistics abstract into the routed top. `make signoff` does not use that
-step, and it stays in the tree for that commit only.
+What stands is each level's sign-off command on the databases that run
+records R13 to R15 name, all of one build folder on the current RTL (the
+scheduler mend of R12 included):
+
+- `fht_lane`: SIGNOFF PASS, its figures of record from R13 (setup +2.1 ps
+  at SS, hold +2.5 ps at FF, drop 0.95%), compared again in R14.
+- `fht_stats`: SIGNOFF PASS against R11's figures of record (setup
+  +11.7 ps, hold +6.0 ps at FF), in R13 and R14.
+- `cheviot_fht`: SIGNOFF PASS in R15 (setup +17.4 ps at SS, hold +12.9 ps
+  at FF, port skew at most 15.5 ps against 47.05 ps, drop 1.04%), its
+  figures recorded in `runs/signoff.csv`.
+
+`make signoff` built the partitions' databases and the top's routing, ECO
+rounds and final stage of R14. The top's tap delay, its fifth ECO round and
+its final stage, the top's sign-off with `--record`, and every script after
+it (flat timing, scan shift, clock report, target checks, port budgets,
+boundary table, netlist test table and `make handoff`) ran by hand on those
+databases (run record R15). `make signoff` runs the tap delay and that round
+since commit d9d31c1 and has not yet run them, and R15 ran the tap delay on
+10 threads where the chain uses 14, so the top of record has not been shown
+to be what `make signoff` builds. On R15's databases flat timing, counted
+from the top's own port reference register, passes in all six sessions
+(setup +2.1 ps at SS inside lane 3, hold +6.0 ps at FF inside the
+statistics partition; MAC receive and `txN_tready` hold +14.1 ps at FF),
+and the other scripts pass. `signoff/pending` lists nothing: no check of
+the command fails on these databases.
+
+The current RTL has no release: release 1.0 stands on R10's and R11's
+databases of the lane RTL before R12 (the lane's release run at commit
+c2bed2d, the statistics partition's and the top's at 59691f9, each SIGNOFF
+PASS under `--release`); those databases rebuild from commit 59691f9, whose
+`make top-partition-refresh` (`flow/cheviot_fht/partition_refresh.py`) took
+the statistics abstract into the routed top. `make signoff` does not use
+that step, and it stays in the tree for that commit only.
 
 RTL freeze is declared at commit 5d11c83. Six RTL changes followed, each
 with its reason and test: the scheduler mend of R12 (three faults found on
@@ -242,19 +239,14 @@ detailed route on a 48 GB machine.
 `signoff/pending` lists no open sign-off item. Run records R14 and R15
 describe what stays open. In short:
 
-- `make signoff` runs the top's tap delay and the round after it since
-  commit d9d31c1, and has not yet run with them: R15 ran them by hand. In
-  the kept build folder the top's ECO stamp no longer matches the routed
-  top, so the next `make signoff` there runs the top's ECO rounds, the tap
-  delay and its round again (R15's tap delay ran at 10 threads, the chain
-  runs it at 14).
 - `make signoff` of a clean checkout has not run to its end on the current
-  RTL: with the lane's four ECO rounds and the top's it takes longer than an
-  eight-hour session on this machine. `make handoff` wrote every hand-off
-  view from R15's databases (by hand, in the same checkout).
+  RTL, so the block is not signed off (Status). In the kept build folder of
+  R13 to R15 the top's ECO stamp no longer matches the routed top, so the
+  next `make signoff` there runs the top's ECO rounds, the tap delay and its
+  round again.
 - The lane's ECO repair no longer reaches its 10 ps setup margin: its worst
   endpoint, `u_compare.frame_sum_q[15]`, stays at +1.4 to +1.5 ps on the
-  repair's estimate in every round, and the layout signs off at +2.1 ps.
+  repair's estimate in every round, and the lane's sign-off reads +2.1 ps.
   A lane round always moves the macro clock buffer `clkbuf_macro_4` off its
   rail end and legalization puts it back, so a lane round never changes
   nothing.
