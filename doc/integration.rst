@@ -219,18 +219,16 @@ buffers and each partition clock pin from a branch of its own, and each
 partition has its own tree behind its pin.
 
 The following table gives the insertion delay from ``clk`` in mode func, as
-late arrivals without derate, with ``clk`` driven as the SDC sets it. The
-top registers and the clock pins are R09's ``make handoff`` on the sign-off
-parasitics, and the port-register spreads the clock report of the same
-databases (``make clock-report``). R10 changed no clock buffer at the top;
-its clock report reads the top registers within 0.1 ps of R09's. The lane
-registers are R10's clock report: the lane's fourth ECO round left its
-latest register 4.2 ps (slow) and 4.1 ps (fast) earlier than R09's lane,
-which the MAC port-register rows below, derived from R09, do not follow. The MAC port
-registers sit in the lanes, so their delay is the lane pin's plus the lane's
-own insertion delay to them, which the lane's clock report bounds at its
-mean ± 16.2 ps for inputs and ± 18.6 ps for outputs (slow), and ± 13.9 ps
-and ± 15.7 ps (fast). The ranges below take the earliest and latest lane pin.
+late arrivals without derate, with ``clk`` driven as the SDC sets it, on
+R15's top and R13's lane with their sign-off parasitics. The top registers
+and the clock pins are ``make handoff``'s clock files of R15, and the
+port-register spreads and the lane registers the clock report of the same
+databases (``make clock-report``), which reads the slow and fast corners
+only. The MAC port registers sit in the lanes, so their delay is the lane
+pin's plus the lane's own insertion delay to them, which the lane's clock
+report bounds at its mean ± 25.1 ps for inputs and ± 26.6 ps for outputs
+(slow), and ± 18.7 ps and ± 21.1 ps (fast). The ranges below take the
+earliest and latest lane pin.
 
 .. list-table::
    :header-rows: 1
@@ -241,38 +239,38 @@ and ± 15.7 ps (fast). The ranges below take the earliest and latest lane pin.
      - Typical (ps)
      - Fast (ps)
    * - Top registers (2,122), min, mean, max
-     - 581.1, 626.1, 646.5
-     - 416.0, 453.2, 473.6
-     - 318.9, 351.6, 371.4
+     - 581.6, 637.7, 674.3
+     - 415.2, 461.1, 492.6
+     - 317.8, 357.3, 386.4
    * - Top port registers (``tod_time``, ``rst_n``)
-     - 626.1 ± 45.0
+     - 637.7 ± 5.2
      - not measured
-     - 351.6 ± 32.7
+     - 357.3 ± 16.3
    * - Lane clock pins, ``u_lane0`` to ``u_lane3``
-     - 347.4, 309.4, 316.6, 338.7
-     - 269.4, 223.2, 220.8, 242.5
-     - 221.0, 173.1, 166.0, 186.6
+     - 326.6, 320.2, 330.2, 339.8
+     - 244.3, 228.4, 229.8, 242.8
+     - 195.3, 175.6, 172.2, 186.6
    * - Statistics clock pin
-     - 380.9
-     - 265.8
-     - 199.4
+     - 398.8
+     - 280.0
+     - 211.2
    * - Lane registers from the lane pin, min, mean, max
-     - 336.9, 370.3, 390.9
+     - 308.2, 363.1, 400.0
      - not measured
-     - 187.3, 210.3, 227.6
+     - 172.1, 206.8, 238.5
    * - MAC receive port registers, within
-     - 663.7 to 734.1
+     - 658.2 to 728.0
      - not measured
-     - 362.6 to 445.4
+     - 360.3 to 420.8
    * - MAC transmit port registers, within
-     - 661.3 to 736.5
+     - 656.7 to 729.5
      - not measured
-     - 360.8 to 447.2
+     - 357.9 to 423.2
 
 The lane clock pins are not equal by design. The top's ECO sets each pin
 where the lane's boundary paths have the most setup margin that hold
 allows, so lane 3 stands three delay buffers later than its branch gave it
-(R09). The block's port budgets count from one reference pin, the clock
+and lanes 0 to 2 one each (the top's first ECO round in R14). The block's port budgets count from one reference pin, the clock
 pin of the top register nearest the mean arrival at the top's own
 registers, midway between early and late arrival with derate. On R15's
 top that mean lies at 622.0 ps (slow) and 349.4 ps (fast), at
@@ -281,10 +279,10 @@ was not read. The top's flow and sign-off, the hand-off SDC and
 flat timing all count from that pin. The chip's clock tree should therefore deliver ``clk`` so
 that the block's mean register arrival lines up with the chip's registers
 on the MAC and time-of-day interfaces. Note that the lanes' MAC port
-registers sit up to 110 ps later than the top registers' mean of the clock
+registers sit up to 92 ps later than the top registers' mean of the clock
 report at the slow corner. The ``min_clock_tree_path`` and
-``max_clock_tree_path`` of the block's Liberty view (312 to 367 ps at the
-slow corner) match the arrivals at the partition clock pins with an ideal
+``max_clock_tree_path`` of the block's Liberty view of R15 (273 to 330 ps
+at the slow corner) match the arrivals at the partition clock pins with an ideal
 edge at ``clk``, not those at the top's registers or inside the partitions,
 so a chip tree must not be balanced on them.
 
@@ -380,9 +378,9 @@ partition and 2% at the top level, counted from the M9 pins, so no part of it
 is left to the chip. The chip's own drop up to the M9 pins comes on top of it
 and must be held within the chip's budget. The following table gives the
 sign-off figures at 0.7 V, at the workload's power with the estimated macro
-powers, so they are estimates. The top's and the statistics partition's
-figures are R11's, the lane's R10's (R09's top and R08's lane read the same
-to 0.01%).
+powers, so they are estimates. The top's figures are R15's, the lane's and
+the statistics partition's those of their sign-off in R14 on the databases
+that R13 built.
 
 .. list-table::
    :header-rows: 1
@@ -397,12 +395,12 @@ to 0.01%).
      - 2%
      - 1.04%
      - 1.04%
-     - 314.3
+     - 314.8
    * - Lane
      - 1%
      - 0.95%
      - 0.94%
-     - 58.5
+     - 58.7
    * - Statistics
      - 1%
      - 0.92%
@@ -499,10 +497,6 @@ on the macro models.
 10. Open Items
 ==============
 
-The views and figures of this document are those of R10's lane and R11's
-statistics partition and top, on the lane RTL before the scheduler mend of
-R12, wherever a figure names no later run.
-
 The block is not signed off: ``make signoff`` of a clean checkout has not
 run to its end on the current RTL, and the block counts as signed off only
 when one such run gives SIGNOFF PASS at every level and the project's own
@@ -511,8 +505,12 @@ gives SIGNOFF PASS on the databases of one build folder: the lane against
 its figures of record from R13, the statistics partition against R11's (both
 compared again in R14), and the top in R15, whose tap delay, last ECO round,
 final stage and sign-off ran by hand, not in ``make signoff``.
-``make handoff`` wrote the hand-off views from R15's databases; the tables
-of this document that name an earlier run were not measured again on them.
+``make handoff`` wrote the hand-off views from R15's databases. The clock
+table of section 4 and the drop table of section 6.2 give R15's top and the
+partitions that R13 built, and the coordinates of sections 1 and 3 are
+R08's. A figure that names no run is R10's lane's or R11's statistics
+partition's or top's, on the lane RTL before the scheduler mend of R12, and
+was not measured again on R15's databases.
 The following items are open.
 
 - Counted from the reference pin of section 4, flat timing on R15's
