@@ -112,15 +112,16 @@ eco_rounds() {
 # out about 53 ps faster than the tree stage estimated (R14), so after the top's
 # rounds the branch gets delay buffers at its head (make top-tap-delay, with
 # the tap and count that the Makefile gives) and one more round repairs the
-# hold that the later clock moves (R15).
+# hold that the later clock moves (R15). The tap delay runs on R15's 10
+# threads, since detailed routing can differ with the thread count.
 tap_delay_round() {
-    local threads=$1 last
+    local threads=$1 tap_threads=${FHT_TAP_CORES:-10} last
     last=$(cat build/cheviot_fht/results/asap7/cheviot_fht/base/5_4_eco.round 2>/dev/null)
     if ! [[ "$last" =~ ^[0-9]+$ ]]; then
         echo "FAIL  top-tap-delay (no ECO round file)" | tee "$status_dir/top-tap-delay"
         return 1
     fi
-    run_step top-tap-delay make top-tap-delay NUM_CORES="$threads" &&
+    run_step top-tap-delay make top-tap-delay NUM_CORES="$tap_threads" &&
     run_step "top-eco-round$((last + 1))" make top-eco-round FHT_ECO_ROUND="$((last + 1))" NUM_CORES="$threads"
 }
 
@@ -241,6 +242,7 @@ else
         not_run "$step"
     done
 fi
+run_step xcheck bash scripts/xcheck.sh
 run_step collar-guard bash tests/guard/collar_guard.sh build/collar_guard
 
 # Summary

@@ -203,8 +203,12 @@ inputs and outputs are unchanged since it passed, so a rerun on a kept
 build folder redoes only what changed. A level's ECO rounds end at the
 first round that changed nothing, since every later round would take the
 same database. After the top's rounds it puts three delay buffers at the
-head of the time-of-day tap's clock branch (`make top-tap-delay`) and runs
-one more round for the hold that this moves. A step that needs the top's
+head of the time-of-day tap's clock branch (`make top-tap-delay`, on 10
+threads as in R15, since detailed routing can differ with the thread count)
+and runs one more round for the hold that this moves. After the top's
+sign-off it runs flat timing, the scan shift, the target checks, the clock
+report, the netlist test table, the four-state reset check
+(`scripts/xcheck.sh`) and the collar guard. A step that needs the top's
 final database is written
 down as failed, not run, when the top's build stops before it. In R12, on
 14 threads, the statistics partition took 74 minutes from global routing
