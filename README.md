@@ -52,8 +52,8 @@ its final stage, the top's sign-off with `--record`, and every script after
 it (flat timing, scan shift, clock report, target checks, port budgets,
 boundary table, netlist test table and `make handoff`) ran by hand on those
 databases (run record R15). `make signoff` runs the tap delay and that round
-since commit d9d31c1 and has not yet run them, and R15 ran the tap delay on
-10 threads where the chain uses 14, so the top of record has not been shown
+since commit d9d31c1, the tap delay on R15's 10 threads since commit
+c619665, and has not yet run them, so the top of record has not been shown
 to be what `make signoff` builds. On R15's databases flat timing, counted
 from the top's own port reference register, passes in all six sessions
 (setup +2.1 ps at SS inside lane 3, hold +6.0 ps at FF inside the
