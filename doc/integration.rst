@@ -20,8 +20,9 @@ fakeregfile types. Port functions are given in the Cheviot-FHT Interface
 Specification, section 2, and the structure in the Cheviot-FHT Implementation
 Specification.
 
-The coordinates in this document are measured on the routed databases of
-run R08, in um from the block's lower-left corner. The following table gives
+The coordinates in this document were measured on the routed databases of
+run R08, in um from the block's lower-left corner, and R15's layout has the
+same outline, partition places and pins. The following table gives
 the outline of the block and the place of each partition. Every partition is
 placed R0, and each core is the row area inside its die.
 
@@ -507,10 +508,11 @@ compared again in R14), and the top in R15, whose tap delay, last ECO round,
 final stage and sign-off ran by hand, not in ``make signoff``.
 ``make handoff`` wrote the hand-off views from R15's databases. The clock
 table of section 4 and the drop table of section 6.2 give R15's top and the
-partitions that R13 built, and the coordinates of sections 1 and 3 are
-R08's. A figure that names no run is R10's lane's or R11's statistics
-partition's or top's, on the lane RTL before the scheduler mend of R12, and
-was not measured again on R15's databases.
+partitions that R13 built. The coordinates of sections 1 and 3 are R08's,
+and R15's abstract gives every signal pin at the same place. A figure that
+names no run is R10's lane's or R11's statistics partition's or top's, on
+the lane RTL before the scheduler mend of R12, and was not measured again
+on R15's databases.
 The following items are open.
 
 - Counted from the reference pin of section 4, flat timing on R15's
